@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked
+concrete cases through it and reported the faults that they could show, each with its failing case. A second reading
+of the plan and the requirements added the cases C1 to C3. Each row gives the failing case, its severity, what the
+specification now says, and the bench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``res_ready`` registered at its pin. With ready held high the block learns of a transfer only one edge late, so
+       the same result is still valid at the next edge and is taken twice, 32 results a window instead of 16.
+     - serious
+     - ``res_ready`` drives the output stage's load enable and the buffer read request directly. It is the one input
+       that is not registered.
+     - ``workload`` counts exactly ``NUM_SPOTS`` results per window with ready high. ``backpressure`` checks every
+       result once and in order under random ready.
+   * - R2
+     - A two-deep multiply-add with two spots interleaved can't issue two spots exactly 4 cycles apart. Any working
+       schedule gives gaps of 3 and 5 or 1 and 7, against the limit of 4.
+     - serious
+     - The spots start in pairs, and a holding register releases the results on a fixed 4-cycle cadence.
+     - ``workload`` requires a spacing of exactly 4 cycles at the port.
+   * - R3
+     - An abandoned window leaks into the next one. With spot 12 missing, the quotients of spots 0 to 11 wait in the
+       queue, the next window's 16 overflow it and 12 stale heights leave with the new position. The accumulator words
+       also carry partial sums into the next window.
+     - serious
+     - Each word loads its product at its spot's first sample of a window. Every sample carries a window number, and
+       the queue drops the entries of an abandoned window. Disabling the intake abandons in the same way.
+     - ``order`` breaks the order at the first, a middle and the last spot and disables the intake mid-window. The
+       next window's results equal the scoreboard's, and none of the abandoned window's appear.
+   * - R4
+     - Five single-coefficient writes span about 100 core cycles, so a calibration in that span mixes new and old
+       coefficients unflagged.
+     - serious
+     - Coefficients 0 to 3 are staged, and the write of coefficient 4 commits the whole entry to both macros in one
+       cycle.
+     - ``tables`` rewrites an entry while its spot is calibrated. Every height matches the whole old or the whole new
+       entry.
+   * - R5
+     - Macro inputs need about 1.1 ns of hold at the slow corner, against a flop's clock-to-output of 0.38 ns, and
+       the cell set has no delay cells. About 2,600 hold buffers would be needed.
+     - serious
+     - Every macro input is launched from a falling-edge register behind ``lsp_clock_inverter``, ``A_BM`` is tied
+       high, and those registers head their scan chains.
+     - Flow run after the clock tree: hold at the macro inputs at both corners, and the count of hold buffers there.
+       Open until the clock tree stage runs.
+   * - R6
+     - A 100 um result channel with 20 um halos leaves 35,800 um\ :sup:`2` for 31,000 to 34,600 um\ :sup:`2` of
+       cells, so the output register leaves its pins.
+     - serious
+     - The result channel is 140 um and the others 100 um, with 5 to 10 um halos on the pin faces.
+     - Placement run: density of each channel and the output register's distance to the east pins, in the
+       placement run record.
+   * - R7
+     - With 12 spots and a front end that scans 16, tag 12 breaks the order every round and no window ever closes.
+     - minor
+     - The front end sends spots 0 to ``NUM_SPOTS`` - 1 only, and a tag at or above ``NUM_SPOTS`` is an order break.
+     - ``order`` sends a tag at or above ``NUM_SPOTS`` and expects ``SEQ_ERR`` and an abandoned window.
+   * - R8
+     - A core reset during a table write. A reset flop on a macro's address or enable that clears inside the macro's
+       setup window can write a wrong entry.
+     - minor
+     - Macro input registers and enables take a synchronous reset only. The interface page lists the outcome of a
+       commit that meets a reset.
+     - ``reset_core`` asserts the core reset in each cycle of a coefficient write. No other entry changes, and the
+       entry is whole old or whole new.
+   * - C1
+     - A core reset that asserts just before the falling edge clears the rising-edge request registers one by one, so
+       the falling-edge registers can take a write enable of 1 with an address already partly cleared, and write
+       another entry. Static timing doesn't check reset assertion against the clock, and zero-delay simulation
+       clears all bits together.
+     - serious
+     - The core reset asserts and releases through two ``clk_core`` stages, so every core register clears just after
+       one rising edge, half a period ahead of the falling-edge registers. That path is timed like any other. The two
+       cycles are part of the minimum reset length.
+     - ``reset_core`` as for R8. Flow runs time the path from the reset synchronizer to the falling-edge registers.
+   * - C2
+     - A gap in the samples breaks the 4-cycle spacing. With spot 0 of the last round 100 cycles early and spots 1 to
+       15 at the full rate, a calibrator that starts when spot 0's quotient is ready gets spot 1's quotient about 16
+       cycles later.
+     - serious
+     - The calibrator's schedule counts from the window's last sample, at a fixed delay that leaves every spot's
+       quotient in the queue in time at any sample spacing.
+     - ``adc_gaps`` sends spot 0 early in the last round and requires results at ``w + 32 + 4k``.
+   * - C3
+     - The write of coefficient 4 commits whatever the single staging register holds. Correcting only coefficient 4
+       of entry 9 after loading entry 8 commits entry 8's coefficients 0 to 3 into entry 9. A core reset between the
+       writes of coefficients 3 and 4 commits zeros.
+     - serious
+     - The staging register keeps its entry number and a written flag for each of coefficients 0 to 3. A coefficient
+       4 write without all four flags for its entry changes nothing and ends with ``apb_pslverr``.
+     - ``tables`` writes a lone coefficient 4 to another entry and after a staged entry, and ``reset_core`` resets
+       between the writes of coefficients 3 and 4.
+
+The reviewers found these sound: the macro area of 0.498 mm\ :sup:`2`, the macro column height, the pins per edge
+(37, 97, 98 and 103), the 14-bit APB map, the 38-bit accumulators and 39-bit sum, the spot queue's peak of 12
+entries, the memory port sharing in steady state, the cell filter, the sine table access rule, the input port
+budgets, the two-cycle macro read and the accumulator loop near 5.3 ns with a parallel-prefix adder.

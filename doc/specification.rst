@@ -1,0 +1,256 @@
+Beetlehead-LSP specification
+============================
+
+Beetlehead-LSP is the height processor of a level-sensor ASIC. It demodulates the photodiode samples of up to sixteen
+measurement spots, turns the two channel amplitudes of each spot into a normalized ratio, calibrates that ratio into a
+height with a polynomial for each spot and height segment, and tags each result with the stage position at the
+centroid of its measurement window. It is one flat block, ``beetlehead_lsp``, on IHP SG13G2, closed at 133 MHz on the
+restricted cell set. What you see at the ports and registers is in the Beetlehead-LSP interface. This page gives the
+arithmetic, the pipeline, the memories, the clocking and the floorplan.
+
+Operation
+---------
+
+The ADC front end delivers one spot's pair of samples in each valid cycle, spots in ascending cyclic order. For each
+sample the intake looks up a reference in the sine table and the demodulator multiplies both samples by it and adds
+the products into the spot's two accumulator words. At a spot's last sample of a window the two sums leave the
+accumulators for the normalizer, which forms difference over sum. The quotients wait in the spot queue until the
+window has closed. The calibrator then evaluates one polynomial for each spot, one spot every four cycles, and the
+result buffer adds the stage height, attaches the position and status, and queues the result for the port.
+
+Meanwhile the position unit writes every encoder sample into the delay line. When a window closes it interpolates the
+stage position at the window's centroid time, and that position serves all spots of the window.
+
+Arithmetic
+----------
+
+All values are two's complement integers. ``floor`` rounds toward minus infinity, and ``sat(v, n)`` clips ``v`` to the
+range of an ``n``-bit signed number. The Python reference model in ``model/`` computes exactly this.
+
+Demodulation
+~~~~~~~~~~~~
+
+For spot ``s`` and sample ``i`` of a window (``i`` = 0 to ``N`` - 1), with samples ``a_i`` and ``b_i``::
+
+    r_i = SINE[(PHASE[s] + i * STEP) mod 256]
+    A   = sum of a_i * r_i          (38 bits, exact)
+    B   = sum of b_i * r_i
+
+Normalization
+~~~~~~~~~~~~~
+
+::
+
+    S = A + B,  D = A - B                      (39 bits)
+    low when S <= LOW_LIMIT                    (LOW_LIMIT unsigned)
+    low:            q = 0
+    M = |D| >= 2S:  q = sign(D) * (2^19 - 1), saturated
+    otherwise:
+        k  = 37 - floor(log2 S)                (S * 2^k lies in [2^37, 2^38))
+        Sn = floor(S * 2^k / 2^14)             (24 bits)
+        Mn = floor(M * 2^k / 2^14)             (25 bits)
+        Q  = floor(Mn * 2^18 / Sn)
+        Q  > 2^19 - 1:  Q = 2^19 - 1, saturated
+        q  = -Q when D < 0, else Q             (20 bits, q / 2^18 is about D / S)
+
+Calibration
+~~~~~~~~~~~
+
+The segment is ``q[19:16]``, bits 19 to 16 of the 20-bit quotient, and the coefficient entry is ``16 * spot + segment``.
+With its coefficients ``c0`` to ``c4`` (24 bits each), Horner's rule runs four multiply-add steps::
+
+    h = c4
+    for k = 3, 2, 1, 0:   h = sat(floor(h * q / 2^18) + c_k, 24)
+    height = sat(h + Z - ZREF, 24)
+
+where ``Z`` is the interpolated Z, or 0 when the position is invalid. ``status.sat`` is set when the quotient, any
+Horner step or the height saturated.
+
+Position
+~~~~~~~~
+
+A free-running 16-bit cycle counter stamps each ADC and encoder sample as it is registered at the port. Let
+``t_first`` and ``t_last`` be the stamps of the window's first and last samples, and take the delay line as it was
+after the encoder samples up to and including the edge of the window's last sample: ``e_last`` is the stamp of the
+newest sample, and ``run`` the number of samples in its regular run (saturating at 255, and 0 when there has been no
+sample since the core reset). In half cycles::
+
+    d  = (2 * e_last - t_first - t_last + 2 * OFFSET) mod 2^17, read as a signed 17-bit number
+    valid when run >= 1, d >= 0 and m < run, where m = ceil(d / 32)
+    f  = 32 * m - d                            (0 to 31)
+    P0 = the sample m before the newest        (m = 0 is the newest)
+    P1 = the sample m - 1 before the newest, or P0 when f = 0
+    position = P0 + floor((P1 - P0) * f / 32)  (each axis, P1 - P0 in 33 bits)
+
+Interpolation therefore happens between the two encoder samples around the centroid ``(t_first + t_last) / 2 -
+OFFSET``. When the position is invalid, ``x``, ``y`` and ``Z`` are 0.
+
+Pipeline
+--------
+
+The table gives each stage's edge, counted from the edge at which the sample is taken at the port (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - unit
+     - edges
+     - work
+   * - ``lsp_intake``
+     - 0 to 4
+     - input register and order check, sine address, table read (two cycles), reference aligned with the samples
+   * - ``lsp_demodulator``
+     - 5 to 7
+     - two 16 x 16 multipliers in two stages, then the one-cycle read-add-write of the accumulator word. The first sample
+       of a window loads the product instead of adding it
+   * - ``lsp_normalizer``
+     - 8 to 21
+     - sum and difference, low-signal and saturation tests, leading-zero count, shift, ten divider stages of two
+       quotient bits, sign
+   * - ``lsp_spot_queue``
+     - 22
+     - 16 entries of quotient, spot, flags and window number
+
+Every sample carries a 3-bit window number. A window that is abandoned is marked dead, and the queue drops the
+entries of a dead window at its head. A window's numbers are reused only eight windows later, long after its entries
+have left.
+
+The calibrator's schedule counts from the window's last sample, edge ``w``. It starts the window's spots in pairs,
+spot ``2j`` at edge ``w + T0 + 8j`` and spot ``2j + 1`` one edge later, where ``T0`` is a constant chosen so that the
+quotient of each spot is in the queue by then, at any sample spacing. With at least 12 spots, the quotient of spot
+``k`` is queued by edge ``w + 11 + k`` at the latest, because its last sample came at least ``NUM_SPOTS - 1 - k``
+samples before the window's last one. Each spot reads its coefficient entry (three edges), then runs four
+multiply-add steps of two cycles each, interleaved with the other spot of its pair. The pairs finish one cycle apart,
+so a holding register releases the results to the result buffer on a fixed 4-cycle cadence. Spot ``k`` is written into
+the buffer at edge ``w + 28 + 4k``, and the first at edge ``w + 28`` meets the limit of 44. The result buffer adds
+``Z - ZREF`` in the cycle before the write.
+
+The position unit starts when the window closes. It reads the two delay-line entries around the centroid, with
+encoder writes taking priority, and has the interpolated position registered by edge ``w + 16``, ahead of the first
+result. The position register holds until the next window's position, which is at least 96 cycles later.
+
+Throughput
+~~~~~~~~~~
+
+The input sets the rate. At ``N`` = 8 and 16 spots a window lasts 128 cycles and the calibrator needs 64 of them. With
+12 spots a window lasts 96 cycles and the calibrator needs 48. The queue holds at most 12 entries of one window, since
+spot ``k``'s quotient arrives ``k`` edges after spot 0's at the full rate and leaves about ``4k`` edges after it.
+
+Timing inside the cycle
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulator update is the known one-cycle loop. The word's value is read through a 16-way selection of two-input
+multiplexers, added to the product by a 38-bit parallel-prefix adder and written into the clock-gated word. It is
+estimated near 5.3 ns at the slow corner. The multipliers, the Horner multiply (split into two partial products in its
+first cycle) and the divider stages (two quotient bits each) are built to stay under 6 ns.
+
+Memories
+--------
+
+All seven memories are single-port IHP macros behind the wrappers ``lsp_sram_256x16``, ``lsp_sram_256x48`` and
+``lsp_sram_256x64``. A wrapper ties the BIST pins inactive and ``A_DLY`` to 1, launches every macro input from a
+register on the falling edge of ``clk_core``, and captures ``A_DOUT`` in a register at the next rising edge after the
+macro's edge. A request registered at edge ``n`` gives its read data at edge ``n + 2``.
+
+The macros need up to 1.1 ns of hold on their inputs at the slow corner, and the cell set has no delay cells, so the
+falling-edge launch gives the half period of hold margin that a rising-edge launch would need buffers for. The
+falling-edge registers sit behind ``lsp_clock_inverter``, one ``sg13g2_inv_4`` for each wrapper, and take a synchronous
+reset only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - content
+     - port sharing
+   * - ``u_sine``
+     - 256 x 16
+     - sine table
+     - intake reads at every sample. APB only while ``ENABLE`` is low
+   * - ``u_coef0``, ``u_coef1``
+     - 256 x 64
+     - coefficient entry of 120 bits (c0 to c4)
+     - calibrator reads first, APB commits and reads use free cycles
+   * - ``u_delay0``, ``u_delay1``
+     - 256 x 48
+     - delay line, X, Y and Z of one encoder sample
+     - encoder writes first, position reads use free cycles
+   * - ``u_result0``, ``u_result1``
+     - 256 x 48
+     - result buffer
+     - result writes first, reads refill the output stage
+
+Clocks, resets and crossings
+----------------------------
+
+``clk_core`` (7.5 ns) and ``pclk`` (20 ns) are asynchronous. All configuration lives in the core domain. The crossings
+are the APB bridge's request into the core and acknowledge back, each through a two-stage synchronizer
+(``lsp_sync``), the held address, write data, read data and error, which only change while the handshake keeps them
+stable, and the core's reset state, synchronized into ``pclk``.
+
+``lsp_reset_sync`` serves both resets. For ``rst_core_n`` it delays assertion and release by two ``clk_core`` cycles,
+so that the whole core is cleared at one clock edge and no register that feeds a memory input can clear part of a
+request ahead of the falling-edge registers. For ``presetn`` it asserts at once and releases after two ``pclk``
+cycles. With ``scan_mode`` high both pass the raw port. ``scan_en`` is the test enable of every clock gate
+(``lsp_clock_gate``, an ``sg13g2_slgcp_1``).
+
+Floorplan
+---------
+
+The instance area is about 0.50 mm\ :sup:`2` of macros. The outline follows from the first synthesis at 52% starting
+utilization, cells and macros over the core, with a core 1.4 times as wide as it is high. The flow prints the figures
+and the run record for the floorplan gives them.
+
+The macros can't turn, and their pins are all on one long edge, so each pair faces its partner across a channel that
+holds the capture and launch registers: the upper macro in R0 and the lower one in MX. The channels are 100 um for the
+delay line and coefficient pairs and 140 um for the result pair, which also holds the output stage. Halos are 5 to 10
+um on the pin faces and 20 um elsewhere, and the gaps between the pairs carry placement blockages so that the channel
+mouths stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - place
+   * - delay line pair
+     - north-east corner, with the encoder pins on the north edge just west of it
+   * - result pair
+     - east edge, middle, with the result pins on the east edge level with its channel
+   * - coefficient pair
+     - south-east corner, its channel opening west toward the calibrator
+   * - sine table
+     - south edge east of the ADC pins, in MX with its pins up
+   * - intake, demodulator, accumulator file
+     - south and centre, between the ADC pins and the divider
+   * - divider, queue, calibrator
+     - centre and south-east, ending at the coefficient channel
+   * - position unit, result assembly
+     - west ends of the delay line and result channels
+   * - APB bridge and registers
+     - west edge, middle
+
+Signals use Metal1 to Metal5. The supply grid uses Metal1 rails, Metal5 straps across the macros to their Metal4
+supply pins, TopMetal1 straps upright and TopMetal2 straps across, which are the block's supply pins. TopMetal2 lines
+wider than 5 um are kept 5 um apart. The static drop limit is 3% per rail.
+
+Clocking
+--------
+
+The clock enters at the south-west corner. The tree uses only ``sg13g2_buf_4``, ``buf_8``, ``buf_16`` and
+``sg13g2_inv_4``, ``inv_8``, ``inv_16``, with at most 8 sinks a driver, and a ``buf_16`` trunk toward the east macro
+column. The limits are an insertion delay of 2.7 ns and a skew of 0.6 ns from the port, macro clock pins included.
+
+Cell set and test
+-----------------
+
+A build-time script writes the restricted Liberty and LEF from the installed kit. It removes the AND-OR and OR-AND
+cells, ``sg13g2_mux4_1``, the delay cells, and the weakest drive of every function that has a stronger one, except
+inverters, buffers, ``nand2`` and ``nor2``. Flip-flops are therefore drive 2 only. A check after every stage shows
+that no removed cell is in the netlist or database.
+
+Full scan uses 8 chains whose lengths differ by at most one, ordered by placement, with a lockup latch wherever a chain
+passes between ``pclk`` and ``clk_core`` registers. No chain ends on a synchronizer's first stage, and the falling-edge
+registers at the macro inputs sit at the head of their chains. In ``shift`` mode both clock ports carry the same 25
+MHz scan clock.
