@@ -108,7 +108,9 @@ class Position:
 
 def interpolate(history, run, newest_stamp, first_stamp, last_stamp, offset):
     """Position at a window's centroid from the delay line (history, newest last)."""
-    d = to_signed(2 * newest_stamp - first_stamp - last_stamp + 2 * offset, 17)
+    newest_to_last = to_signed((newest_stamp - last_stamp) & 0xFFFF, 16)
+    span = (last_stamp - first_stamp) & 0xFFFF
+    d = 2 * newest_to_last + span + 2 * offset
     m = -(-d // 32)
     if run < 1 or d < 0 or m >= run:
         return Position(d=d, m=m, run=run)
@@ -294,7 +296,7 @@ class Core:
     def _take_encoder(self, index, x, y, z):
         if self.newest_cycle is None:
             self.run = 1
-        elif index - self.newest_cycle == ENCODER_PERIOD:
+        elif (index - self.newest_cycle) & STAMP_MASK == ENCODER_PERIOD:
             self.run = min(self.run + 1, RUN_LIMIT)
         else:
             self.run = 1

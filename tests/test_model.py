@@ -130,6 +130,12 @@ def test_interpolation_across_the_full_range():
     assert (result.x, result.y) == (-1, -1)
 
 
+def test_stamp_counter_wraps_inside_the_window():
+    # first 65500, last 50 and newest 100 across the wrap: d = 100 + 86 = 186, as without the wrap
+    result = position(65500, 50, newest=100 + 0, history=HISTORY * 3, run=9)
+    assert (result.d, result.m, result.f, result.valid) == (2 * 50 + 86, 6, 6, True)
+
+
 def test_invalid_for_negative_d():
     result = position(50, 151)
     assert result.d == -1
