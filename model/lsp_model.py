@@ -10,7 +10,7 @@ from collections import deque
 from dataclasses import dataclass, field
 from pathlib import Path
 
-SPOTS_DEFAULT = 16
+SPOTS_DEFAULT = 12
 SPOTS_MIN = 12
 SPOTS_MAX = 16
 

@@ -1,7 +1,7 @@
 // Beetlehead-LSP height processor
 
 module beetlehead_lsp #(
-    parameter int NUM_SPOTS = 16
+    parameter int NUM_SPOTS = 12
 ) (
     input  logic        clk_core,
     input  logic        rst_core_n,
