@@ -307,6 +307,15 @@ def windows(name, window, step, offset, count, order_break, short_rate, encoder_
 # Corner cases with exact sums
 
 EXTREME_SUMS = (
+    # Exact quotients 2^18 + 2^b for b = 2 to 5, whose divider stages meet a remainder equal to the divisor
+    (2**30 + 2**13, -(2**13)),
+    (-(2**14), 2**30 + 2**14),
+    (2**30 + 2**15, -(2**15)),
+    (-(2**16), 2**30 + 2**16),
+    (2**30 + 2**14, -(2**14)),
+    (-(2**13), 2**30 + 2**13),
+    (2**30 + 2**16, -(2**16)),
+    (-(2**15), 2**30 + 2**15),
     (0, 0),
     (600, 400),
     (601, 400),
@@ -329,6 +338,15 @@ EXTREME_SUMS = (
     (-2000, 7000),
     (1001, 0),
     (1 << 32, 1 << 32),
+    # The same just above and below, so that a carry from a middle bit runs through the rest
+    (2**30 + 2**13 + 2**9, -(2**13)),
+    (2**30 + 2**14 + 2**11, -(2**14)),
+    (2**30 + 2**15 + 2**8, -(2**15)),
+    (2**30 + 2**16 + 2**12, -(2**16)),
+    (2**30 + 2**13 - 2**9, -(2**13)),
+    (2**30 + 2**14 - 2**11, -(2**14)),
+    (2**30 + 2**15 - 2**8, -(2**15)),
+    (2**30 + 2**16 - 2**12, -(2**16)),
 )
 
 EXTREME_REFERENCES = [32767] * SPOTS
@@ -373,7 +391,7 @@ def exact_samples(reference, sum_a, sum_b, length):
 
 def extremes():
     stimulus = Stimulus("model_extremes", f"model_extremes: NUM_SPOTS {SPOTS}, WINDOW 8, exact sums and position corners",
-                        21, True)
+                        23, True)
     rng = stimulus.rng
     window = 8
     offset = 5
