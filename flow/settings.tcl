@@ -1,0 +1,105 @@
+# Beetlehead-LSP flow settings
+
+# Design and folders
+set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set kit_dir build/kit
+set thread_count 4
+
+# Kit
+set pdk_dir $::env(PDK_ROOT)/ihp-sg13g2
+set tech_lef $pdk_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell.lef
+set sram_dir $pdk_dir/libs.ref/sg13g2_sram
+set sram_masters {
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set site CoreSite
+
+# Synthesis
+# Map for a shorter cycle than clk_core's 7.5 ns: ABC's estimate leaves out wires, the scan mux and the derates.
+set abc_delay_ps 5000
+set adder_architecture han-carlson
+set abc_driver sg13g2_buf_4
+set abc_load_ff 15
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set assign_buffer {sg13g2_buf_2 A X}
+
+# Timing in the back end
+set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+set timing_corner slow
+# Wire resistance (kohm/um) and capacitance (pF/um) for estimates, from the OpenROAD platform's correlation
+set signal_rc {2.07259E-03 1.73072E-04}
+set clock_rc {2.48603E-03 1.44812E-04}
+
+# Floorplan
+set utilization 0.52
+set aspect_ratio 1.4
+# Fix the core as {width height} in um at RTL freeze; while empty, the floorplan sizes it from synthesis.
+set frozen_core {}
+set die_margin 10.08
+set channel_delay 100
+set channel_result 140
+set channel_coef 100
+set halo_pin_face 10
+set halo_other 20
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Macro placement by instance
+set macro_column {
+    u_delay0  upper delay
+    u_delay1  lower delay
+    u_result0 upper result
+    u_result1 lower result
+    u_coef0   upper coef
+    u_coef1   lower coef
+}
+set sine_instance u_sine
+set sine_offset_um 40
+
+# Pins by edge
+set adc_pins_fraction 0.22
+set enc_pins_span_um 400
+set apb_pins_band {0.40 0.75}
+set scan_pins_band {0.08 0.30}
+
+# Scan
+set scan_chain_count 8
+set scan_clock_mixing clock_mix
+
+# Power grid
+set rail_width 0.44
+set tm1_width 4.0
+set tm1_pitch 75.6
+set tm1_spacing 6.0
+set tm1_offset 12.0
+# Keep TopMetal2 straps at most 5 um wide or at least 5 um apart: wider lines side by side for over 50 um need 5 um.
+set tm2_width 5.0
+set tm2_pitch 75.6
+set tm2_spacing 10.0
+set tm2_offset 12.0
+set sram_m5_width 2.0
+set sram_m5_pitch 25.2
+set sram_m5_spacing 2.0
+set sram_m5_offset 5.0
+set sram_halo 2.0
+set supply_voltage 1.2
+
+# Placement
+set place_density 0.60
+set port_buffer sg13g2_buf_4
+set tie_separation 5
+set place_timing_driven 1
+set place_routability_driven 1
+set layer_adjustment 0.3

@@ -1,0 +1,87 @@
+# Beetlehead-LSP synthesis
+
+yosys -import
+source flow/settings.tcl
+
+# Read the file list
+set design [exec python3 -c {import json, sys; d = json.load(open(sys.argv[1])); print(d["top"]); print(" ".join(d["files"]))} $design_json]
+set top [lindex [split $design \n] 0]
+set files [lindex [split $design \n] 1]
+set liberty $kit_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+puts "synth: top $top, [llength $files] files from $design_json"
+
+# Load kit cells and macros as black boxes
+read_liberty -lib $liberty
+foreach master $sram_masters {
+    read_liberty -lib $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+
+# Elaborate
+read_slang {*}$files --top $top --threads $thread_count
+hierarchy -check -top $top
+
+# Drop the assertions, which only the simulator and the proofs read
+chformal -remove
+
+# Synthesize flat, without the quick mapping
+synth -top $top -flatten -booth -noabc -extra-map +/choices/$adder_architecture.v
+opt_clean -purge
+
+# Name each register after its output
+splitnets
+yosys rename -wire t:*DFF*
+
+# Map registers and logic to the restricted slow library
+dfflibmap -liberty $liberty
+opt
+set constraints $build_dir/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell $abc_driver"
+puts $handle "set_load [expr {$abc_load_ff / 1000.0}]"
+close $handle
+abc -D $abc_delay_ps -liberty $liberty -constr $constraints
+opt_clean -purge
+
+# Tie constants and buffer plain assignments
+setundef -zero
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+splitnets -ports
+insbuf -buf {*}$assign_buffer
+opt_clean -purge
+check -assert -noinit
+
+# Write the netlist
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
+
+# Report cells with and without buffers
+set stat_libraries [list -liberty $liberty]
+foreach master $sram_masters {
+    lappend stat_libraries -liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+tee -q -o $build_dir/synth_stat.json stat -json {*}$stat_libraries
+tee -q -o $build_dir/synth_stat.txt stat {*}$stat_libraries
+set stat [read [open $build_dir/synth_stat.json]]
+regexp {"design":.*?"num_cells_by_type":\s*\{([^\}]*)\}} $stat -> by_type
+regexp {"design":.*?"area":\s*([0-9.]+),} $stat -> area
+set total 0
+set buffers 0
+set ties 0
+set flops 0
+foreach {cell count} [regsub -all {[",:]} $by_type " "] {
+    incr total $count
+    if {[string match sg13g2_buf_* $cell]} { incr buffers $count }
+    if {[string match sg13g2_tie* $cell]} { incr ties $count }
+    if {[regexp {^sg13g2_s?df} $cell]} { incr flops $count }
+}
+set report [open $build_dir/synth_cells.txt w]
+foreach {label value} [list \
+    "cells" $total \
+    "buffers" $buffers \
+    "ties" $ties \
+    "cells without buffers and ties" [expr {$total - $buffers - $ties}] \
+    "flip-flops" $flops \
+    "area um2 (cells and macros)" $area] {
+    puts $report [format "%-34s %s" $label $value]
+    puts [format "synth: %-34s %s" $label $value]
+}
+close $report
