@@ -17,10 +17,16 @@ COMMON := flow/common.tcl flow/settings.tcl
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: help kit synth floorplan scan pdn place place_detail ir check-floorplan ci-flow test-flow clean-flow
+.PHONY: help ci bench kit synth floorplan scan pdn place place_detail ir check-floorplan ci-flow test-flow clean-flow
 
 help: ## list the targets
 	@grep -E '^[a-z_-]+:.*## ' $(MAKEFILE_LIST) | sed -E 's/^([a-z_-]+):.*## /  \1\t/' | expand -t 20
+
+ci: ## the test command of CI: model, bench, coverage, mutants, flow through placement, early sign-off
+	tests/run_ci.sh
+
+bench: ## run the bench on the RTL through signoff
+	signoff run signoff/beetlehead_lsp.toml --only lock,design,bench --out build/signoff/bench
 
 kit: ## write the restricted Liberty, LEF and removed-cell list to build/kit
 	@$(STAGE) kit $(KIT)/removed_cells.txt flow/restrict_cells.py \

@@ -120,7 +120,8 @@ next sample tagged 0.
 While ``CTRL.ENABLE`` is low, samples are ignored. A window starts at the first sample tagged 0 after ``ENABLE`` is set.
 A sample whose tag is not the one expected, or is ``NUM_SPOTS`` or higher, breaks the order. The open window is then
 abandoned, ``STATUS.SEQ_ERR`` is set, the breaking sample is dropped, and the intake waits for the next sample tagged 0.
-Clearing ``ENABLE`` abandons the open window in the same way, without setting ``SEQ_ERR``. No result of an abandoned
+Clearing ``ENABLE`` abandons the open window in the same way, without setting ``SEQ_ERR``. While no window is
+open, samples with other tags are dropped and don't set ``SEQ_ERR``. No result of an abandoned
 window is ever delivered, and it has no effect on later windows.
 
 Encoder input
@@ -210,8 +211,8 @@ Register map
      - ``WINDOW``
      - RW
      - 8
-     - bits 6:0, samples of each spot in a window, 8 to 64. A write of another value ends with ``apb_pslverr`` and
-       changes nothing
+     - bits 6:0, samples of each spot in a window, 8 to 64. A write whose bits 6:0 hold another value ends with
+       ``apb_pslverr`` and changes nothing
    * - 0x0008
      - ``STEP``
      - RW
@@ -258,9 +259,11 @@ Register map
      - ``COEF[e][k]``
      - RW
      - none
-     - bits 23:0, coefficient ``k`` (0 to 4) of entry ``e`` = 16 x spot + segment, two's complement
+     - bits 23:0, coefficient ``k`` (0 to 4) of entry ``e`` = 16 x spot + segment, two's complement. All 256
+       entries exist, whatever ``NUM_SPOTS`` is
 
-Every other address, and a write to ``INFO``, ends with ``apb_pslverr`` and has no effect. Unused bits read as zero.
+Every other address, and a write to ``INFO``, ends with ``apb_pslverr`` and has no effect. Unused bits read as zero
+and are ignored when written.
 
 The sine address of spot ``s`` at its sample ``i`` of a window (``i`` from 0) is ``PHASE[s] + i x STEP``, modulo 256,
 with the values of ``PHASE[s]`` and ``STEP`` when the sample arrives.
@@ -272,7 +275,8 @@ A coefficient entry changes only as a whole. Writes of coefficients 0 to 3 go in
 the entry number and a written flag for each of the four. A write to an entry other than the staged one first clears
 the flags and takes the new entry number. The write of coefficient 4 commits the staged coefficients 0 to 3 and the new
 coefficient 4 to the table, in one cycle within 4 cycles, if the staged entry is the same and all four flags are set,
-and then clears the flags. Otherwise it changes nothing and ends with ``apb_pslverr``. A core reset clears the flags. To
+and then clears the flags. Otherwise it changes nothing, the staging register included, and ends with ``apb_pslverr``. A core reset clears the
+flags. To
 change one coefficient, you write all five. A read returns the committed table, never the staging register.
 
 Where requests meet

@@ -42,7 +42,7 @@ Normalization
 ::
 
     S = A + B,  D = A - B                      (39 bits)
-    low when S <= LOW_LIMIT                    (LOW_LIMIT unsigned)
+    low when S <= LOW_LIMIT                    (S signed, LOW_LIMIT unsigned, so S <= 0 is always low)
     low:            q = 0
     M = |D| >= 2S:  q = sign(D) * (2^19 - 1), saturated
     otherwise:
@@ -63,7 +63,8 @@ With its coefficients ``c0`` to ``c4`` (24 bits each), Horner's rule runs four m
     for k = 3, 2, 1, 0:   h = sat(floor(h * q / 2^18) + c_k, 24)
     height = sat(h + Z - ZREF, 24)
 
-where ``Z`` is the interpolated Z, or 0 when the position is invalid. ``status.sat`` is set when the quotient, any
+where ``Z`` is the interpolated Z, or 0 when the position is invalid, and the sum is exact before it is
+saturated. ``status.sat`` is set when the quotient, any
 Horner step or the height saturated.
 
 Position
@@ -75,15 +76,17 @@ after the encoder samples up to and including the edge of the window's last samp
 newest sample, and ``run`` the number of samples in its regular run (saturating at 255, and 0 when there has been no
 sample since the core reset). In half cycles::
 
-    d  = (2 * e_last - t_first - t_last + 2 * OFFSET) mod 2^17, read as a signed 17-bit number
+    d  = 2 * s16(e_last - t_last) + u16(t_last - t_first) + 2 * OFFSET
     valid when run >= 1, d >= 0 and m < run, where m = ceil(d / 32)
     f  = 32 * m - d                            (0 to 31)
     P0 = the sample m before the newest        (m = 0 is the newest)
     P1 = the sample m - 1 before the newest, or P0 when f = 0
     position = P0 + floor((P1 - P0) * f / 32)  (each axis, P1 - P0 in 33 bits)
 
-Interpolation therefore happens between the two encoder samples around the centroid ``(t_first + t_last) / 2 -
-OFFSET``. When the position is invalid, ``x``, ``y`` and ``Z`` are 0.
+where ``u16`` reads a stamp difference modulo 2^16 as an unsigned number and ``s16`` as a signed one, so the
+counter may wrap anywhere in a window. Interpolation therefore happens between the two encoder samples around the
+centroid ``(t_first + t_last) / 2 - OFFSET``. When the position is invalid, ``x``, ``y`` and ``Z`` are 0. A sample
+continues the regular run when its stamp is exactly 16 more than the one before, modulo 2^16.
 
 Pipeline
 --------
@@ -199,9 +202,11 @@ cycles. With ``scan_mode`` high both pass the raw port. ``scan_en`` is the test 
 Floorplan
 ---------
 
-The instance area is about 0.50 mm\ :sup:`2` of macros. The outline follows from the first synthesis at 52% starting
-utilization, cells and macros over the core, with a core 1.4 times as wide as it is high. The flow prints the figures
-and the run record for the floorplan gives them.
+The block is built with ``NUM_SPOTS`` = 12, the spot count that comes nearest the planned cell count (see the run
+record of the first placement). The first synthesis at 12 spots gave 549,460 um\ :sup:`2` of cells, and the seven
+macros take 497,888 um\ :sup:`2`. At 52% starting utilization, cells and macros over the core, the core area is
+1,047,348 / 0.52 = 2,014,130 um\ :sup:`2`. A core 1.4 times as wide as it is high is then 1679 um by 1199 um, which
+the rows and sites round to 1677.60 um by 1198.26 um (52.1%). The die adds about 10 um on each side, rounded to sites and rows.
 
 The macros can't turn, and their pins are all on one long edge, so each pair faces its partner across a channel that
 holds the capture and launch registers: the upper macro in R0 and the lower one in MX. The channels are 100 um for the

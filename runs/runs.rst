@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+and the specification's uncertainties. Before the clock tree it uses ideal clocks and estimated wires, so it is an
+estimate. Area is the standard-cell area without the macros (0.498 mm\ :sup:`2`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area (mm\ :sup:`2`)
+   * - first placement, 16 spots
+     - 492e11f
+     - detailed placement
+     - -2.25
+     - -758
+     - 0.275
+     - not routed
+     - not routed
+     - 35,437
+     - 0.723
+   * - first placement, 12 spots
+     - ca28c97
+     - detailed placement
+     - -1.55
+     - -255
+     - 0.275
+     - not routed
+     - not routed
+     - 40,175
+     - 0.733
+
+The records beside this page give the cause and the fix of each run that decided something.

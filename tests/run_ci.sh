@@ -1,0 +1,45 @@
+#!/bin/bash
+# Beetlehead-LSP continuous integration
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "ci: ${name}: $*"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: ${name}: PASS"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: ${name}: FAIL"
+    fi
+}
+
+# Check the reference model
+step model python3 -m pytest -q tests/test_model.py
+
+# Check the bench, coverage and mutants on the RTL
+step function signoff run signoff/beetlehead_lsp.toml --only lock,design,bench,coverage,mutants -j 8 \
+    --out build/signoff/ci-function
+
+# Run the flow through placement with its own checks
+step flow make ci-flow
+
+# Show each flow check failing on its bad input
+step flow-checks make test-flow
+
+# Hold the placed design's constraints to the limits
+step early signoff run signoff/beetlehead_lsp.toml --early build/flow/place.odb --out build/signoff/ci-early
+
+if ((failed > 0)); then
+    echo "ci: failed steps: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+((failed == 0))
