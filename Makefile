@@ -73,3 +73,11 @@ test-flow: place ## show each flow check failing on its bad input in tests/cases
 
 clean-flow: ## remove build/flow and build/kit
 	rm -rf $(FLOW) $(KIT)
+
+.PHONY: checks test-checks
+
+checks: ## run the project's own sign-off scripts on the final layout
+	flow/checks/run_all.sh
+
+test-checks: ## show each sign-off script failing on its bad input in tests/cases
+	flow/checks/test_all.sh

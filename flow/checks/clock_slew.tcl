@@ -1,0 +1,243 @@
+# Clock-path slew against the SDC's limit
+
+source flow/settings.tcl
+
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/final.odb"}]
+set parasitics [expr {[info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : "extract"}]
+set work [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "build/checks/clock_slew"}]
+set sdc_files [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : [lsort [glob -nocomplain constraints/*.sdc]]}]
+set corners {slow typ fast}
+file mkdir $work
+
+proc finish {ok message} {
+    puts "clock_slew: [expr {$ok ? "PASS" : "FAIL"}] $message"
+    exit [expr {!$ok}]
+}
+
+# Count the clock-path limits written in an SDC file and the files it sources
+proc count_limits {path} {
+    set text [string map [list "\\\n" " "] [read [open $path]]]
+    set count 0
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {[string match set_max_transition* $line] && [string match {*-clock_path*} $line]} {
+            incr count
+        } elseif {[regexp {^source\s+(\S+)$} $line -> sourced] && [file readable $sourced]} {
+            incr count [count_limits $sourced]
+        }
+    }
+    return $count
+}
+
+# Time each mode that sets a limit, at each corner, in a session of its own
+if {![info exists ::env(CHECK_CORNER)]} {
+    if {![llength $sdc_files]} {
+        finish 0 "no SDC files found"
+    }
+    set modes {}
+    foreach sdc $sdc_files {
+        if {![file readable $sdc]} {
+            finish 0 "$sdc is missing"
+        }
+        set count [count_limits $sdc]
+        puts "clock_slew: $sdc sets $count clock-path transition limits"
+        if {$count} {
+            lappend modes $sdc
+        }
+    }
+    if {![llength $modes]} {
+        finish 1 "no SDC sets set_max_transition -clock_path, so there is no clock-path limit to measure"
+    }
+    if {![file readable $database]} {
+        finish 0 "database $database is missing"
+    }
+    if {$parasitics ni {extract placement}} {
+        finish 0 "CHECK_PARASITICS is '$parasitics', not extract or placement"
+    }
+    puts "clock_slew: $database, parasitics by $parasitics"
+    set failed {}
+    foreach sdc $modes {
+        set mode [file rootname [file tail $sdc]]
+        foreach corner $corners {
+            set result_file $work/$mode.$corner.result
+            file delete $result_file
+            set status [catch {
+                exec env CHECK_CORNER=$corner CHECK_MODE_SDC=$sdc openroad -no_init -no_splash -threads $thread_count \
+                    -exit [info script] > $work/$mode.$corner.log 2>@1
+            }]
+            set result [expr {[file readable $result_file] ? [string trim [read [open $result_file]]] : ""}]
+            if {$result eq ""} {
+                set result "no result, see $work/$mode.$corner.log"
+            }
+            puts "clock_slew: $mode $corner: $result"
+            if {$status || ![string match "within limits*" $result]} {
+                lappend failed $mode/$corner
+            }
+        }
+    }
+    if {$parasitics ne "extract"} {
+        puts "clock_slew: note: placement estimates, not extracted parasitics"
+    }
+    if {[llength $failed]} {
+        finish 0 "clock-path slew over its limit or not measured in: $failed"
+    }
+    finish 1 "clock-path slew within the SDC's limits in every mode and corner"
+}
+
+# Load the corner
+set corner $::env(CHECK_CORNER)
+set sdc $::env(CHECK_MODE_SDC)
+set mode [file rootname [file tail $sdc]]
+set result_file $work/$mode.$corner.result
+proc result {ok text} {
+    global result_file
+    set handle [open $result_file w]
+    puts $handle $text
+    close $handle
+    exit [expr {!$ok}]
+}
+read_db $database
+read_liberty $pdk_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+foreach master $sram_masters {
+    read_liberty $sram_dir/lib/${master}_[dict get $sram_corners $corner].lib
+}
+
+# Record every clock-path limit as the SDC sets it
+set clock_limits {}
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+    global clock_limits
+    if {"-clock_path" in $args} {
+        lappend clock_limits $args
+    }
+    uplevel 1 [list sdc_set_max_transition {*}$args]
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+if {[llength $clock_limits] != [count_limits $sdc]} {
+    result 0 "$sdc has [count_limits $sdc] clock-path limits, but the timer saw [llength $clock_limits]"
+}
+
+# Annotate the parasitics
+# Extract with the kit's OpenRCX rules, maximum RC at the slow corner and minimum at the fast one, and keep the
+# SPEF for the next run on the same database.
+if {$parasitics eq "extract"} {
+    set spef $work/$corner.spef
+    set stamp "[file normalize $database] [file mtime $database]"
+    set source_file $spef.source
+    if {![file exists $spef] || ![file exists $source_file] || [string trim [read [open $source_file]]] ne $stamp} {
+        define_process_corner -ext_model_index 0 X
+        set rc_rules [dict get {slow max typ nom fast min} $corner]
+        extract_parasitics -ext_model_file $pdk_dir/libs.tech/librelane/openrcx/ihp-sg13g2.$rc_rules.magic.rules
+        write_spef $spef
+        set handle [open $source_file w]
+        puts $handle $stamp
+        close $handle
+    }
+    read_spef $spef
+} else {
+    set_wire_rc -signal -resistance [lindex $signal_rc 0] -capacitance [lindex $signal_rc 1]
+    set_wire_rc -clock -resistance [lindex $clock_rc 0] -capacitance [lindex $clock_rc 1]
+    estimate_parasitics -placement
+}
+
+# Walk each limited clock from its sources through buffers, inverters, gates and muxes to the clock pins
+set block [ord::get_db_block]
+array set limit {}
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc tighten {name value} {
+    global limit
+    if {[info exists limit($name)] && $limit($name) <= $value} {
+        return 0
+    }
+    set limit($name) $value
+    return 1
+}
+proc walk {net value} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![tighten [pin_name $iterm] $value]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            switch -glob -- "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]" {
+                sg13g2_buf_*/A - sg13g2_inv_*/A - sg13g2_slgcp_*/CLK - sg13g2_mux2_*/A0 - sg13g2_mux2_*/A1 {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            tighten [pin_name $output] $value
+                            lappend pending [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+set ports {}
+foreach entry $clock_limits {
+    set value ""
+    foreach word $entry {
+        if {[string is double -strict $word]} {
+            set value $word
+        }
+    }
+    if {$value eq ""} {
+        result 0 "no value in set_max_transition $entry"
+    }
+    foreach clock [lindex $entry end] {
+        foreach source [get_property $clock sources] {
+            set name [get_full_name $source]
+            set bterm [$block findBTerm $name]
+            if {$bterm ne "NULL"} {
+                set ports [lsort -unique [concat $ports $name]]
+                set port_limit($name) [expr {[info exists port_limit($name)] ? min($port_limit($name), $value) : $value}]
+                walk [$bterm getNet] $value
+            } else {
+                set iterm [sta::sta_to_db_pin $source]
+                set limit($name) $value
+                walk [$iterm getNet] $value
+            }
+        }
+    }
+}
+
+# Compare each pin's slew with its limit
+set worst_margin 1e9
+set worst_pin ""
+set over 0
+set report [open $work/$mode.$corner.slew.txt w]
+foreach name [concat $ports [array names limit]] {
+    if {[info exists port_limit($name)]} {
+        set pin [sta::find_pin $name]
+        set value $port_limit($name)
+    } else {
+        set pin [sta::find_pin $name]
+        set value $limit($name)
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+        result 0 "pin $name is not in the timing graph"
+    }
+    set slew [get_property $pin slew_max]
+    puts $report [format "%.4f %.4f %s" $slew $value $name]
+    if {$slew > $value} {
+        incr over
+    }
+    if {$value - $slew < $worst_margin} {
+        set worst_margin [expr {$value - $slew}]
+        set worst_pin [format "%s (%.3f ns, limit %.3f)" $name $slew $value]
+    }
+}
+close $report
+set count [expr {[llength $ports] + [array size limit]}]
+puts "clock_slew: $mode $corner: $count clock-path pins, worst $worst_pin"
+if {$count == 0} {
+    result 0 "no clock-path pins found"
+}
+if {$over} {
+    result 0 "over the limit at $over of $count pins, worst $worst_pin"
+}
+result 1 "within limits at $count pins, worst $worst_pin"

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Project sign-off scripts on the final layout
+
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+database=${CHECK_DB:-build/flow/final.odb}
+start_database=${CHECK_START_DB:-build/flow/floorplan.odb}
+gds=${CHECK_GDS:-build/flow/final.gds}
+chains=${CHECK_CHAINS:-build/flow/scan_chains.txt}
+python=${PYTHON_EXE:-python3}
+openroad=(openroad -no_init -no_splash -threads 4 -exit)
+logs=build/checks/logs
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+# Run one script with a time limit and count it
+check() {
+    local name=$1
+    shift
+    echo "checks: $name: $*"
+    timeout 3600 "$@" 2>&1 | tee "$logs/$name.log"
+    local status=${PIPESTATUS[0]}
+    if [[ $status -eq 0 ]] && grep -q "^$name: PASS" "$logs/$name.log"; then
+        passed=$((passed + 1))
+    else
+        [[ $status -eq 124 ]] && echo "checks: $name: timed out"
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+}
+
+check scan_shift python3 flow/checks/scan_shift.py --odb "$database" --chains "$chains"
+check xprop_rtl python3 flow/checks/xprop_rtl.py
+check clock_tree env CHECK_DB="$database" "${openroad[@]}" flow/checks/clock_tree.tcl
+check utilization env CHECK_START_DB="$start_database" CHECK_DB="$database" "${openroad[@]}" flow/checks/utilization.tcl
+check tm2_spacing "$python" flow/checks/tm2_spacing.py --gds "$gds"
+check clock_slew env CHECK_DB="$database" "${openroad[@]}" flow/checks/clock_slew.tcl
+
+if ((failed > 0)); then
+    echo "checks: failed: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+((failed == 0))

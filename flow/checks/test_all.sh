@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# Sign-off scripts against their bad inputs
+
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+database=${CHECK_DB:-build/flow/final.odb}
+python=${PYTHON_EXE:-python3}
+openroad=(openroad -no_init -no_splash -threads 4 -exit)
+scratch=build/checks/test
+mkdir -p "$scratch"
+failures=0
+
+expect_failure() {
+    local name=$1 pattern=$2
+    shift 2
+    echo "test-checks: $name"
+    local output status
+    output=$(timeout 3600 "$@" 2>&1)
+    status=$?
+    if [[ $status -ne 0 ]] && grep -Eq "$pattern" <<< "$output"; then
+        grep -E "$pattern" <<< "$output" | head -n 5 | sed 's/^/    /'
+        echo "test-checks: PASS $name failed as it should"
+    else
+        tail -n 20 <<< "$output"
+        echo "test-checks: FAIL $name (exit $status, no line matching '$pattern')"
+        failures=$((failures + 1))
+    fi
+}
+
+# Write a broken copy of a database
+prepare() {
+    local script=$1
+    shift
+    if ! env "$@" "${openroad[@]}" "$script" > "$scratch/$(basename "$script" .tcl).log" 2>&1; then
+        tail -n 20 "$scratch/$(basename "$script" .tcl).log"
+        echo "test-checks: FAIL could not run $script"
+        failures=$((failures + 1))
+        return 1
+    fi
+}
+
+# Shift through a chain with a bypassed flop
+expect_failure "scan chain shorter than its list" "chain 5: 2 flops, pattern out after 1 cycles" \
+    python3 flow/checks/scan_shift.py --netlist tests/cases/check_scan_bypass.v \
+    --chains tests/cases/check_scan_chains.txt --work $scratch/scan_shift
+
+# Simulate a top whose result valid has no reset
+expect_failure "unknown control output" "control output was X or Z after reset" \
+    python3 flow/checks/xprop_rtl.py --files tests/cases/check_xprop_unreset.sv --work $scratch/xprop_rtl
+
+# Time a tree with a detour in front of one register
+# Placement estimates are enough here, since the detour's own wires are not routed.
+if prepare tests/cases/check_clock_detour.tcl CHECK_DB="$database"; then
+    expect_failure "clock skew over the limit" "slow: over the limits, .* skew [0-9.]+ ns" \
+        env CHECK_DB=$scratch/clock_detour.odb CHECK_PARASITICS=placement CHECK_WORK=$scratch/clock_tree \
+        "${openroad[@]}" flow/checks/clock_tree.tcl
+fi
+
+# Measure a floorplan whose core is a third too small
+if prepare tests/cases/check_utilization_core.tcl; then
+    expect_failure "start utilization off target" "start utilization .* is not within" \
+        env CHECK_START_DB=$scratch/utilization_core.odb CHECK_DB=$scratch/utilization_core.odb \
+        "${openroad[@]}" flow/checks/utilization.tcl
+fi
+
+# Check two TopMetal2 lines too close beside a wide strap
+expect_failure "TopMetal2 lines too close" "1 places where TopMetal2 lines are closer" \
+    "$python" flow/checks/tm2_spacing.py --def tests/cases/check_tm2_close.def \
+    --lef "${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef" \
+    --report $scratch/tm2_spacing/tm2_spacing.lyrdb
+
+# Measure clock-path slew against a limit that no tree meets
+expect_failure "clock-path slew over its limit" "check_clock_slew slow: over the limit at" \
+    env CHECK_DB="$database" CHECK_PARASITICS=placement CHECK_WORK=$scratch/clock_slew \
+    CHECK_SDC="tests/cases/check_clock_slew.sdc constraints/shift.sdc" "${openroad[@]}" flow/checks/clock_slew.tcl
+
+if [[ $failures -ne 0 ]]; then
+    echo "test-checks: $failures checks did not fail on their bad input"
+    exit 1
+fi
+echo "test-checks: every check failed on its bad input"
