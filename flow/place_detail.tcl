@@ -42,6 +42,7 @@ set cells 0
 set cell_area 0.0
 set macro_area 0.0
 set buffers 0
+set ties 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -54,6 +55,9 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_buf_* [$master getName]]} {
         incr buffers
     }
+    if {[string match sg13g2_tie* [$master getName]]} {
+        incr ties
+    }
 }
 set core [ord::get_db_core]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -65,6 +69,7 @@ set metrics [dict create \
     hold_wns_ns [format %.3f [sta::worst_slack -min]] \
     cells $cells \
     buffers $buffers \
+    ties $ties \
     cell_area_um2 [format %.1f $cell_area] \
     macro_area_um2 [format %.1f $macro_area] \
     core_width_um [format %.2f [microns [$core dx]]] \

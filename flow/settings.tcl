@@ -103,3 +103,7 @@ set tie_separation 5
 set place_timing_driven 1
 set place_routability_driven 1
 set layer_adjustment 0.3
+set tie_group_size 8
+set tie_group_rows 4
+set tie_group_span_um 60
+set setup_margin 0.1

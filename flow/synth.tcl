@@ -39,7 +39,10 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load [expr {$abc_load_ff / 1000.0}]"
 close $handle
-abc -D $abc_delay_ps -liberty $liberty -constr $constraints
+# Run ABC's mapping script without dc2, which rewrites the hand-built prefix adders into near-ripple chains.
+set delay "-D,$abc_delay_ps"
+abc -script "+strash;&get,-n;&dch,-f;&nf,$delay;&put;buffer;upsize,$delay;dnsize,$delay;stime,-p" \
+    -liberty $liberty -constr $constraints
 opt_clean -purge
 
 # Tie constants and buffer plain assignments
