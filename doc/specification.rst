@@ -116,12 +116,14 @@ The table gives each stage's edge, counted from the edge at which the sample is 
      - 16 entries of quotient, spot, flags and window number
 
 Every sample carries a 3-bit window number. A window that is abandoned is marked dead, and the queue drops the
-entries of a dead window at its head. A window's numbers are reused only eight windows later, long after its entries
-have left.
+entries of a dead window at its head. The number advances only past a window that reached its last round, because
+only the last round sends quotients to the queue. Windows abandoned earlier leave nothing behind and share the number
+of the next one, so a run of quickly abandoned windows can't bring a number round while entries that carry it are
+still in flight. A number comes back only after eight windows that each took at least eight rounds.
 
 The calibrator's schedule counts from the window's last sample, edge ``w``. It starts the window's spots in pairs,
-spot ``2j`` at edge ``w + T0 + 8j`` and spot ``2j + 1`` one edge later, where ``T0`` is a constant chosen so that the
-quotient of each spot is in the queue by then, at any sample spacing. With at least 12 spots, the quotient of spot
+spot ``2j`` at edge ``w + T0 + 8j`` and spot ``2j + 1`` one edge later, where ``T0`` = 16 is chosen so that the
+quotient of each spot is in the queue at least four edges ahead, at any sample spacing. With at least 12 spots, the quotient of spot
 ``k`` is queued by edge ``w + 11 + k`` at the latest, because its last sample came at least ``NUM_SPOTS - 1 - k``
 samples before the window's last one. Each spot reads its coefficient entry (three edges), then runs four
 multiply-add steps of two cycles each, interleaved with the other spot of its pair. The pairs finish one cycle apart,
@@ -143,10 +145,13 @@ spot ``k``'s quotient arrives ``k`` edges after spot 0's at the full rate and le
 Timing inside the cycle
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The accumulator update is the known one-cycle loop. The word's value is read through a 16-way selection of two-input
-multiplexers, added to the product by a 38-bit parallel-prefix adder and written into the clock-gated word. It is
-estimated near 5.3 ns at the slow corner. The multipliers, the Horner multiply (split into two partial products in its
-first cycle) and the divider stages (two quotient bits each) are built to stay under 6 ns.
+The accumulator update is the known one-cycle loop. A registered one-hot select picks the word through an AND-OR
+tree of two-input gates, and also gives zero at a spot's first sample, so the same adder loads the product. A 38-bit
+Kogge-Stone adder adds the product, and the sum is written into the clock-gated word. The select lines each drive
+one bit of every word, so their buffering sets most of the loop's delay after placement. The multipliers and the
+Horner multiply reduce their partial products to a sum and a carry word in the first cycle and add them in the
+second. Each divider stage forms both candidates for its second quotient bit in parallel, so it holds one adder in
+depth. All of these are built to stay under 6 ns at the slow corner.
 
 Memories
 --------
