@@ -102,6 +102,27 @@ specification now says, and the bench run (``+test=NAME``) or flow run that cove
      - ``tables`` writes a lone coefficient 4 to another entry and after a staged entry, and ``reset_core`` resets
        between the writes of coefficients 3 and 4.
 
+Work on the reference model added one more case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C4
+     - Window numbers that advance at every window start come round quickly. Each order break can end a window after
+       two samples, so a 3-bit number returns within about 16 cycles, while the quotients of the last closed window
+       still wait in the queue. A dead mark on the returning number would then drop live results.
+     - serious
+     - The number advances only past a window that reached its last round, the only round that sends quotients.
+     - The calibrator's assertions (each scheduled read finds the expected spot of a live window) fire in every bench
+       run. No bench run yet sends eight quick order breaks while a closed window's quotients wait, so this case is
+       open.
+
 The reviewers found these sound: the macro area of 0.498 mm\ :sup:`2`, the macro column height, the pins per edge
 (37, 97, 98 and 103), the 14-bit APB map, the 38-bit accumulators and 39-bit sum, the spot queue's peak of 12
 entries, the memory port sharing in steady state, the cell filter, the sine table access rule, the input port
