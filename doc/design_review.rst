@@ -119,9 +119,9 @@ Work on the reference model added one more case.
        still wait in the queue. A dead mark on the returning number would then drop live results.
      - serious
      - The number advances only past a window that reached its last round, the only round that sends quotients.
-     - The calibrator's assertions (each scheduled read finds the expected spot of a live window) fire in every bench
-       run. No bench run yet sends eight quick order breaks while a closed window's quotients wait, so this case is
-       open.
+     - ``order`` sends twelve windows of two samples each right after a window closes. The closed window and the
+       next clean one must give every result at its edge and equal to the scoreboard's. A copy of the design that
+       numbers windows at every start fails it.
 
 The reviewers found these sound: the macro area of 0.498 mm\ :sup:`2`, the macro column height, the pins per edge
 (37, 97, 98 and 103), the 14-bit APB map, the 38-bit accumulators and 39-bit sum, the spot queue's peak of 12

@@ -1745,6 +1745,7 @@ module beetlehead_lsp_tb;
 
     task test_order();
       int closed;
+      int abandoned;
       load_tables();
       start_encoder(0);
       configure(8, 7, 150, 0, 0, 1);
@@ -1793,6 +1794,26 @@ module beetlehead_lsp_tb;
         expect_seq_err("tag 15");
       end else
         $display("note: NUM_SPOTS is 16, so no tag is at or above it and that case is not run");
+
+      // Start and break twelve windows in the 24 edges after a close, while its quotients wait in the queue. A
+      // window number taken at every start would come round and mark the closed window's entries dead.
+      $display("progress: 12 windows abandoned in the 24 edges after a window closes");
+      closed = windows_closed;
+      abandoned = windows_abandoned;
+      push_window(8, 0, 1);
+      for (int index = 0; index < 12; index++) begin
+        push_sample(0, 16'(random_word()), 16'(random_word()));
+        push_sample(random_range(2, 15), 16'(random_word()), 16'(random_word()));
+      end
+      push_window(8, 0, 1);
+      expect_seq_err("windows abandoned after a close");
+      if (windows_abandoned - abandoned != 12 || windows_closed - closed != 2)
+        fail($sformatf("bench: the burst abandoned %0d windows and closed %0d, expected 12 and 2",
+                       windows_abandoned - abandoned, windows_closed - closed));
+      for (int window = closed; window < closed + 2; window++)
+        if (!window_taken.exists(window) || window_taken[window] != num_spots)
+          fail($sformatf("window %0d around the abandoned burst delivered %0d results, expected %0d", window,
+                         window_taken.exists(window) ? window_taken[window] : 0, num_spots));
 
       $display("progress: intake disabled in the middle of a window");
       configure(16, 3, 150, 0, 0, 1);
