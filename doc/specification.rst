@@ -208,10 +208,10 @@ Floorplan
 ---------
 
 The block is built with ``NUM_SPOTS`` = 12, the spot count that comes nearest the planned cell count (see the run
-record of the first placement). The first synthesis at 12 spots gave 549,460 um\ :sup:`2` of cells, and the seven
-macros take 497,888 um\ :sup:`2`. At 52% starting utilization, cells and macros over the core, the core area is
-1,047,348 / 0.52 = 2,014,130 um\ :sup:`2`. A core 1.4 times as wide as it is high is then 1679 um by 1199 um, which
-the rows and sites round to 1677.60 um by 1198.26 um (52.1%). The die adds about 10 um on each side, rounded to sites and rows.
+record of the first placement). Synthesis at 12 spots gives 557,168 um\ :sup:`2` of cells, and the seven macros take
+497,888 um\ :sup:`2`. At 52% starting utilization, cells and macros over the core, the core area is
+1,055,056 / 0.52 = 2,028,950 um\ :sup:`2`. A core 1.4 times as wide as it is high is then 1685 um by 1204 um, which
+the rows and sites round to 1682.88 um by 1202.04 um (52.2%). The die adds about 10 um on each side, rounded to sites and rows.
 
 The macros can't turn, and their pins are all on one long edge, so each pair faces its partner across a channel that
 holds the capture and launch registers: the upper macro in R0 and the lower one in MX. The channels are 100 um for the

@@ -38,5 +38,15 @@ estimate. Area is the standard-cell area without the macros (0.498 mm\ :sup:`2`)
      - not routed
      - 40,175
      - 0.733
+   * - ABC without dc2, setup repair, shared ties
+     - 1cd0e49
+     - detailed placement
+     - +0.050
+     - 0
+     - 0.275
+     - not routed
+     - not routed
+     - 35,111
+     - 0.703
 
 The records beside this page give the cause and the fix of each run that decided something.

@@ -19,15 +19,15 @@ yet, so most sign-off checks have not run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk_core` | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV | WNS -1.55 ns after placement (estimate, ideal clocks) | first placement, ca28c97 |
-| hold | met at slow and fast | +0.275 ns at slow after placement; fast not run | first placement, ca28c97 |
+| clock `clk_core` | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV | WNS +0.050 ns after placement (estimate, ideal clocks) | placed timing closure, 1cd0e49 |
+| hold | met at slow and fast | +0.275 ns at slow after placement (ideal clocks); fast not judged | placed timing closure, 1cd0e49 |
 | throughput | 16 results in 128 cycles at the shortest window | 128 cycles per 16 results | bench `workload`, fb4a7e9 |
 | first result | within 44 cycles of the window's last sample | 28 cycles | bench `workload`, fb4a7e9 |
 | later results | within 4 cycles of the one before | 4 cycles | bench `workload`, fb4a7e9 |
-| starting utilization | 52% | 52.1% (core 1677.60 x 1198.26 um) | first placement, ca28c97 |
-| outline | 1.4:1 wide | 1.400 | first placement, ca28c97 |
-| placed cells | about 31,000 (estimate) | 40,175, of which about 6,400 are tie cells | first placement, ca28c97 |
-| cell set | no removed cell in any netlist or database | none through placement | every stage of ca28c97 |
+| starting utilization | 52% | 52.2% (core 1682.88 x 1202.04 um) | placed timing closure, 1cd0e49 |
+| outline | 1.4:1 wide | 1.400 | placed timing closure, 1cd0e49 |
+| placed cells | about 31,000 (estimate) | 35,111, of which 1,081 are tie cells | placed timing closure, 1cd0e49 |
+| cell set | no removed cell in any netlist or database | none through placement | every stage of 1cd0e49 |
 | clock insertion and skew | at most 2.7 ns and 0.6 ns | not built yet | |
 | static IR drop | at most 3% per rail | 0.46% (estimate, before routing, fed from every strap) | first placement, ca28c97 |
 | coverage | 90% of lines and branches | passes | signoff coverage, fb4a7e9 |
