@@ -3,10 +3,13 @@ include = "signoff/beetlehead_lsp.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # SRAM macros from the kit
 [[macro]]
@@ -79,3 +82,9 @@ scheme = "other"
 from = ["rst_core_n", "presetn"]
 modes = ["shift"]
 reason = "in test mode the reset ports act directly on the registers, and shift holds them inactive"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between pclk and clk_core registers, transparent only in shift"
