@@ -14,10 +14,18 @@ STAGE := flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 CHECK_CELLS := python3 flow/check_cells.py --kit $(KIT)
 COMMON := flow/common.tcl flow/settings.tcl
+BACKEND := flow/backend.tcl $(COMMON) constraints/func.sdc
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAMS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEFS := $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
+GDS_FILES := $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+STREAM := klayout -b -r flow/gds.py -rd top=beetlehead_lsp -rd def_file=$(FLOW)/final.def -rd out_file=$(FLOW)/final.gds \
+    -rd map_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)"
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: help ci bench kit synth floorplan scan pdn place place_detail ir check-floorplan ci-flow test-flow clean-flow
+.PHONY: help ci bench kit synth floorplan scan pdn place place_detail stitch cts global_route route finish views ir \
+    check-floorplan check-clock report-modes ci-flow test-flow test-backend clean-flow
 
 help: ## list the targets
 	@grep -E '^[a-z_-]+:.*## ' $(MAKEFILE_LIST) | sed -E 's/^([a-z_-]+):.*## /  \1\t/' | expand -t 20
@@ -59,6 +67,42 @@ place: pdn ## place globally, buffer the ports and repair the design
 place_detail: place ## legalize, report timing and write build/flow/placed.odb
 	@$(STAGE) place_detail $(FLOW)/placed.odb $(STAMPS)/place flow/place_detail.tcl $(COMMON) constraints/func.sdc \
 	    -- bash -c '$(OPENROAD) flow/place_detail.tcl && $(CHECK_CELLS) $(FLOW)/placed.odb'
+
+stitch: place_detail ## stitch the scan chains by placement and write their list
+	@$(STAGE) stitch $(FLOW)/stitched.odb $(STAMPS)/place_detail flow/stitch.tcl $(BACKEND) \
+	    -- bash -c '$(OPENROAD) flow/stitch.tcl && $(CHECK_CELLS) $(FLOW)/stitched.odb'
+
+cts: stitch ## build the clock trees and repair setup and hold at the slow and fast corners
+	@$(STAGE) cts $(FLOW)/cts.odb $(STAMPS)/stitch flow/cts.tcl $(BACKEND) \
+	    -- bash -c '$(OPENROAD) flow/cts.tcl && $(CHECK_CELLS) --clock $(FLOW)/cts.odb'
+
+global_route: cts ## route globally, repair timing and antennas; stops on any overflow
+	@$(STAGE) global_route $(FLOW)/grt.odb $(STAMPS)/cts flow/global_route.tcl $(BACKEND) \
+	    -- bash -c '$(OPENROAD) flow/global_route.tcl && $(CHECK_CELLS) --clock $(FLOW)/grt.odb'
+
+route: global_route ## route in detail with 8 threads, repair antennas, time with extracted parasitics
+	@$(STAGE) route $(FLOW)/routed.odb $(STAMPS)/global_route flow/route.tcl $(BACKEND) \
+	    -- bash -c 'openroad -no_init -no_splash -threads 8 -exit flow/route.tcl && $(CHECK_CELLS) --clock $(FLOW)/routed.odb'
+
+finish: route ## fill, write the final database, netlist, SPEF of each corner and GDS
+	@$(STAGE) finish $(FLOW)/final.gds $(STAMPS)/route flow/finish.tcl flow/gds.py $(BACKEND) \
+	    -- bash -c '$(OPENROAD) flow/finish.tcl && $(STREAM) && $(CHECK_CELLS) --clock $(FLOW)/final.odb'
+
+views: finish ## write the hand-off views: LEF abstract, Liberty of each corner, SDC of each mode
+	@$(STAGE) views $(FLOW)/views/beetlehead_lsp.lef $(STAMPS)/finish flow/views.tcl $(BACKEND) constraints/shift.sdc \
+	    -- bash -c 'VIEW=lef $(OPENROAD) flow/views.tcl \
+	        && for corner in slow typ fast; do VIEW=liberty VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done \
+	        && for mode in func shift; do VIEW=sdc VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done'
+	@ls $(FLOW)/views
+
+report-modes: finish ## time the final layout in each mode at the slow and fast corners
+	for mode in func shift; do MODE=$$mode $(OPENROAD) flow/report_mode.tcl | grep metrics || exit 1; done
+
+check-clock: finish ## hold the final clock trees to their insertion and skew limits at the slow corner
+	$(OPENROAD) flow/check_clock.tcl
+
+test-backend: finish ## show each back-end check failing on its bad input in tests/cases
+	flow/test_backend.sh
 
 ir: place_detail ## estimate the static IR drop of each rail at the typical corner
 	$(OPENROAD) flow/ir.tcl
