@@ -24,7 +24,7 @@ STREAM := klayout -b -r flow/gds.py -rd top=beetlehead_lsp -rd def_file=$(FLOW)/
     -rd map_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)"
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: help ci bench kit synth floorplan scan pdn place place_detail stitch cts global_route route finish views ir \
+.PHONY: help ci signoff bench kit synth floorplan scan pdn place place_detail stitch cts global_route route finish views ir \
     check-floorplan check-clock report-modes ci-flow test-flow test-backend clean-flow
 
 help: ## list the targets
@@ -32,6 +32,9 @@ help: ## list the targets
 
 ci: ## the test command of CI: model, bench, coverage, mutants, flow through placement, early sign-off
 	tests/run_ci.sh
+
+signoff: views ## rebuild through the hand-off views, run the whole sign-off and the project's own scripts
+	signoff run signoff/beetlehead_lsp.toml; status=$$?; flow/checks/run_all.sh || status=1; exit $$status
 
 bench: ## run the bench on the RTL through signoff
 	signoff run signoff/beetlehead_lsp.toml --only lock,design,bench --out build/signoff/bench

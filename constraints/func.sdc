@@ -12,6 +12,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # Hold scan_mode low: in test it hands the raw reset ports to every register and bypasses the reset synchronizers.
 set_case_analysis 0 [get_ports scan_mode]
+# Hold scan_en low: it only shifts the chains, which the shift mode times.
+set_case_analysis 0 [get_ports scan_en]
 
 # Drivers, loads and derates
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

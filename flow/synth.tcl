@@ -48,7 +48,6 @@ opt_clean -purge
 # Tie constants and buffer plain assignments
 setundef -zero
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-splitnets -ports
 insbuf -buf {*}$assign_buffer
 opt_clean -purge
 check -assert -noinit
