@@ -133,10 +133,10 @@ proc net_of {iterm name} {
     return $net
 }
 
-# Find a port bit, whose name odb keeps with escaped brackets
+# Find a port bit of a bus
 proc bus_port {name index} {
     global block
-    set bterm [$block findBTerm "$name\\\[$index\\\]"]
+    set bterm [$block findBTerm "$name\[$index\]"]
     if {$bterm eq "NULL"} {
         fail "no port $name\[$index\]"
     }
