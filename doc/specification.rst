@@ -252,6 +252,11 @@ The clock enters at the south-west corner. The tree uses only ``sg13g2_buf_4``, 
 ``sg13g2_inv_4``, ``inv_8``, ``inv_16``, with at most 8 sinks a driver, and a ``buf_16`` trunk toward the east macro
 column. The limits are an insertion delay of 2.7 ns and a skew of 0.6 ns from the port, macro clock pins included.
 
+The tree builder neither buffers nor balances a net behind an inverter, so the flow gives each falling-edge flop its
+own copy of its wrapper's ``sg13g2_inv_4``, and the copies become leaves of the tree. In shift mode both clock ports
+carry one clock, and the APB paths between the domains then become hold paths. A chain of ``sg13g2_buf_4`` at the
+``pclk`` port therefore brings the ``pclk`` tree level with ``clk_core``'s mean insertion delay.
+
 Cell set and test
 -----------------
 
@@ -260,7 +265,8 @@ cells, ``sg13g2_mux4_1``, the delay cells, and the weakest drive of every functi
 inverters, buffers, ``nand2`` and ``nor2``. Flip-flops are therefore drive 2 only. A check after every stage shows
 that no removed cell is in the netlist or database.
 
-Full scan uses 8 chains whose lengths differ by at most one, ordered by placement, with a lockup latch wherever a chain
-passes between ``pclk`` and ``clk_core`` registers. No chain ends on a synchronizer's first stage, and the falling-edge
-registers at the macro inputs sit at the head of their chains. In ``shift`` mode both clock ports carry the same 25
+Full scan uses 8 chains of 700 flops, ordered by placement, with a lockup latch (``sg13g2_dllrq_1``) wherever a
+chain passes between ``pclk`` and ``clk_core`` registers. The 92 ``pclk`` flops sit together in one chain between two
+latches. No chain ends on a synchronizer's first stage, and the falling-edge registers at the macro inputs sit at the
+head of their chains, behind a lockup latch that gives ``scan_in`` half a period to reach them. In ``shift`` mode both clock ports carry the same 25
 MHz scan clock.
