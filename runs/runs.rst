@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow from a clean build folder. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 and the specification's uncertainties. Before the clock tree it uses ideal clocks and estimated wires, so it is an
-estimate. Area is the standard-cell area without the macros (0.498 mm\ :sup:`2`).
+estimate. After routing it uses the flow's own extraction. DRC is the detailed router's count of violations, and the
+sign-off runs' deck results are in their records. Area is the standard-cell area without the macros
+(0.498 mm\ :sup:`2`).
 
 .. list-table::
    :header-rows: 1
@@ -48,5 +50,35 @@ estimate. Area is the standard-cell area without the macros (0.498 mm\ :sup:`2`)
      - not routed
      - 35,111
      - 0.703
+   * - routed, first back end (first full pass)
+     - e9c1b09, earlier state
+     - detailed route, extracted
+     - -0.303
+     - -8.8
+     - +0.006 fast
+     - 0
+     - 0
+     - 39,483
+     - 0.783
+   * - routed, pclk delay chain not trimmed
+     - e9c1b09, earlier state
+     - detailed route, extracted
+     - -0.489
+     - -10.5
+     - +0.010 fast
+     - 0
+     - 0
+     - 39,648
+     - 0.785
+   * - routed, pclk chain trimmed at global route
+     - e9c1b09
+     - detailed route, extracted
+     - -0.285
+     - -10.4
+     - +0.007 fast
+     - 0
+     - 0
+     - 39,502
+     - 0.784
 
 The records beside this page give the cause and the fix of each run that decided something.
