@@ -24,7 +24,7 @@ STREAM := klayout -b -r flow/gds.py -rd top=beetlehead_lsp -rd def_file=$(FLOW)/
     -rd map_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)"
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: help ci signoff bench kit synth floorplan scan pdn place place_detail stitch cts global_route route finish views ir \
+.PHONY: help ci signoff review bench kit synth floorplan scan pdn place place_detail stitch cts global_route route finish views ir \
     check-floorplan check-clock report-modes ci-flow test-flow test-backend clean-flow
 
 help: ## list the targets
@@ -106,6 +106,10 @@ check-clock: finish ## hold the final clock trees to their insertion and skew li
 
 test-backend: finish ## show each back-end check failing on its bad input in tests/cases
 	flow/test_backend.sh
+
+review: finish ## report the review findings R5 (macro input hold) and R6 (channel density, output register distance)
+	REVIEW_STEP=channels $(OPENROAD) flow/report_review.tcl
+	REVIEW_STEP=hold $(OPENROAD) flow/report_review.tcl
 
 ir: place_detail ## estimate the static IR drop of each rail at the typical corner
 	$(OPENROAD) flow/ir.tcl
