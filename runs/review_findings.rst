@@ -19,6 +19,6 @@ the 56 buffers in front of the macros are repair buffers for slew and capacitanc
 
 R6 holds for the channels: the 140 um result channel is 51.5% full and the 100 um channels 34.5% and 40.9%. The
 output registers, however, are not at their pins. They sit 167 um from the east pins on average and 452 um at the
-most, because nothing in the flow pulls them there. The result outputs still meet their budget in this run, but the
+most, because nothing in the flow pulls them there. Their output timing was not read separately in this run, and the
 finding's intent is not met, so it stays open: the next step is a placement region for the output stage at the east
 end of the result channel.
