@@ -65,3 +65,13 @@ Diagnosis and next steps
 
 Setup at the slow corner, without the ``scan_en`` paths, was -0.30 ns in the flow's own extraction. Sign-off's setup
 figure in this run is the ``scan_en`` miss only.
+
+What followed
+-------------
+
+A build with those fixes (commit 7d4712e, with the scan port lookup of the commit after it) ran through the clock
+tree: ``clk_core`` insertion 2.491 ns and skew 0.502 ns, ``pclk`` 2.434 ns and 0.057 ns, slow setup -0.300 ns and fast
+hold +0.013 ns with estimated wires. Its global route stage then stayed in antenna repair, after
+``[INFO GRT-0015] Inserted 24 diodes.``, for over 40 minutes, where the same stage of routed run 3 took six, and it
+was stopped. So no whole sign-off run has judged these fixes yet. The antenna repair's iteration count is the first
+thing to look at there.

@@ -81,4 +81,15 @@ sign-off runs' deck results are in their records. Area is the standard-cell area
      - 39,502
      - 0.784
 
+   * - bus ports kept, scan_en held low in func.sdc
+     - 7d4712e
+     - global route, stopped
+     - -0.300 (tree)
+     - -2.1 (tree)
+     - +0.013 fast (tree)
+     - 0
+     - not routed
+     - 38,354
+     - 0.776
+
 The records beside this page give the cause and the fix of each run that decided something.
