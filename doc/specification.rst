@@ -131,7 +131,9 @@ so a holding register releases the results to the result buffer on a fixed 4-cyc
 the buffer at edge ``w + 28 + 4k``, and the first at edge ``w + 28`` meets the limit of 44. The result buffer adds
 ``Z - ZREF`` in the cycle before the write.
 
-The position unit starts when the window closes. It reads the two delay-line entries around the centroid, with
+The encoder's X, Y and Z are registered at the port in every cycle and ``enc_valid`` beside them; the delay line
+writes the registered sample only in a cycle with the registered valid, so ``enc_valid`` drives one flop and no load
+enable. The position unit starts when the window closes. It reads the two delay-line entries around the centroid, with
 encoder writes taking priority, and has the interpolated position registered by edge ``w + 16``, ahead of the first
 result. The position register holds until the next window's position, which is at least 96 cycles later.
 

@@ -132,12 +132,12 @@ module lsp_position (
         end
     end
 
+    // The position registers load every cycle: the delay line writes them only with sample_valid, and an enable
+    // here would hang all 96 of them on enc_valid, whose input budget leaves no time for its buffer tree.
     always_ff @(posedge clk) begin
-        if (enc_valid) begin
-            sample_x <= enc_x;
-            sample_y <= enc_y;
-            sample_z <= enc_z;
-        end
+        sample_x <= enc_x;
+        sample_y <= enc_y;
+        sample_z <= enc_z;
     end
 
     // Follow the regular run
