@@ -23,8 +23,36 @@ hierarchy -check -top $top
 # Drop the assertions, which only the simulator and the proofs read
 chformal -remove
 
+# Map the unpacked arrays to flip-flops word by word
+# Map them before opt_mem_widen can join the words into one wide word, so that each flip-flop keeps its
+# element's name (request_job[1][18], not request_job[0][44]).
+memory_collect
+memory_map
+
 # Synthesize flat, without the quick mapping
-synth -top $top -flatten -booth -noabc -extra-map +/choices/$adder_architecture.v
+# Every opt runs with -keepdc, which stops opt_merge from merging flip-flops with the same inputs. A merged
+# register loses its name, and the rtl sign-off check then can't pair the registers that it feeds.
+yosys proc
+flatten
+opt_expr
+opt_clean
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+opt -fast -full -keepdc
+techmap -map +/techmap.v -map +/choices/$adder_architecture.v
+opt -fast -keepdc
+
+# Drop the flip-flops with a constant input, which -keepdc keeps
+opt_dff
+opt -fast -keepdc
 opt_clean -purge
 
 # Name each register after its output
