@@ -24,7 +24,7 @@ STREAM := klayout -b -r flow/gds.py -rd top=beetlehead_lsp -rd def_file=$(FLOW)/
     -rd map_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)"
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: help ci signoff review bench kit synth floorplan scan pdn place place_detail stitch cts global_route route finish views ir \
+.PHONY: help ci signoff review bench kit synth floorplan scan pdn place place_detail stitch cts global_route route eco finish views ir \
     check-floorplan check-clock report-modes ci-flow test-flow test-backend clean-flow
 
 help: ## list the targets
@@ -87,8 +87,13 @@ route: global_route ## route in detail with 8 threads, repair antennas, time wit
 	@$(STAGE) route $(FLOW)/routed.odb $(STAMPS)/global_route flow/route.tcl $(BACKEND) \
 	    -- bash -c 'openroad -no_init -no_splash -threads 8 -exit flow/route.tcl && $(CHECK_CELLS) --clock $(FLOW)/routed.odb'
 
-finish: route ## fill, write the final database, netlist, SPEF of each corner and GDS
-	@$(STAGE) finish $(FLOW)/final.gds $(STAMPS)/route flow/finish.tcl flow/gds.py $(BACKEND) \
+eco: route ## two rounds of repair on the extracted parasitics, each routing the changed nets again
+	@$(STAGE) eco $(FLOW)/eco2.odb $(STAMPS)/route flow/eco.tcl $(BACKEND) \
+	    -- bash -c 'for round in 1 2; do ECO_ROUND=$$round openroad -no_init -no_splash -threads 8 -exit flow/eco.tcl || exit 1; done \
+	        && $(CHECK_CELLS) --clock $(FLOW)/eco2.odb'
+
+finish: eco ## fill, write the final database, netlist, SPEF of each corner and GDS
+	@$(STAGE) finish $(FLOW)/final.gds $(STAMPS)/eco flow/finish.tcl flow/gds.py $(BACKEND) \
 	    -- bash -c '$(OPENROAD) flow/finish.tcl && $(STREAM) && $(CHECK_CELLS) --clock $(FLOW)/final.odb'
 
 views: finish ## write the hand-off views: LEF abstract, Liberty of each corner, SDC of each mode

@@ -21,6 +21,66 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -buf_list $
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
     -distance_between_buffers 300 -dont_use_dummy_load -apply_ndr none
 
+# Clone clock drivers over the fanout limit
+# The tree builder gives each gated clock's root buffer 16 leaf buffers, against Liberty's limit of 8. A copy of the
+# root buffer, driven from the same gate, takes the half of the leaves on its side, so that no stage is added and
+# the branches stay balanced. The driver's input net gains one load for each copy.
+proc clone_clock_drivers {limit} {
+    set block [ord::get_db_block]
+    set cloned 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] <= $limit || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver [driver_of $net]
+        set master [$driver getMaster]
+        if {![string match sg13g2_buf_* [$master getName]]} {
+            fail "clock net [$net getName] has [llength $loads] loads and is driven by [$driver getName] ([$master getName])"
+        }
+        set input_net [[$driver findITerm A] getNet]
+        # Order the loads by angle around their centre, and give each copy one arc of them
+        set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
+        set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
+        set cx [mean $xs]
+        set cy [mean $ys]
+        set ordered [lsort -real -index 0 [lmap iterm $loads x $xs y $ys { list [expr {atan2($y - $cy, $x - $cx)}] $iterm $x $y }]]
+        set copies [expr {int(ceil([llength $loads] / double($limit)))}]
+        set size [expr {int(ceil([llength $loads] / double($copies)))}]
+        for {set copy 1} {$copy < $copies} {incr copy} {
+            set group [lrange $ordered [expr {$copy * $size}] [expr {($copy + 1) * $size - 1}]]
+            set name [$driver getName]_clone_$copy
+            set clone [odb::dbInst_create $block $master $name]
+            set clone_net [odb::dbNet_create $block [$net getName]_clone_$copy]
+            $clone_net setSigType CLOCK
+            [$clone findITerm A] connect $input_net
+            [$clone findITerm X] connect $clone_net
+            set gx 0.0
+            set gy 0.0
+            foreach entry $group {
+                lassign $entry angle iterm x y
+                $iterm disconnect
+                $iterm connect $clone_net
+                set gx [expr {$gx + $x}]
+                set gy [expr {$gy + $y}]
+            }
+            $clone setLocation [expr {round($gx / [llength $group])}] [expr {round($gy / [llength $group])}]
+            $clone setPlacementStatus PLACED
+            incr cloned
+        }
+    }
+    puts "metrics: $cloned clock buffers cloned for a fanout of at most $limit"
+}
+clone_clock_drivers 8
+
 # Time the propagated clocks
 set ::clock_tree_built 1
 read_functional_constraints

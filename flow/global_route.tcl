@@ -2,6 +2,12 @@
 
 source flow/backend.tcl
 
+# Line-buffered output with the time of each step, so that a stalled step shows in the log
+fconfigure stdout -buffering line
+proc step {name} {
+    puts "step: [clock format [clock seconds] -format %H:%M:%S] $name"
+}
+
 read_corner_libraries
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
@@ -19,6 +25,7 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # Route, and stop on any overflow
+step "global route"
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
 puts "metrics: global route overflow 0"
@@ -30,8 +37,10 @@ report_corner_timing grt_routed
 
 # Repair what the routes changed, then route the changed nets again
 # Setup keeps a margin of 0.35 ns: extraction with the slow corner's capacitance reads about half a nanosecond
-# worse than the guides' estimate.
-repair_design
+# worse than the guides' estimate. Slew and capacitance keep 15 percent for the same reason, which the macros' own
+# pin limits need.
+step "repair after global route"
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.35 -repair_tns 100 -max_buffer_percent 5
 repair_hold 0.05 5
 global_route -start_incremental
@@ -40,8 +49,11 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/grt_con
 check_placement -verbose
 
 # Protect long nets against antennas
+step "antenna repair"
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+step "check placement"
 check_placement -verbose
+step "supplies and antennas"
 global_connect
 check_supply_connections
 check_antennas -report_file $build_dir/reports/grt_antennas.txt
@@ -50,6 +62,7 @@ check_antennas -report_file $build_dir/reports/grt_antennas.txt
 # The placement estimate of the long clk_core tree runs high, so the chain set in the tree step is off by a few
 # stages once the trees are routed. This comes last: the resizer refuses the parasitics after a second
 # incremental route (EST-0104).
+step "pclk delay chain"
 estimate_parasitics -global_routing
 set arrivals [clock_arrivals]
 set stages [pclk_delay_stages]
@@ -70,6 +83,7 @@ if {$change} {
 }
 
 # Report the routed guides
+step "reports"
 estimate_parasitics -global_routing
 report_clock_insertion $build_dir/reports/grt_clock_sinks.txt
 report_corner_timing grt

@@ -38,6 +38,69 @@ if {$place_routability_driven} {
 }
 global_placement -density $place_density {*}$mode
 
+# Put the output register at the east end of the result channel
+# The plan puts the result output register at the channel's east end, level with its pins (review finding R6).
+# Global placement pulls it west toward the result buffer's read data, up to 450 um from its pins, so each register
+# moves beside its pin: in pin order, output_columns to a row, from output_offset_um west of the core's edge.
+# Legalization then settles them, and the buffers that buffer_ports adds sit between them and their pins.
+proc output_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    fail "net [$net getName] has no driving cell"
+}
+
+proc place_output_registers {} {
+    global output_columns output_offset_um
+    set block [ord::get_db_block]
+    set core [ord::get_db_core]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set upper [find_macro u_result0]
+    set lower [find_macro u_result1]
+    set bottom [expr {[[$lower getBBox] yMax] + [ord::microns_to_dbu 5]}]
+    set top [expr {[[$upper getBBox] yMin] - [ord::microns_to_dbu 5]}]
+    set registers {}
+    foreach bterm [$block getBTerms] {
+        if {![string match {res_data*} [$bterm getName]] && [$bterm getName] ne "res_valid"} {
+            continue
+        }
+        set inst [output_driver [$bterm getNet]]
+        while {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set inst [output_driver [[$inst findITerm A] getNet]]
+        }
+        if {[$inst findITerm CLK] eq "NULL"} {
+            fail "result port [$bterm getName] is driven by [$inst getName], not a register"
+        }
+        lassign [$bterm getFirstPinLocation] ok px py
+        lappend registers [list $py $inst]
+    }
+    set registers [lsort -integer -index 0 $registers]
+    set rows [expr {int(ceil([llength $registers] / double($output_columns)))}]
+    if {$bottom + $rows * $row_height > $top} {
+        fail "the output register needs $rows rows and the result channel has [expr {($top - $bottom) / $row_height}]"
+    }
+    # Centre the block of rows on the pins
+    set first_pin [lindex $registers 0 0]
+    set last_pin [lindex $registers end 0]
+    set y0 [expr {max($bottom, min($top - $rows * $row_height, ($first_pin + $last_pin) / 2 - $rows * $row_height / 2))}]
+    set y0 [expr {[$core yMin] + (($y0 - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
+    set east [expr {[$core xMax] - [ord::microns_to_dbu $output_offset_um]}]
+    set index 0
+    foreach entry $registers {
+        set inst [lindex $entry 1]
+        set row [expr {$index / $output_columns}]
+        set column [expr {$index % $output_columns}]
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {$east - ($column + 1) * ($width + [ord::microns_to_dbu 2])}] [expr {$y0 + $row * $row_height}]
+        $inst setPlacementStatus PLACED
+        incr index
+    }
+    puts "metrics: [llength $registers] output registers placed in $rows rows of $output_columns at the result pins"
+}
+place_output_registers
+
 # Share each tie cell among up to 8 loads in a band of rows
 # Loads are taken band by band from left to right, and a group ends at the fanout limit or where it would span more
 # than tie_group_span_um. The tie beside the group's first load drives the group, and the others are deleted.
@@ -98,9 +161,13 @@ share_ties {*}$tie_high
 share_ties {*}$tie_low
 
 # Buffer the ports and repair slew, capacitance and fanout
+# The resizer leaves a net under case analysis unbuffered, and scan_en has 5,600 loads, so the scan ports are freed
+# for this step and held again for timing repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repair setup at the slow corner
 # Repair past zero by setup_margin, because legalization takes some slack back.

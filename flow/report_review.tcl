@@ -82,8 +82,10 @@ foreach bterm [$block getBTerms] {
 if {$count != 97} {
     fail "found $count result ports, want 97"
 }
-say [format "R6 result output registers: %d, distance to the east pins %.1f um on average, %.1f um at most" \
-    $count [expr {$total / $count}] $farthest]
+# The output stage belongs at the channel's east end: three register columns and the port buffers take 100 um
+set distance_limit 100.0
+say [format "R6 result output registers: %d, distance to the east pins %.1f um on average, %.1f um at most (limit %.0f um), %s" \
+    $count [expr {$total / $count}] $farthest $distance_limit [expr {$farthest <= $distance_limit ? "met" : "MISSED"}]]
 close $report
 exit
 }

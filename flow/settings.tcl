@@ -99,6 +99,9 @@ set supply_voltage 1.2
 # Placement
 set place_density 0.60
 set port_buffer sg13g2_buf_4
+# Output register at the result pins: registers to a row, and the gap east of them for the port buffers
+set output_columns 3
+set output_offset_um 12
 set tie_separation 5
 set place_timing_driven 1
 set place_routability_driven 1

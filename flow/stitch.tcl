@@ -5,6 +5,8 @@ source flow/backend.tcl
 read_db $build_dir/placed.odb
 read_timing_libraries $timing_corner
 read_constraints $func_sdc
+# Free the scan ports, so that the resizer buffers the scan_en tree and the new loads
+unset_case_analysis [get_ports {scan_en scan_mode}]
 set_estimated_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -261,8 +263,8 @@ check_supply_connections
 
 # Report timing with scan_en low
 estimate_parasitics -placement
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 check_constraints
-set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,0 +1,117 @@
+# Beetlehead-LSP repair after routing
+
+source flow/backend.tcl
+set_thread_count 8
+fconfigure stdout -buffering line
+
+# Each round starts from the database and parasitics of the round before
+set round $::env(ECO_ROUND)
+set start [expr {$round == 1 ? "routed" : "eco[expr {$round - 1}]"}]
+set name eco$round
+
+read_corner_libraries
+read_db $build_dir/$start.odb
+set ::clock_tree_built 1
+read_functional_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set reports $build_dir/reports
+set block [ord::get_db_block]
+
+# Read the extracted parasitics of the start
+# A new extraction here would drop the router's patches from the database that this step writes.
+set_estimated_rc
+foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/${start}_$corner.spef
+}
+report_corner_timing ${name}_start
+
+# Stop early when there is nothing to repair
+set hold_slack [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "metrics: %s start, setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" \
+    $name [expr {1e9 * [worst_register_slack slow]}] [expr {1e9 * $hold_slack}] $electrical]
+if {[worst_register_slack slow] >= 0 && $hold_slack >= 0 && $electrical == 0} {
+    puts "metrics: $name, nothing to repair"
+    write_db $build_dir/$name.odb
+    foreach corner {slow typ fast} {
+        file copy -force $build_dir/${start}_$corner.spef $build_dir/${name}_$corner.spef
+    }
+    exit
+}
+
+# Record each cell's master and place, and each net's pins
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
+    return [lsort $pins]
+}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        set pins_before([$net getName]) [net_pins $net]
+    }
+}
+
+# Repair slew, capacitance and setup on the routed parasitics, and hold where that costs setup nothing
+# The margins cover the macros' own pin limits, which the first full pass missed by 4 and 11 percent. Each net that
+# the resizer changes loses its parasitics until the next extraction, so its view is optimistic: setup is repaired
+# to 0.3 ns, and a second round starts from a new extraction.
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net whose pins changed or moved
+set changed {}
+foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![info exists before($inst_name)] || $before($inst_name) ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set net_name [$net getName]
+    if {![$net isSpecial] && (![info exists pins_before($net_name)] || $pins_before($net_name) ne [net_pins $net])} {
+        dict set changed $net_name $net
+    }
+}
+dict for {net_name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "metrics: $name, [dict size $changed] nets to route again"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
+set route_options [list -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -verbose 0]
+detailed_route {*}$route_options
+for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas -report_file $reports/${name}_antennas.txt]} {incr antenna_round} {
+    puts "eco: antenna repair, round $antenna_round"
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    global_connect
+    detailed_route {*}$route_options
+}
+set antennas [check_antennas -report_file $reports/${name}_antennas.txt]
+set violations [drt::detailed_route_num_drvs]
+puts "metrics: $name route violations $violations, antenna nets $antennas"
+check_placement -verbose
+global_connect
+check_supply_connections
+write_db $build_dir/$name.odb
+
+# Time with extracted parasitics
+extract_corners $name
+report_clock_insertion $reports/${name}_clock_sinks.txt
+report_corner_timing $name
+report_paths $name
