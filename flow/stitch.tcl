@@ -187,6 +187,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
 # Stitch each chain from scan_in to scan_out
 set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+foreach iterm [$scan_mode_net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set scan_mode_net [[[$iterm getInst] findITerm X] getNet]
+    }
+}
 set handle [open $build_dir/scan_chains.txt w]
 puts $handle "# chain position instance kind clock_net domain (names as the timer and netlist give them)"
 set lockups 0
@@ -238,9 +244,17 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {$buffer eq "NULL"} {
         fail "scan_out\[$chain\] has no port buffer"
     }
+    # Gate the chain's end with scan_mode, which keeps scan_out low in functional operation
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_2] scan_out_gate_$chain]
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_mode_net
+    [$gate findITerm X] connect $gated
+    $gate setLocation {*}[$buffer getLocation]
+    $gate setPlacementStatus PLACED
     set tie_net [[$buffer findITerm A] getNet]
     [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $previous
+    [$buffer findITerm A] connect $gated
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
         set tie [[lindex [$tie_net getITerms] 0] getInst]
         if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
