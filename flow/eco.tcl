@@ -53,11 +53,98 @@ foreach net [$block getNets] {
     }
 }
 
+# Drive a group of a net's loads from a new buffer at a given place
+proc insert_repeater {net loads master x y name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set driven [odb::dbNet_create $block ${name}_net]
+    $driven setSigType [$net getSigType]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $driven
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+proc pin_of {iterm} {
+    return [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
+# Track every change from here for the incremental global route
+global_route -start_incremental
+
+# Buffer the macro pins near their own limits
+# The resizer leaves the nets that a macro drives alone, and misses the macros' input slew limit, so the pins
+# within 15 percent of the macros' Liberty limits (64 fF on an output, 0.595 ns on an input, slow corner) get a
+# buffer beside them. An output's buffer takes all loads, and an input's drives the pin alone.
+set scene [sta::find_scene slow]
+set macro_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] ok x y
+        set buffer_name ${name}_macro_buffer_$macro_buffers
+        if {[$iterm isOutputSignal]} {
+            if {[[[pin_of $iterm] net] capacitance $scene max] > 0.85 * 64e-15} {
+                set loads [lmap load [$net getITerms] { expr {$load eq $iterm ? [continue] : $load} }]
+                insert_repeater $net $loads sg13g2_buf_4 $x $y $buffer_name
+                incr macro_buffers
+            }
+        } elseif {[get_property [pin_of $iterm] slew_max] > 0.85 * 0.595} {
+            insert_repeater $net [list $iterm] sg13g2_buf_4 $x $y $buffer_name
+            incr macro_buffers
+        }
+    }
+}
+puts "metrics: $name, $macro_buffers macro pins buffered"
+
+# Give the registers on long clock branches a leaf buffer
+# Some branches of the register tree cross a macro pair to reach the coefficient channel, and a register hung
+# directly on such a branch sees up to 0.2 ns of clock slew at the slow corner, over the limit of 150 ps at the
+# typical one. The branch's other loads are leaf buffers, so a buf_16 beside those registers gives them about the
+# arrival of their neighbours behind the leaves.
+set clock_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+        continue
+    }
+    set sinks {}
+    set sx 0
+    set sy 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || [string match sg13g2_buf_* [$master getName]] ||
+            [string match sg13g2_inv_* [$master getName]] || [string match sg13g2_slgcp_* [$master getName]]} {
+            continue
+        }
+        if {[get_property [pin_of $iterm] slew_max] > 0.17} {
+            lassign [$iterm getAvgXY] ok x y
+            lappend sinks $iterm
+            incr sx $x
+            incr sy $y
+        }
+    }
+    if {[llength $sinks]} {
+        insert_repeater $net $sinks sg13g2_buf_16 [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}] \
+            ${name}_clock_leaf_$clock_leaves
+        incr clock_leaves
+    }
+}
+puts "metrics: $name, $clock_leaves leaf buffers added for registers on long clock branches"
+
 # Repair slew, capacitance and setup on the routed parasitics, and hold where that costs setup nothing
 # The margins cover the macros' own pin limits, which the first full pass missed by 4 and 11 percent. Each net that
 # the resizer changes loses its parasitics until the next extraction, so its view is optimistic: setup is repaired
 # to 0.3 ns, and a second round starts from a new extraction.
-global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_buffer_percent 2
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
