@@ -68,17 +68,26 @@ foreach kind {-cell_delay -net_delay} {
 }
 
 # Annotate the parasitics
-# Extract with the kit's OpenRCX rules, maximum RC at the slow corner and minimum at the fast one, and keep the
-# SPEF for the next run on the same database.
+# Extract with the kit's pattern rules, as the sign-off corners do: capacitance times 1.12 at the slow corner and
+# 0.88 at the fast one, through the unit line of the SPEF. Keep the SPEF for the next run on the same database.
 if {$parasitics eq "extract"} {
     set spef $work/$corner.spef
-    set stamp "[file normalize $database] [file mtime $database]"
+    set stamp "[file normalize $database] [file mtime $database] patterns"
     set source_file $spef.source
     if {![file exists $spef] || ![file exists $source_file] || [string trim [read [open $source_file]]] ne $stamp} {
         define_process_corner -ext_model_index 0 X
-        set rc_rules [dict get {slow max typ nom fast min} $corner]
-        extract_parasitics -ext_model_file $pdk_dir/libs.tech/librelane/openrcx/ihp-sg13g2.$rc_rules.magic.rules
+        extract_parasitics -ext_model_file $pdk_dir/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
         write_spef $spef
+        set handle [open $spef]
+        set text [read $handle]
+        close $handle
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get {slow 1.12 typ 1.0 fast 0.88} $corner] PF" text]} {
+            puts "clock_tree: $spef has no capacitance unit line"
+            exit 1
+        }
+        set handle [open $spef w]
+        puts -nonewline $handle $text
+        close $handle
         set handle [open $source_file w]
         puts $handle $stamp
         close $handle

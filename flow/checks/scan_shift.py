@@ -76,7 +76,11 @@ def read_chains(path):
         if not fields:
             continue
         if fields[0] == "#":
-            columns = fields[1:]
+            columns = []
+            for field in fields[1:]:
+                if field.startswith("("):
+                    break
+                columns.append(field)
             continue
         if not columns or not {"chain", "position", "instance", "kind"} <= set(columns):
             fail(f"{path}: no header naming the columns chain, position, instance and kind")
