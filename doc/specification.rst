@@ -267,8 +267,9 @@ cells, ``sg13g2_mux4_1``, the delay cells, and the weakest drive of every functi
 inverters, buffers, ``nand2`` and ``nor2``. Flip-flops are therefore drive 2 only. A check after every stage shows
 that no removed cell is in the netlist or database.
 
-Full scan uses 8 chains of 700 flops, ordered by placement, with a lockup latch (``sg13g2_dllrq_1``) wherever a
+Full scan uses 8 chains of 701 or 702 flops, ordered by placement, with a lockup latch (``sg13g2_dllrq_1``) wherever a
 chain passes between ``pclk`` and ``clk_core`` registers. The 92 ``pclk`` flops sit together in one chain between two
 latches. No chain ends on a synchronizer's first stage, and the falling-edge registers at the macro inputs sit at the
-head of their chains, behind a lockup latch that gives ``scan_in`` half a period to reach them. In ``shift`` mode both clock ports carry the same 25
-MHz scan clock.
+head of their chains, behind a lockup latch that gives ``scan_in`` half a period to reach them. Each chain ends on an
+AND gate with ``scan_mode``, so ``scan_out`` stays low in functional operation. In ``shift`` mode both clock ports
+carry the same 25 MHz scan clock.

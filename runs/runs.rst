@@ -91,5 +91,36 @@ sign-off runs' deck results are in their records. Area is the standard-cell area
      - not routed
      - 38,354
      - 0.776
+   * - scan_en buffered again, two-round ECO (second full pass, run A)
+     - d02f692
+     - ECO after detailed route, extracted
+     - +0.011
+     - 0
+     - +0.046 fast
+     - 0
+     - 0
+     - 39,933
+     - 0.788
+   * - clock-wire resistance x0.4 for the estimates (trial)
+     - d02f692 with that setting
+     - detailed route, extracted
+     - -0.440
+     - -7.1
+     - +0.031 fast
+     - 0
+     - 0
+     - 38,707
+     - 0.778
+   * - scan output gates, ECO pin buffers (second full pass, run B)
+     - f4956d5
+     - ECO after detailed route, extracted
+     - -0.010
+     - -0.017
+     - +0.026 fast
+     - 0
+     - 0
+     - 39,932
+     - 0.788
 
-The records beside this page give the cause and the fix of each run that decided something.
+The records beside this page give the cause and the fix of each run that decided something. Run B is the last
+whole sign-off run, and its figures stand in ``signoff.csv``.

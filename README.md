@@ -7,40 +7,42 @@ position interpolated at the centroid of its measurement window. It is one flat 
 SG13G2 at 133 MHz, built from hand-written SystemVerilog with seven SRAM macros on a restricted cell set, by its own
 Yosys and OpenROAD flow.
 
-![Placed design](runs/placed.png)
+![Routed design](runs/routed.png)
 
-The picture is the design after detailed placement: the macro column on the east edge, the sine table on the south
-edge, and the logic to the west.
+The picture is the routed design after fill: the macro column on the east edge, the sine table on the south edge,
+and the logic to the west.
 
-**Status: not signed off.** The flow builds the design from the RTL to GDS and hand-off views. The first whole
-`signoff run` (runs/first_full_pass.rst) passed 20 checks, DRC and LVS among them, and failed setup in the
-functional mode, hold and port skew in the shift mode, fanout and macro pin limits, and the RTL comparison. Gate
-simulation, power and IR drop could not run on that build. The fixes that run called for are in the flow, and the
-open items stand in `signoff/pending` once a whole run has listed them.
+**Status: not signed off.** The flow builds the design from the RTL to GDS and hand-off views, and the whole
+`signoff run` of the second full pass (runs/second_full_pass.rst, run B, commit f4956d5) passed every check,
+DRC, LVS, setup and hold in both modes at every corner among them. The one open item in `signoff/pending` is the
+review finding R6: the result output registers sit up to 165.5 um from their pins, against the review's 100 um.
 
-The RTL freeze candidate is the RTL of commit fb4a7e9 (unchanged since), with `NUM_SPOTS` = 12. At 52% starting
+The RTL freeze candidate is the RTL of commit c12a7e6 (unchanged since), with `NUM_SPOTS` = 12. At 52% starting
 utilization and 1.4:1 it gives a core of 1682.88 um by 1202.04 um and a die of 1703.04 um by 1224.72 um
-(placed timing closure run and the first full pass).
+(placed timing closure run, and 52.06% at the floorplan of run B).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk_core` | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV | setup WNS -0.285 ns, TNS -10.4 ns after routing (flow's extraction); +0.050 ns after placement | routed run 3, e9c1b09; placed timing closure, 1cd0e49 |
-| hold | met at slow and fast | +0.007 ns fast, functional mode, after routing | routed run 3, e9c1b09 |
-| clock insertion and skew | at most 2.7 ns and 0.6 ns from the port | `clk_core` 2.221 ns and 0.428 ns, `pclk` 1.991 ns and 0.040 ns, slow corner | routed run 3, e9c1b09 |
-| throughput | 16 results in 128 cycles at the shortest window | 128 cycles per 16 results | bench `workload`, fb4a7e9 |
-| first result | within 44 cycles of the window's last sample | 28 cycles | bench `workload`, fb4a7e9 |
-| later results | within 4 cycles of the one before | 4 cycles | bench `workload`, fb4a7e9 |
-| starting utilization | 52% | 52.2% (core 1682.88 x 1202.04 um) | placed timing closure, 1cd0e49 |
-| outline | 1.4:1 wide | 1.400 | placed timing closure, 1cd0e49 |
-| placed cells | about 31,000 (estimate) | 35,111 placed, 39,483 after the clock tree and repairs | placed timing closure, 1cd0e49; first full pass |
-| cell set | no removed cell in any netlist or database | none, checked after every stage from synthesis to the final database | routed run 3, e9c1b09 |
-| routing | Metal1 to Metal5 for signals | 0 router violations, 0 antenna nets, nothing above Metal5 | first full pass |
-| DRC and LVS | clean, no waiver | both pass | first full pass (signoff) |
-| static IR drop | at most 3% per rail | not measured by signoff yet (power could not run); 0.46% flow estimate before routing | first placement, ca28c97 |
-| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | first full pass (signoff) |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | first full pass (signoff) |
+| clock `clk_core` | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV | sign-off setup passes in both modes at every corner; flow's extraction WNS -0.010 ns, TNS -0.017 ns | second full pass, run B, f4956d5 |
+| hold | met at slow and fast | sign-off worst +0.072 ns (fast, functional mode); flow's extraction +0.026 ns fast | second full pass, run B, f4956d5 |
+| clock insertion and skew | at most 2.7 ns and 0.6 ns from the port | `clk_core` 2.178 ns and 0.479 ns at slow, 1.415 and 0.347 at typ, 1.003 and 0.280 at fast (`make checks`) | second full pass, run B, f4956d5 |
+| clock slew | 150 ps at clock pins (sign-off) | 76.7 ps worst at typ | second full pass, run B, f4956d5 |
+| throughput | 16 results in 128 cycles at the shortest window | 128 cycles per 16 results | bench `workload`, run B |
+| first result | within 44 cycles of the window's last sample | 28 cycles | bench `workload`, run B |
+| later results | within 4 cycles of the one before | 4 cycles | bench `workload`, run B |
+| starting utilization | 52% | 52.06% at the floorplan, 63.56% at the end | `make checks`, run B |
+| outline | 1.4:1 wide | 1.400 (core 1682.88 x 1202.04 um) | placed timing closure, 1cd0e49 |
+| placed cells | about 31,000 (estimate) | 31,302 cells without buffers and ties (sign-off count), 39,932 in all after the ECO | second full pass, run B |
+| cell set | no removed cell in any netlist or database | none, checked after every stage from synthesis to the final database | second full pass, run B |
+| routing | Metal1 to Metal5 for signals | 0 violations, 0 opens, 0 antenna nets, nothing above Metal5 | second full pass, run B (signoff) |
+| DRC and LVS | clean, no waiver | both pass (DRC 18 minutes) | second full pass, run B (signoff) |
+| static IR drop | at most 3% per rail | 0.137% VDD, 0.267% VSS, 41.4 mW on the workload at typ | second full pass, run B (signoff) |
+| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | second full pass, run B (signoff) |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | second full pass, run B (signoff) |
+| review R5 | hold at the macro inputs without hold buffers | at least 2.775 ns slow and 3.332 ns fast | `make review`, run B |
+| review R6 | output register at the result channel's east end | channels 34.0%, 48.1% and 38.1% full; output registers 88.7 um from their pins on average, 165.5 um at most (100 um set) | `make review`, run B |
 
 The runs are recorded in [runs/](runs/runs.rst).
 
@@ -67,7 +69,7 @@ SDC limits it. Each is shown failing on a bad input by `make test-checks`.
 Other commands:
 
     make signoff                       # rebuild to GDS and views, run signoff and the project's own scripts
-    make views                         # the flow through GDS and the hand-off views (about 40 minutes)
+    make views                         # the flow through the ECO stage, GDS and hand-off views (about an hour)
     make checks                        # the project's own sign-off scripts on the final layout
     make bench                         # the bench on the RTL, through signoff
     python3 model/make_vectors.py      # regenerate the vector sets in tests/cases
