@@ -66,6 +66,36 @@ A trial that took 0.4 of the platform's clock-wire resistance for the estimates,
 arrivals better (0.05 ns rms against 0.31 ns), gave a worse routed result (-0.440 ns, skew 0.613 ns) and was not
 kept.
 
+Worst paths of run B
+--------------------
+
+In the flow's extraction the worst setup path at the slow corner runs from ``u_calibrator.product_sum[11]`` to
+``u_calibrator.added_height[13]``, through a string of 27 ``rebuffer`` cells of drive 1 that timing repair added
+at the clock tree and global route steps:
+
+::
+
+    Startpoint: u_calibrator.product_sum[11]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_calibrator.added_height[13]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+         1.858   clock network delay (propagated)
+         4.223 v rebuffer14224/X (sg13g2_buf_1)
+         ...     25 more rebuffer stages of about 0.1 ns each, and one more after place10565
+         6.995 v place10565/X (sg13g2_buf_2)
+         8.705   data arrival time
+         8.695   data required time
+        -0.010   slack (VIOLATED)
+
+The design holds 71 such cells, 56 of them from the clock tree step. Removing those strings and repairing again is
+the next step for setup margin. The worst hold path at the fast corner is a scan input into its head lockup latch:
+
+::
+
+    Startpoint: scan_in[4] (input port clocked by clk_core)
+    Endpoint: scan_lockup_4_head (negative level-sensitive latch clocked by clk_core)
+         0.891   data arrival time
+         0.865   data required time
+         0.026   slack (MET)
+
 Run A
 -----
 
