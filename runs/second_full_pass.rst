@@ -127,17 +127,20 @@ The fixes, in run B:
 Run B
 -----
 
-``signoff run --record`` on run B passed every check but ``record`` (no ``runs/signoff.csv`` before this run) and
-the pending rows that had nothing left under them. Figures from its report:
+``signoff run --record`` on run B passed 26 checks. It failed only on ``record`` (no ``runs/signoff.csv`` before
+this run) and on the pending rows that had nothing left under them, which were then removed. A second whole run
+on the same build, with the new ``signoff.csv``, ended ``SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``. Figures from its report:
 
 ::
 
-    PASS  electrical   19 of 22 items passed
+    PASS  electrical   19 of 19 items passed
     PASS  clocks       13 of 13 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  power        4 of 4 items passed
     PASS  ir           2 of 2 items passed
-    PASS  rtl          (registers, outputs, clocks, resets, macros, loops)
+    PASS  slack        39 of 39 items passed
+    PASS  rtl          7 of 7 items passed
         note: not a full proof: 2 of 18530 compare points rest on 20000 random cycles (sine_address[6], sine_address[7])
 
 The project's own scripts on run B, ``make checks``:

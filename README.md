@@ -12,10 +12,11 @@ Yosys and OpenROAD flow.
 The picture is the routed design after fill: the macro column on the east edge, the sine table on the south edge,
 and the logic to the west.
 
-**Status: not signed off.** The flow builds the design from the RTL to GDS and hand-off views, and the whole
-`signoff run` of the second full pass (runs/second_full_pass.rst, run B, commit f4956d5) passed every check,
-DRC, LVS, setup and hold in both modes at every corner among them. The one open item in `signoff/pending` is the
-review finding R6: the result output registers sit up to 165.5 um from their pins, against the review's 100 um.
+**Status: `signoff run` passes; one review finding is open.** The flow builds the design from the RTL to GDS and
+hand-off views. On the build of commit f4956d5 (runs/second_full_pass.rst, run B) the whole `signoff run` ended
+`SIGNOFF PASS` with 30 checks passed, DRC, LVS, setup and hold in both modes at every corner among them, and the
+project's own scripts (`make checks`) all pass. Open in `signoff/pending` is the review finding R6: the result
+output registers sit up to 165.5 um from their pins, against the 100 um set for that finding.
 
 The RTL freeze candidate is the RTL of commit c12a7e6 (unchanged since), with `NUM_SPOTS` = 12. At 52% starting
 utilization and 1.4:1 it gives a core of 1682.88 um by 1202.04 um and a die of 1703.04 um by 1224.72 um
@@ -25,7 +26,7 @@ utilization and 1.4:1 it gives a core of 1682.88 um by 1202.04 um and a die of 1
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk_core` | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV | sign-off setup passes in both modes at every corner; flow's extraction WNS -0.010 ns, TNS -0.017 ns | second full pass, run B, f4956d5 |
+| clock `clk_core` | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV | sign-off setup passes (39 of 39 slack items) in both modes at every corner; flow's extraction WNS -0.010 ns, TNS -0.017 ns | second full pass, run B, f4956d5 |
 | hold | met at slow and fast | sign-off worst +0.072 ns (fast, functional mode); flow's extraction +0.026 ns fast | second full pass, run B, f4956d5 |
 | clock insertion and skew | at most 2.7 ns and 0.6 ns from the port | `clk_core` 2.178 ns and 0.479 ns at slow, 1.415 and 0.347 at typ, 1.003 and 0.280 at fast (`make checks`) | second full pass, run B, f4956d5 |
 | clock slew | 150 ps at clock pins (sign-off) | 76.7 ps worst at typ | second full pass, run B, f4956d5 |
