@@ -177,7 +177,10 @@ The output registers now start beside their pins, but legalization spreads them 
 rows that they were given include the macros' 10 um pin-face halos and other cells already sit there. R6 stays
 open in ``signoff/pending``. A trial placement that kept the registers FIRM in four columns clear of the halos
 brought them to 76.5 um on average and 111.3 um at most after legalization, still over the 100 um, and was not
-carried further than the clock tree.
+carried further than the clock tree. The 97 registers are 19.2 um wide, and the 32 rows between the halos need at
+least four columns of them, so the farthest column starts about 97 um from the core's edge before any vertical
+offset. The 100 um bound therefore needs either a narrower output stage or a bound set from the result ports'
+timing, where sign-off's port skew passes with 0.177 ns of 0.5 ns.
 
 Left open or not checked
 ------------------------
