@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 export DESIGN_JSON ?= design.json
@@ -16,6 +17,8 @@ CHECK_CELLS := python3 flow/check_cells.py --kit $(KIT)
 COMMON := flow/common.tcl flow/settings.tcl
 BACKEND := flow/backend.tcl $(COMMON) constraints/func.sdc
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+# Cell Liberty from the installed flow's platform copy, which sign-off times with
+CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAMS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 GDS_LEFS := $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
@@ -25,7 +28,7 @@ STREAM := klayout -b -r flow/gds.py -rd top=beetlehead_lsp -rd def_file=$(FLOW)/
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 .PHONY: help ci signoff review bench kit synth floorplan scan pdn place place_detail stitch cts global_route route eco finish views ir \
-    check-floorplan check-clock report-modes ci-flow test-flow test-backend clean-flow
+    check-floorplan check-clock timing ci-flow test-flow test-backend clean-flow
 
 help: ## list the targets
 	@grep -E '^[a-z_-]+:.*## ' $(MAKEFILE_LIST) | sed -E 's/^([a-z_-]+):.*## /  \1\t/' | expand -t 20
@@ -33,7 +36,7 @@ help: ## list the targets
 ci: ## the test command of CI: model, bench, coverage, mutants, flow through placement, early sign-off
 	tests/run_ci.sh
 
-signoff: views ## rebuild through the hand-off views, run the whole sign-off and the project's own scripts
+signoff: views timing ## rebuild through the hand-off views and the final timing, run the whole sign-off and the project's own scripts
 	signoff run signoff/beetlehead_lsp.toml; status=$$?; flow/checks/run_all.sh || status=1; exit $$status
 
 bench: ## run the bench on the RTL through signoff
@@ -41,8 +44,8 @@ bench: ## run the bench on the RTL through signoff
 
 kit: ## write the restricted Liberty, LEF and removed-cell list to build/kit
 	@$(STAGE) kit $(KIT)/removed_cells.txt flow/restrict_cells.py \
-	    $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	    $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	    $(CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib $(CELL_LIBERTY)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    $(CELL_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	    $(KIT_CELLS)/lef/sg13g2_stdcell.lef \
 	    -- python3 flow/restrict_cells.py --out $(KIT)
 	@cat $(FLOW)/logs/kit.log
@@ -107,8 +110,13 @@ views: finish ## write and check the hand-off views: GDS, LEF, netlists, Liberty
 	        && for corner in slow typ fast; do cp $(FLOW)/final_$$corner.spef $(FLOW)/views/beetlehead_lsp_$$corner.spef || exit 1; done'
 	@flow/check_views.sh $(FLOW)/views
 
-report-modes: finish ## time the final layout in each mode at the slow and fast corners
-	for mode in func shift; do MODE=$$mode $(OPENROAD) flow/report_mode.tcl | grep metrics || exit 1; done
+timing: finish ## time the final layout in each mode at each corner, each in a session of its own, with every endpoint
+	@$(STAGE) timing $(FLOW)/timing/shift_fast.tsv $(STAMPS)/finish flow/report_endpoints.tcl $(BACKEND) constraints/shift.sdc \
+	    -- bash -c 'pids=(); for mode in func shift; do for corner in slow typ fast; do \
+	        MODE=$$mode CORNER=$$corner openroad -no_init -no_splash -threads 2 -exit flow/report_endpoints.tcl \
+	        > $(FLOW)/logs/timing_$${mode}_$$corner.log 2>&1 & pids+=($$!); done; done; \
+	        status=0; for pid in "$${pids[@]}"; do wait $$pid || status=1; done; grep -h "^metrics" $(FLOW)/logs/timing_*.log; exit $$status'
+
 
 check-clock: finish ## hold the final clock trees to their insertion and skew limits at the slow corner
 	$(OPENROAD) flow/check_clock.tcl
@@ -134,7 +142,13 @@ test-flow: place ## show each flow check failing on its bad input in tests/cases
 clean-flow: ## remove build/flow and build/kit
 	rm -rf $(FLOW) $(KIT)
 
-.PHONY: checks test-checks
+.PHONY: checks test-checks density
+
+density: finish ## read each layer's density in the final GDS with the kit's density rules (a reading: the block carries no fill)
+	rm -rf build/density
+	$${PYTHON_EXE:-python3} $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(FLOW)/final.gds \
+	    --topcell=beetlehead_lsp --density_only --density_thr=4 --run_dir=build/density > build/density.log 2>&1; \
+	    grep -E "Density % =|Violated rules" build/density.log && test -s build/density/final_beetlehead_lsp_density.lyrdb
 
 checks: ## run the project's own sign-off scripts on the final layout
 	flow/checks/run_all.sh

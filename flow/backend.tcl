@@ -113,8 +113,34 @@ proc clock_source {iterm} {
 }
 
 # Arrivals of each clock at its sinks: register and latch clock pins and macro clock pins
-# A sink behind an inverter counts from the port's falling edge. Arrivals are the slow corner's, with derates.
+# A sink behind an inverter counts from the port's falling edge. Arrivals are the slow corner's, from the port's
+# edge, with the port's driving cell and without the 5% OCV derates of the constraints: the derates belong to the
+# slack checks, and the clock tree check (flow/checks/clock_tree.tcl) measures the tree the same way.
 proc clock_arrivals {{report ""}} {
+    nominal_delays
+    set status [catch {clock_arrivals_derated $report} arrivals]
+    constraint_derates
+    if {$status} {
+        error $arrivals
+    }
+    return $arrivals
+}
+
+# The constraints' derates: 5% OCV, early and late, on cells and nets (func.sdc and shift.sdc)
+proc nominal_delays {} {
+    foreach kind {-cell_delay -net_delay} {
+        set_timing_derate -early $kind 1.0
+        set_timing_derate -late $kind 1.0
+    }
+}
+proc constraint_derates {} {
+    foreach kind {-cell_delay -net_delay} {
+        set_timing_derate -early $kind 0.95
+        set_timing_derate -late $kind 1.05
+    }
+}
+
+proc clock_arrivals_derated {report} {
     set arrivals [dict create]
     set lines {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -180,6 +206,155 @@ proc pclk_delay_stages {} {
         incr count
     }
     return $count
+}
+
+# Clock a group of sinks earlier: useful skew
+# Each leaf buffer that drives sinks of the pattern gets a copy, driven from the clock net that lies the given number
+# of buffers above the leaf, and the matching sinks move onto the copy. The copy skips those buffers, so its sinks
+# are clocked earlier by about their delay. An ancestor net that already drives 8 loads (Liberty's fanout limit)
+# passes the copy on to the next one up. A leaf left with no load is removed.
+proc advance_clock_sinks {pattern levels} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            fail "useful skew: [$inst getName] has no clock pin on a net"
+        }
+        dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+    if {[dict size $groups] == 0} {
+        fail "useful skew: no sink matches $pattern"
+    }
+    set before [sink_arrivals [concat {*}[dict values $groups]]]
+    set count 0
+    dict for {leaf_name iterms} $groups {
+        set leaf_net [$block findNet $leaf_name]
+        set leaf [driver_of $leaf_net]
+        set master [$leaf getMaster]
+        if {![string match sg13g2_buf_* [$master getName]]} {
+            fail "useful skew: $leaf_name is driven by [$leaf getName] ([$master getName]), not a clock buffer"
+        }
+        # Walk up the tree
+        set source [[$leaf findITerm A] getNet]
+        set skipped 0
+        while {$skipped < $levels || [llength [net_loads $source]] >= 8} {
+            if {[llength [$source getBTerms]]} {
+                fail "useful skew: no net below the port above $leaf_name has room for another load"
+            }
+            set above [driver_of $source]
+            if {![string match sg13g2_buf_* [[$above getMaster] getName]]} {
+                fail "useful skew: [$source getName] is driven by [$above getName], not a clock buffer"
+            }
+            set source [[$above findITerm A] getNet]
+            incr skipped
+        }
+        set name clkbuf_early_$count
+        set copy [odb::dbInst_create $block $master $name]
+        set copy_net [odb::dbNet_create $block clknet_early_$count]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $source
+        [$copy findITerm X] connect $copy_net
+        set xs {}
+        set ys {}
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $copy_net
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        $copy setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+        $copy setPlacementStatus PLACED
+        puts [format "useful skew: %s drives %d sinks from %s, %d buffers above leaf %s" \
+            $name [llength $iterms] [$source getName] $skipped [$leaf getName]]
+        if {[llength [net_loads $leaf_net]] == 0} {
+            puts "useful skew: removed [$leaf getName], left without loads"
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $leaf_net
+        }
+        incr count
+    }
+    estimate_parasitics -placement
+    set after [sink_arrivals [concat {*}[dict values $groups]]]
+    puts [format "metrics: useful skew, %d sinks on %d new leaves, mean arrival %.3f ns before, %.3f ns after" \
+        [llength $after] $count [mean $before] [mean $after]]
+}
+
+# Clock a group of clock gates later: useful skew
+# Each matching clock gate gets a chain of buffers in front of its clock pin, so that everything behind the gate is
+# clocked later by the chain's delay. The gate's leaf keeps its load count.
+proc delay_clock_gates {pattern stages master} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend gates $inst
+        }
+    }
+    if {[llength $gates] == 0} {
+        fail "useful skew: no clock gate matches $pattern"
+    }
+    set before [gate_arrivals $gates]
+    set count 0
+    foreach gate $gates {
+        set pin [$gate findITerm CLK]
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            fail "useful skew: [$gate getName] has no clock on its CLK pin"
+        }
+        lassign [$pin getAvgXY] found x y
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set name clkbuf_late_$count
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            set delayed [odb::dbNet_create $block clknet_late_$count]
+            $delayed setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $delayed
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net $delayed
+            incr count
+        }
+        $pin disconnect
+        $pin connect $net
+    }
+    estimate_parasitics -placement
+    set after [gate_arrivals $gates]
+    puts [format "metrics: useful skew, %d clock gates behind %d %s each, gate clock mean %.3f ns before, %.3f ns after" \
+        [llength $gates] $stages $master [mean $before] [mean $after]]
+}
+
+proc gate_arrivals {gates} {
+    nominal_delays
+    set arrivals [lmap gate $gates {
+        get_property [sta::find_pin "[string map {\\ {}} [$gate getName]]/CLK"] arrival_max_rise
+    }]
+    constraint_derates
+    return $arrivals
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Nominal arrivals at the slow corner of a list of clock pins
+proc sink_arrivals {iterms} {
+    nominal_delays
+    set arrivals [lmap iterm $iterms {
+        get_property [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] arrival_max_rise
+    }]
+    constraint_derates
+    return $arrivals
 }
 
 proc add_pclk_delay {} {

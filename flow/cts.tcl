@@ -86,6 +86,17 @@ set ::clock_tree_built 1
 read_functional_constraints
 estimate_parasitics -placement
 
+# Skew the accumulator loop on purpose
+# The accumulator update is a one-cycle loop from read_select through the 16-way read and the 38-bit add into the
+# words. The words sit behind their clock gates, whose trees reach them earlier than the plain tree reaches
+# read_select: release 1.0's worst paths had the launch clocked about 0.3 ns after the capture. Both ends move by
+# one stage, so that the skew stays within its limit: read_select's registers hang one buffer higher in the tree
+# (their paths in take a counter's few gates, with 5.8 ns of setup to spare), and each word's clock gate gets one
+# buffer in front of it. The gate of the sums, which the same adder loads, gets one too, so that the words' paths
+# into the sums keep their slack; the sums' own paths out had 0.75 ns to spare.
+advance_clock_sinks {*}$early_clock_sinks
+delay_clock_gates {*}$late_clock_gates
+
 # Delay pclk to the mean insertion of clk_core
 set core_mean [mean [dict get [clock_arrivals] clk_core]]
 while {[mean [dict get [clock_arrivals] pclk]] < $core_mean} {

@@ -26,6 +26,7 @@ foreach corner $repair_corners {
 report_corner_timing ${name}_start
 
 # Stop early when there is nothing to repair
+set start_setup [worst_register_slack slow]
 set hold_slack [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "metrics: %s start, setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" \
@@ -194,11 +195,18 @@ puts "metrics: $name, $clones buffers cloned for a fanout of at most 8"
 # the resizer changes loses its parasitics until the next extraction, so its view is optimistic: setup is repaired
 # to 0.3 ns, and each later round starts from a new extraction. Fanout repair leaves out buf_1, which it otherwise
 # takes for a string of drive-1 buffers that each drive 0.26 pF.
+# Setup is repaired only where the extraction misses it: on a start with positive slack, a repair to 0.3 ns took
+# the accumulator loop from +0.132 ns to +0.042 ns once extracted again, since the resizer's view of the nets that it
+# changes is the optimistic one.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design -slew_margin 15 -cap_margin 15
 unset_dont_use [get_lib_cells */sg13g2_buf_1]
 remove_buffer_strings
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_buffer_percent 2 -skip_buffering
+if {$start_setup < 0} {
+    repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_buffer_percent 2 -skip_buffering
+} else {
+    puts [format "metrics: %s, setup repair skipped, start setup %.3f ns" $name [expr {1e9 * $start_setup}]]
+}
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 
 # Delay the data pins that hold repair leaves short

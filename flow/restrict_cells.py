@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Restricted cell library for IHP SG13G2"""
+"""Restricted cell library for IHP SG13G2
+
+The Liberty comes from the installed flow's IHP SG13G2 platform, which is the copy that sign-off times with
+(revision 0.1.3). The kit's own copy is a later revision (0.1.4) whose tables differ: on release 1.0's worst path
+it read 0.18 ns slower, so a flow that timed with it disagreed with sign-off. The cell LEF comes from the kit.
+"""
 
 import argparse
 import os
@@ -156,17 +161,21 @@ def strip_macros(text, removed):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pdk", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
+    parser.add_argument("--liberty", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                        "platforms", "ihp-sg13g2", "lib"),
+                        help="folder of the cell Liberty that sign-off times with")
     parser.add_argument("--out", default="build/kit")
     args = parser.parse_args()
 
     kit = Path(args.pdk) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell"
+    liberty = Path(args.liberty)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
     # Derive the removed set from the slow corner
     texts = {}
     for corner in CORNERS:
-        path = kit / "lib" / f"sg13g2_stdcell_{corner}.lib"
+        path = liberty / f"sg13g2_stdcell_{corner}.lib"
         print(f"restrict_cells: reading {path}")
         texts[corner] = path.read_text()
     slow_cells = read_cells(texts[CORNERS[0]])

@@ -11,6 +11,9 @@ set pdk_dir $::env(PDK_ROOT)/ihp-sg13g2
 set tech_lef $pdk_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/sg13g2_stdcell.lef
 set sram_dir $pdk_dir/libs.ref/sg13g2_sram
+# Cell Liberty: the installed flow's platform copy, which sign-off times with (see flow/restrict_cells.py)
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set cell_liberty_dir $flow_home/platforms/ihp-sg13g2/lib
 set sram_masters {
     RM_IHPSG13_1P_256x16_c2_bm_bist
     RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -47,6 +50,12 @@ set layer_rc {
     Metal5 4.4E-04 6.688E-05
 }
 set via_resistance 2.0E-02
+
+# Useful skew on the accumulator loop (see flow/cts.tcl)
+# Sinks (a pattern of instance names) clocked from a net this many buffers above their leaves
+set early_clock_sinks {{^u_demodulator\.read_select\[\d+\]\$_DFF_P_$} 1}
+# Clock gates (a pattern of instance names) behind this many buffers of this cell
+set late_clock_gates {{^u_demodulator\.(g_word\[\d+\]\.u_gate_[ab]|u_gate_sum)\.u_cell$} 1 sg13g2_buf_4}
 
 # Floorplan
 set utilization 0.52

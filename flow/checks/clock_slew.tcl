@@ -97,7 +97,7 @@ proc result {ok text} {
     exit [expr {!$ok}]
 }
 read_db $database
-read_liberty $pdk_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+read_liberty $cell_liberty_dir/sg13g2_stdcell_[dict get $cell_corners $corner].lib
 foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_[dict get $sram_corners $corner].lib
 }

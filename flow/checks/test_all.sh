@@ -75,6 +75,20 @@ expect_failure "clock-path slew over its limit" "check_clock_slew slow: over the
     env CHECK_DB="$database" CHECK_PARASITICS=placement CHECK_WORK=$scratch/clock_slew \
     CHECK_SDC="tests/cases/check_clock_slew.sdc constraints/shift.sdc" "${openroad[@]}" flow/checks/clock_slew.tcl
 
+# Compare a flow timing with sign-off's where one endpoint reads 30 ps apart, at every mode and corner
+correlation=$scratch/correlation
+rm -rf "$correlation"
+for mode in func shift; do
+    for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
+        mkdir -p "$correlation/signoff/$mode/$corner" "$correlation/flow"
+        cp tests/cases/check_correlation_signoff.tsv "$correlation/signoff/$mode/$corner/sta.tsv"
+        cp tests/cases/check_correlation_flow.tsv "$correlation/flow/${mode}_${corner%%_*}.tsv"
+    done
+done
+expect_failure "flow timing 30 ps from sign-off's" "func slow: worst register setup: flow 0.112 ns, sign-off 0.100 ns|setup at u_demodulator.g_word\[4\].word_b\[36\].*flow 0.130 ns, sign-off 0.100 ns" \
+    python3 flow/checks/correlation.py --flow "$correlation/flow" --signoff "$correlation/signoff" \
+    --out "$correlation/correlation.rst"
+
 if [[ $failures -ne 0 ]]; then
     echo "test-checks: $failures checks did not fail on their bad input"
     exit 1
