@@ -7,7 +7,8 @@ receiver, and delivers one 96-bit height result for each spot and measurement wi
 block is delivered as GDS, a LEF abstract, Liberty views at the slow, typical and fast corners, netlists, SPEF and the
 SDC of each mode (see Views). This guide tells you what the chip around it must provide. The ports and registers are
 described in the Beetlehead-LSP interface, and the figures that are read from the layout are those of the release
-build.
+1.1 build. Its Liberty views and SPEF come from the flow's timing, which reads every endpoint exactly as sign-off
+does on the same database (the release 1.1 run record).
 
 Outline and pins
 ----------------
@@ -132,7 +133,7 @@ too, so your grid tool must be allowed to draw the join into the outline up to t
 the block's south and north edges.
 
 The block's share of the static drop is 3% of the 1.2 V supply (36 mV) on each rail, counted from its TopMetal2 pins.
-The sign-off run of the release build measures a static drop of 0.153% (1.83 mV) on ``VDD`` and 0.090% (1.07 mV) on
+The sign-off run of the release 1.1 build measures a static drop of 0.144% (1.72 mV) on ``VDD`` and 0.090% (1.07 mV) on
 ``VSS`` at the typical corner on the workload, with ideal supplies at the pins. The drop in your grid up to the pins
 comes on top of the block's share.
 
@@ -162,10 +163,14 @@ with the mean insertion of ``clk_core``.
 Your clock tree must balance against the block's insertion. Clock the block's ``clk_core`` and ``pclk`` pins earlier
 than those of your registers that exchange data with the block, by the insertion in the table below. Most tree
 builders take this as an insertion delay on the block's clock pin. The ``clk_core`` figures are the latest arrival
-at the block's registers and macro clock pins from the port, and the spread of those arrivals, that ``make checks``
-measured on the release build with the extracted parasitics of each corner. The ``pclk`` tree is level with the mean
-of ``clk_core``. The flow's own extraction of the release build reads a ``pclk`` insertion of 2.008 ns at the slow
-corner, against a ``clk_core`` mean of 2.096 ns.
+at the block's registers and macro clock pins from the port, with nominal delays, and the spread of those arrivals,
+that ``make checks`` measured on the release 1.1 build with the extracted parasitics of each corner. The specification's
+clocking section says why this is the figure that the limits are held against, and how it differs from sign-off's
+``clock_skew_ns``. The ``pclk`` tree is level with the mean of ``clk_core``: the flow's final stage log of the release
+build reads a ``pclk`` insertion of 1.870 ns at the slow corner, against a ``clk_core`` mean of 1.898 ns.
+
+The demodulator's accumulator loop is skewed on purpose (the specification's clocking section): its ``read_select``
+registers are the earliest ``clk_core`` sinks and its words the latest. Both lie inside the figures above.
 
 .. list-table::
    :header-rows: 1
@@ -176,16 +181,16 @@ corner, against a ``clk_core`` mean of 2.096 ns.
      - ``clk_core`` skew
    * - slow
      - 1.08 V, 125 C
-     - 2.275 ns
-     - 0.476 ns
+     - 2.124 ns
+     - 0.469 ns
    * - typ
      - 1.20 V, 25 C
-     - 1.504 ns
-     - 0.376 ns
+     - 1.354 ns
+     - 0.320 ns
    * - fast
      - 1.32 V, -40 C (SRAMs -55 C)
-     - 1.071 ns
-     - 0.313 ns
+     - 0.935 ns
+     - 0.241 ns
 
 The Liberty views carry this latency. They are written from the propagated trees, so every setup, hold and
 clock-to-output arc already contains the insertion, and you add no latency for it in your constraints.
@@ -468,60 +473,112 @@ first stage of a synchronizer.
      - 50
      - 0
      - 1
-     - ``u_coef1.memory_write_data[2]$_DFF_P_``
-     - ``u_intake.input_a[6]$_DFF_P_``
+     - ``u_coef1.memory_write_data[1]$_DFF_P_``
+     - ``u_intake.input_a[7]$_DFF_P_``
    * - 1
      - 702
      - 51
      - 0
      - 1
-     - ``u_coef1.memory_write_data[22]$_DFF_P_``
-     - ``u_calibrator.product_sum[33]$_DFF_P_``
+     - ``u_coef1.memory_write_data[26]$_DFF_P_``
+     - ``u_calibrator.product_carry[34]$_DFF_P_``
    * - 2
      - 702
      - 50
      - 92
      - 3
-     - ``u_coef0.write_enable$_DFF_P_``
-     - ``access_read_data[8]$_DFFE_PP_``
+     - ``u_coef0.memory_write_data[56]$_DFF_P_``
+     - ``access_read_data[2]$_DFFE_PP_``
    * - 3
      - 702
      - 51
      - 0
      - 1
      - ``u_coef0.memory_write_data[40]$_DFF_P_``
-     - ``sum_a[35]$_DFF_P_``
+     - ``u_demodulator.g_word[6].word_b[34]$_DFF_P_``
    * - 4
      - 702
      - 51
      - 0
      - 1
      - ``u_result1.memory_write_data[8]$_DFF_P_``
-     - ``u_demodulator.g_word[0].word_b[37]$_DFF_P_``
+     - ``u_demodulator.g_word[7].word_b[34]$_DFF_P_``
    * - 5
      - 702
      - 50
      - 0
      - 1
      - ``u_result0.memory_write_data[21]$_DFF_P_``
-     - ``position_z[25]$_DFFE_PN0P_``
+     - ``u_calibrator.request_job[2][6]$_DFF_P_``
    * - 6
      - 701
      - 51
      - 0
      - 1
-     - ``u_delay1.memory_address[3]$_DFF_P_``
-     - ``u_position.weighted[43]$_DFFE_PP_``
+     - ``u_delay1.memory_write_data[34]$_DFF_P_``
+     - ``delay_read_data[47]$_DFFE_PP_``
    * - 7
      - 701
      - 51
      - 0
      - 1
-     - ``u_delay0.memory_write_data[15]$_DFF_P_``
-     - ``u_normalizer.chain_remainder[109]$_DFF_P_``
+     - ``u_delay0.memory_write_data[26]$_DFF_P_``
+     - ``u_normalizer.chain_remainder[108]$_DFF_P_``
 
 The stitch step writes the whole order, with every latch, to ``scan_chains.txt`` in the flow's build folder, under
 the names that the timer and the netlist give them.
+
+Metal fill and density
+----------------------
+
+The block carries no metal fill and no Activ or GatPoly fill. Its rows hold only the kit's plain filler cells
+(``sg13g2_fill_1`` to ``fill_8``), and no fill shape lies over the SRAMs or in the channels. Sign-off's DRC does not
+check layer density on the block, and no density check was part of its sign-off.
+
+The kit's density rules hold on the whole chip, so the chip must fill over the block's area as over its own: Activ
+and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, with the kit's fill generator or your own, and then run the
+kit's density rules on the chip. Keep fill out of the block's cells and macros, as for any placed layout, and leave the
+SRAMs to their own keep-out rules. Read without fill on the release 1.1 GDS with the kit's density rules
+(``make density``, which runs the kit's ``run_drc.py --density_only``), the block is under the kit's minimum global
+density on every layer but GatPoly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density over the block
+     - kit's global limits
+   * - Activ
+     - 33.19%
+     - 35% to 55%
+   * - GatPoly
+     - 20.33%
+     - at least 15%
+   * - Metal1
+     - 28.57%
+     - 35% to 60%
+   * - Metal2
+     - 14.91%
+     - 35% to 60%
+   * - Metal3
+     - 18.15%
+     - 35% to 60%
+   * - Metal4
+     - 14.45%
+     - 35% to 60%
+   * - Metal5
+     - 7.71%
+     - 35% to 60%
+   * - TopMetal1
+     - 10.47%
+     - 25% to 70%
+   * - TopMetal2
+     - 12.95%
+     - 25% to 70%
+
+The same run also fails the kit's window rules for Activ and Metal2 to Metal5 fill (``AFil.g``, ``M2Fil.h`` to
+``M5Fil.h``). These figures are a reading of the block alone, not a check that it passes; what counts is the density
+of the filled chip.
 
 Known limits and open items
 ---------------------------
@@ -533,8 +590,12 @@ Known limits and open items
 - Neither mode times a change of ``scan_en`` or ``scan_mode``, and the scan capture cycle is not constrained.
 - Macro inputs tied to a constant have no antenna diode of their own. See the release record for the stricter antenna
   reading.
-- The flow's own extraction of the release build misses setup by 0.083 ns at the slow corner on the demodulator's
-  accumulator loop, where sign-off's extraction passes with +0.100 ns. Sign-off's figures are the block's.
+- The block is timed, in the flow and at sign-off, with the cell Liberty of the installed flow's platform for the kit
+  (revision 0.1.3), which is the copy that sign-off times with. The kit's own copy (revision 0.1.4) has other delay
+  tables. Timed with it instead (``CELL_LIBERTY`` set for ``flow/report_endpoints.tcl``), release 1.1's final
+  database reads -0.101 ns of setup at the slow corner on the demodulator's accumulator loop, and +0.030 ns of hold at
+  the fast corner, against +0.095 ns and +0.063 ns with the platform's copy. Sign-off's figures are the block's. Time
+  your top with the revision that your sign-off uses, and ask for a re-closure if that is 0.1.4.
 
 Views
 -----

@@ -280,6 +280,53 @@ The clock enters at the south-west corner. The tree uses only ``sg13g2_buf_4``, 
 ``sg13g2_inv_4``, ``inv_8``, ``inv_16``, with at most 8 sinks a driver, and a ``buf_16`` trunk toward the east macro
 column. The limits are an insertion delay of 2.7 ns and a skew of 0.6 ns from the port, macro clock pins included.
 
+The limits are held against ``clk_core`` in the functional mode, at every corner, with the slow corner binding. The
+insertion is the latest arrival of the rising port edge at any ``clk_core`` sink, and the skew is the latest minus
+the earliest. The sinks are the clock pins of the registers and latches that ``clk_core`` reaches and of the seven
+SRAMs; a falling-edge register counts from the falling edge. Arrivals count from the port's edge, through the
+``sg13g2_buf_4`` that the constraints set as its driver, with extracted parasitics and nominal delays: the 5% OCV
+derates are margin on the slack checks, not part of the tree. ``make checks`` (``flow/checks/clock_tree.tcl``) holds
+the layout to the limits this way, and the flow's stage logs report the same figure. Three figures were in use at
+release 1.0, and each counted something else:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - reading, release 1.0, slow corner
+     - insertion
+     - skew
+     - what it counts
+   * - ``make checks``
+     - 2.275 ns
+     - 0.476 ns
+     - the reading above, the one that the limits are held against (kit Liberty 0.1.4, see below)
+   * - flow stage log
+     - 2.389 ns
+     - 0.500 ns
+     - the same sinks with the constraints' late derate of 1.05 on every delay. The stage logs now measure
+       without the derates.
+   * - sign-off ``clock_skew_ns``
+     - 2.250 ns
+     - 0.642 ns
+     - the largest spread of any clock in any mode and corner, over register and latch clock pins only (no SRAM
+       pins), nominal delays. In ``shift`` mode both ports carry the one scan clock, so the figure spans the
+       ``clk_core`` and ``pclk`` trees: the earliest sink is a ``pclk`` lockup latch (1.609 ns) and the latest a
+       ``clk_core`` register (2.250 ns). It is not the skew of ``clk_core``, and sign-off holds no limit on it. Its
+       functional ``clk_core`` spread at the slow corner is 0.474 ns.
+
+The two ``clk_core`` readings differ by less than 25 ps, from the cell Liberty revision (the check read the kit's
+0.1.4, sign-off the platform's 0.1.3) and the SRAM pins, which lie inside the spread of the registers.
+
+The accumulator loop is skewed on purpose. Its paths start at ``read_select``, on the plain tree, and at the words,
+and end at the words and the sums, all three behind clock gates whose trees reached them about 0.3 ns earlier than
+``read_select`` at release 1.0. After the tree is built, the flow hangs each leaf of ``read_select``'s registers one
+buffer higher in the tree, and puts one ``sg13g2_buf_4`` in front of the clock gate of each word and of the sums:
+about 0.12 ns each way (``flow/cts.tcl``, settings ``early_clock_sinks`` and ``late_clock_gates``). The paths from
+the words to the words and the sums keep their skew, and ``read_select``'s paths gain both steps. ``read_select``'s
+registers then become the earliest ``clk_core`` sinks and the words the latest. On the release 1.1 build the skew is
+0.469 ns at the slow corner, and the loop's worst path runs from one word to another (+0.095 ns at sign-off).
+
 The tree builder neither buffers nor balances a net behind an inverter, so the flow gives each falling-edge flop its
 own copy of its wrapper's ``sg13g2_inv_4``, and the copies become leaves of the tree. In shift mode both clock ports
 carry one clock, and the APB paths between the domains then become hold paths. A chain of ``sg13g2_buf_4`` at the
@@ -299,7 +346,10 @@ and the trunk needs no change.
 Cell set and test
 -----------------
 
-A build-time script writes the restricted Liberty and LEF from the installed kit. It removes the AND-OR and OR-AND
+A build-time script writes the restricted Liberty and LEF. The LEF is the installed kit's. The Liberty is the
+installed flow's copy for the kit (revision 0.1.3), which is the one that sign-off times with: the kit's own copy is
+revision 0.1.4, whose delay tables differ, and a flow that timed with it read release 1.0's worst path 0.18 ns slower
+than sign-off did. It removes the AND-OR and OR-AND
 cells, ``sg13g2_mux4_1``, the delay cells, and the weakest drive of every function that has a stronger one, except
 inverters, buffers, ``nand2`` and ``nor2``. Flip-flops are therefore drive 2 only. A check after every stage shows
 that no removed cell is in the netlist or database.

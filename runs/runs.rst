@@ -151,6 +151,31 @@ sign-off runs' deck results are in their records. Area is the standard-cell area
      - 0
      - 40,509
      - 0.795
+   * - platform Liberty, word gates late, read_select early, ECO setup repair (release 1.1, attempt 1)
+     - 57c178f, earlier state
+     - ECO after detailed route, timing stage
+     - +0.042
+     - 0
+     - +0.018 fast
+     - 0
+     - 0
+     - 39,517
+     - 0.786
+   * - the sums' gate late as well, ECO setup repair only from a miss (release 1.1 build)
+     - 57c178f
+     - ECO after detailed route, timing stage
+     - +0.095
+     - 0
+     - +0.063 fast
+     - 0
+     - 0
+     - 39,584
+     - 0.786
 
-The records beside this page give the cause and the fix of each run that decided something. The closure and
-release build is the last whole sign-off run, and its figures stand in ``signoff.csv``.
+From release 1.1 the flow's timing after routing is the ``timing`` stage, which times with the Liberty that sign-off
+reads, one corner to a session, and equals sign-off's timing on every endpoint that was compared (the *Release 1.1*
+record). Rows before it timed with the kit's Liberty revision 0.1.4, which reads the accumulator loop about 0.18 ns
+slower.
+
+The records beside this page give the cause and the fix of each run that decided something. The release 1.1 build is
+the last whole sign-off run, and its figures stand in ``signoff.csv``.

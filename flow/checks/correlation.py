@@ -78,6 +78,7 @@ def main():
     parser.add_argument("--signoff", default="build/signoff/beetlehead_lsp/timing")
     parser.add_argument("--out", default="build/checks/correlation.rst")
     parser.add_argument("--tolerance", type=float, default=0.020)
+    parser.add_argument("--title", default="Flow timing against sign-off")
     args = parser.parse_args()
 
     faults = []
@@ -118,9 +119,13 @@ def main():
 
     largest = max(abs(row[-1]) for row in summary + endpoints)
     lines = [".. Written by flow/checks/correlation.py from the flow's and sign-off's timing of one final database.", "",
-             "Worst slacks (ns)", "", ".. csv-table::", "   :header: mode, corner, figure, flow, sign-off, difference", ""]
+             args.title, "=" * len(args.title), "",
+             f"The flow's timing stage (build/flow/timing) against sign-off's timing of the same final database, "
+             f"in ns. The check fails on a difference over {args.tolerance * 1000:.0f} ps.", "",
+             "Worst slacks", "-" * 12, "", ".. csv-table::", "   :header: mode, corner, figure, flow, sign-off, difference", ""]
     lines += [f"   {m}, {c}, {label}, {o:.3f}, {t:.3f}, {d:+.3f}" for m, c, label, o, t, d in summary]
-    lines += ["", f"The {WORST} worst endpoints of each mode and corner (ns)", "", ".. csv-table::",
+    title = f"The {WORST} worst endpoints of each mode and corner"
+    lines += ["", title, "-" * len(title), "", ".. csv-table::",
               "   :header: mode, corner, check, endpoint, flow, sign-off, difference", ""]
     lines += [f"   {m}, {c}, {k}, \"{e}\", {o:.3f}, {t:.3f}, {d:+.3f}" for m, c, k, e, o, t, d in endpoints]
     out = Path(args.out)
