@@ -7,41 +7,73 @@ position interpolated at the centroid of its measurement window. It is one flat 
 SG13G2 at 133 MHz, built from hand-written SystemVerilog with seven SRAM macros on a restricted cell set, by its own
 Yosys and OpenROAD flow.
 
-![Release layout](runs/release.png)
+![Release layout](runs/release_1_1.png)
 
 The picture is the release layout after fill: the macro column on the east edge, the sine table on the south edge,
 and the logic to the west.
 
 ## Targets and results
 
-Every figure comes from the release build and its sign-off runs (runs/closure.rst), the build of commit b2737d2.
+Every figure comes from the release 1.1 build and its sign-off runs (the run record *Release 1.1*): commit 57c178f,
+built and then signed off at 55d8266.
 
 | target | specification | measured |
 |---|---|---|
-| clock `clk_core` | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV | sign-off setup passes in both modes at every corner (39 of 39 slack items); worst register-to-register +0.100 ns (func, slow); latch items 0 ns, head lockup latches that borrow; flow's own extraction WNS -0.083 ns, TNS -0.409 ns (open, see below) |
-| hold | met at slow and fast | sign-off worst +0.062 ns (fast); flow's extraction +0.042 ns (fast) |
-| clock insertion and skew | at most 2.7 ns and 0.6 ns from the port | `clk_core` 2.275 and 0.476 ns at slow, 1.504 and 0.376 at typ, 1.071 and 0.313 at fast (`make checks`) |
-| clock slew | 150 ps at clock pins (sign-off) | 54.8 ps worst at typ |
+| clock `clk_core`, register setup | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV | sign-off setup passes in both modes at every corner (39 of 39 slack items); worst register-to-register +0.095 ns (func, slow, `u_demodulator.g_word[4].word_b[1]` to `g_word[1].word_b[36]`); the flow's timing reads the same on every endpoint compared |
+| clock `clk_core`, latch setup | the same | 0 ns on the eight head lockup latches, which borrow from `scan_in` |
+| hold | met at slow and fast | sign-off worst +0.063 ns (fast), the flow's timing the same |
+| clock insertion and skew | at most 2.7 ns and 0.6 ns from the port | `clk_core` 2.124 and 0.469 ns at slow, 1.354 and 0.320 at typ, 0.935 and 0.241 at fast (`make checks`; the specification's clocking section says what this counts and how sign-off's `clock_skew_ns` of 0.537 ns differs) |
+| clock slew | 150 ps at clock pins (sign-off) | 107.5 ps worst at typ |
 | throughput | 16 results in 128 cycles at the shortest window | 128 cycles per 16 results (bench `workload`) |
 | first result | within 44 cycles of the window's last sample | 28 cycles (bench `workload`) |
 | later results | within 4 cycles of the one before | 4 cycles (bench `workload`) |
 | outline | 1.4:1, die at most 2,088,000 um2 | die 1709.28 x 1220.94 um, 1.400:1, 2,086,928 um2 |
-| starting utilization | 52% | 52.03% at the floorplan, 63.86% at the end (`make checks`) |
-| placed cells | about 31,000 (estimate) | 31,302 cells without buffers and ties (sign-off count), 32,257 synthesized, 40,509 in all after the ECO |
+| starting utilization | 52% | 52.03% at the floorplan, 63.44% at the end (`make checks`) |
+| placed cells | about 31,000 (estimate) | 31,302 cells without buffers and ties (sign-off count), 32,257 synthesized, 39,584 in all after the ECO |
 | cell set | no removed cell in any netlist or database | none, checked after every stage from synthesis to the final database |
 | routing | Metal1 to Metal5 for signals | 0 violations, 0 antenna nets, nothing above Metal5 |
-| DRC and LVS | clean, no waiver | both pass (DRC 25 minutes) |
-| static IR drop | at most 3% per rail | 0.153% VDD, 0.090% VSS, 41.7 mW on the workload at typ |
+| DRC and LVS | clean, no waiver | both pass (DRC 18 minutes); layer density is not checked, and the block carries no fill (integration guide, Metal fill and density) |
+| static IR drop | at most 3% per rail | 0.144% VDD, 0.090% VSS, 41.7 mW on the workload at typ |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the two left can't be told from the design by any input (specification, Verification) |
-| review R5 | hold at the macro inputs without hold buffers | at least 2.724 ns slow and 3.290 ns fast (`make review`) |
-| review R6 | output register at the result channel's east end | 66.8 um from the pins on average, 89.9 um at most, within 100 um; channels 33.2%, 52.7% and 37.3% full (`make review`) |
+| review R5 | hold at the macro inputs without hold buffers | at least 2.700 ns slow and 3.296 ns fast (`make review`) |
+| review R6 | output register at the result channel's east end | 66.8 um from the pins on average, 89.9 um at most, within 100 um; channels 32.9%, 52.4% and 37.5% full (`make review`) |
 
-## Release 1.0
+## Release 1.1
+
+Release 1.1 is commit 55d8266, with the RTL of c12a7e6 and the outline of release 1.0. Its build came from a fresh
+clone beside the checkout, so that sign-off compared the locked limits, with an empty build folder. The run record
+*Release 1.1* gives the causes, the fixes and the figures before and after.
+
+- **Flow timing agrees with sign-off.** The flow timed the cells with the kit's Liberty revision 0.1.4, and sign-off
+  with the installed flow's platform copy, revision 0.1.3. That alone made the 0.183 ns gap on release 1.0's worst
+  path. The flow now reads the platform's copy, and its new `timing` stage times each mode at each corner in a
+  session of its own. On the release build it equals sign-off's timing on every figure and on the 20 worst setup and
+  20 worst hold endpoints of each mode and corner (0.0 ps apart). `make checks` compares the two.
+- **Skew figures reconciled.** The specification's clocking section names the figure that the 0.6 ns limit is held
+  against (`clk_core`, functional mode, from the port, every sink, nominal delays: 0.469 ns at slow) and gives the
+  other two readings beside it. The stage logs no longer carry the 1.05 late derate.
+- **Accumulator loop.** `read_select`'s registers are clocked one stage earlier and the word and sum gates one
+  buffer later. The flow's setup after the ECO went from -0.083 ns (TNS -0.409 ns) to +0.095 ns (TNS 0), and
+  `signoff/pending` is empty. Sign-off's margin on the loop is +0.095 ns against +0.100 ns: the words' own paths
+  now bind.
+- **Fill.** The integration guide states that the block carries no fill and what the chip must do.
+
+On that build `make signoff` ended `SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with `lock` comparing the locked limits, with every project script passing, and `signoff run
+--release` ended `SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen, rebuilt, levels, faults` (release true).
+
+To rebuild, run `make signoff` from a clean checkout, with `build/` empty or absent. Make writes each stage's database,
+logs and reports under `build/flow/`, the final timing under `build/flow/timing/`, and the hand-off views under
+`build/flow/views/`: `beetlehead_lsp.gds`, `beetlehead_lsp.lef`, `beetlehead_lsp.v`, `beetlehead_lsp_powered.v`,
+Liberty and SPEF at `slow`, `typ` and `fast`, and `beetlehead_lsp_func.sdc` and `beetlehead_lsp_shift.sdc`.
+`flow/check_views.sh` checks them, and the Beetlehead-LSP integration guide (doc/) is the guide for placing the
+block.
+
+## Release 1.0 (history)
 
 Release 1.0 is commit b2737d2, with the RTL frozen at c12a7e6 (`NUM_SPOTS` = 12) and the outline frozen at a die of
-1709.28 um by 1220.94 um. Its release build came from a fresh clone with an empty build folder, and runs/closure.rst
-records it: the causes and fixes of the closure work, the figures, the tool's closing lines and the time of each
+1709.28 um by 1220.94 um. Its release build came from a fresh clone with an empty build folder, and the run record *Closure and release
+build* records it: the causes and fixes of the closure work, the figures, the tool's closing lines and the time of each
 stage (about 54 minutes to the views, 25 minutes for a whole sign-off run).
 
 On that build `make signoff` ended `SIGNOFF PASS beetlehead_lsp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` with every project script
@@ -53,15 +85,9 @@ of its pins), the strings of rebuffer cells, an antenna diode at every macro inp
 the stricter antenna ratio of 200), the clock extraction question (the kit's magic rules double the sidewall
 coupling), five of the seven surviving mutants, and the hand-off views.
 
-Open, in `signoff/pending`: the flow's own extraction after the ECO misses setup by 0.083 ns (TNS -0.409 ns) on the
+Left open at 1.0, in `signoff/pending`, and closed in release 1.1: the flow's own extraction after the ECO misses setup by 0.083 ns (TNS -0.409 ns) on the
 demodulator's accumulator loop, whose launch register is clocked 0.32 ns after its capture registers. Sign-off's
 extraction passes the same paths with +0.100 ns. The row is the project's own, and sign-off does not judge it.
-
-To rebuild, run `make signoff` from a clean checkout, with `build/` empty or absent. Make writes each stage's database,
-logs and reports under `build/flow/`, and the hand-off views under `build/flow/views/`: `beetlehead_lsp.gds`,
-`beetlehead_lsp.lef`, `beetlehead_lsp.v`, `beetlehead_lsp_powered.v`, Liberty and SPEF at `slow`, `typ` and `fast`,
-and `beetlehead_lsp_func.sdc` and `beetlehead_lsp_shift.sdc`. `flow/check_views.sh` checks them, and
-doc/integration.rst is the guide for placing the block.
 
 ## Building and testing
 
@@ -81,11 +107,13 @@ endpoints, unmatched constraints, illegal macros, unconnected supplies), each of
 The project's own scripts cover what `signoff` does not measure: scan shift through every chain, a four-state
 simulation in which no control output is unknown after reset, clock insertion and skew from the `clk_core` port at
 every corner, utilization against the 52% start, TopMetal2 spacing beside wide lines, clock-path slew where the SDC
-limits it, and the completeness of the hand-off views. Each is shown failing on a bad input by `make test-checks`
+limits it, the flow's final timing against sign-off's within 20 ps, and the completeness of the hand-off views. Each is shown failing on a bad input by `make test-checks`
 and `make test-backend`.
 
     make signoff                       # rebuild to GDS and views, run signoff and the project's own scripts
     make views                         # the flow through the ECO stage, GDS and the hand-off views
+    make timing                        # the final timing, each mode at each corner, every endpoint
+    make density                       # each layer's density in the final GDS (a reading; the block has no fill)
     make checks                        # the project's own sign-off scripts on the final layout
     make review                        # the review findings R5 and R6 on the layout
     make bench                         # the bench on the RTL, through signoff
