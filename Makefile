@@ -17,8 +17,10 @@ CHECK_CELLS := python3 flow/check_cells.py --kit $(KIT)
 COMMON := flow/common.tcl flow/settings.tcl
 BACKEND := flow/backend.tcl $(COMMON) constraints/func.sdc
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
-# Cell Liberty from the installed flow's platform copy, which sign-off times with
-CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# Cell Liberty: the kit's own copy, which the stages read, and the installed flow platform's, which sign-off times with
+CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CELL_LIBERTY := $(CORNER_NAMES:%=$(KIT_CELLS)/lib/sg13g2_stdcell_%.lib) \
+    $(CORNER_NAMES:%=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_%.lib)
 SRAMS := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 GDS_LEFS := $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
@@ -42,11 +44,8 @@ signoff: views timing ## rebuild through the hand-off views and the final timing
 bench: ## run the bench on the RTL through signoff
 	signoff run signoff/beetlehead_lsp.toml --only lock,design,bench --out build/signoff/bench
 
-kit: ## write the restricted Liberty, LEF and removed-cell list to build/kit
-	@$(STAGE) kit $(KIT)/removed_cells.txt flow/restrict_cells.py \
-	    $(CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib $(CELL_LIBERTY)/sg13g2_stdcell_typ_1p20V_25C.lib \
-	    $(CELL_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	    $(KIT_CELLS)/lef/sg13g2_stdcell.lef \
+kit: ## write the restricted Liberty of both revisions, LEF and removed-cell list to build/kit
+	@$(STAGE) kit $(KIT)/removed_cells.txt flow/restrict_cells.py $(CELL_LIBERTY) $(KIT_CELLS)/lef/sg13g2_stdcell.lef \
 	    -- python3 flow/restrict_cells.py --out $(KIT)
 	@cat $(FLOW)/logs/kit.log
 
@@ -110,12 +109,14 @@ views: finish ## write and check the hand-off views: GDS, LEF, netlists, Liberty
 	        && for corner in slow typ fast; do cp $(FLOW)/final_$$corner.spef $(FLOW)/views/beetlehead_lsp_$$corner.spef || exit 1; done'
 	@flow/check_views.sh $(FLOW)/views
 
-timing: finish ## time the final layout in each mode at each corner, each in a session of its own, with every endpoint
-	@$(STAGE) timing $(FLOW)/timing/shift_fast.tsv $(STAMPS)/finish flow/report_endpoints.tcl $(BACKEND) constraints/shift.sdc \
-	    -- bash -c 'pids=(); for mode in func shift; do for corner in slow typ fast; do \
-	        MODE=$$mode CORNER=$$corner openroad -no_init -no_splash -threads 2 -exit flow/report_endpoints.tcl \
-	        > $(FLOW)/logs/timing_$${mode}_$$corner.log 2>&1 & pids+=($$!); done; done; \
-	        status=0; for pid in "$${pids[@]}"; do wait $$pid || status=1; done; grep -h "^metrics" $(FLOW)/logs/timing_*.log; exit $$status'
+timing: finish ## time the final layout in each mode at each corner with each cell Liberty revision, a session each
+	@$(STAGE) timing $(FLOW)/timing/platform/shift_fast.tsv $(STAMPS)/finish flow/report_endpoints.tcl $(BACKEND) \
+	    constraints/shift.sdc -- bash -c 'status=0; for revision in kit platform; do pids=(); \
+	        for mode in func shift; do for corner in slow typ fast; do \
+	        REVISION=$$revision MODE=$$mode CORNER=$$corner openroad -no_init -no_splash -threads 2 -exit \
+	        flow/report_endpoints.tcl > $(FLOW)/logs/timing_$${revision}_$${mode}_$$corner.log 2>&1 & pids+=($$!); \
+	        done; done; for pid in "$${pids[@]}"; do wait $$pid || status=1; done; done; \
+	        grep -h "^metrics" $(FLOW)/logs/timing_*.log | sort; exit $$status'
 
 
 check-clock: finish ## hold the final clock trees to their insertion and skew limits at the slow corner

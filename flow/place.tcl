@@ -122,6 +122,44 @@ proc place_output_registers {} {
         }
     }
     puts "metrics: [llength $registers] output registers placed in $rows rows of $output_columns at the result pins"
+
+    # Move any other east pin that the result pins now crowd
+    # place_pins spread the other east pins before the result pins moved, so one of them can sit on a result pin's
+    # track or within two tracks of it. Such a pin moves to the first free track above the result rows.
+    set result_ports [lmap entry $registers { lindex $entry 2 }]
+    set taken {}
+    foreach bterm [$block getBTerms] {
+        lassign [$bterm getFirstPinLocation] ok px py
+        if {$ok && $px >= [[$block getDieArea] xMax] - 1000} {
+            lappend taken [list $py [$bterm getName]]
+        }
+    }
+    set spacing [expr {3 * $track_pitch}]
+    set next_y [expr {[$core yMin] + ($start_row + $rows) * $row_height + 2 * $track_pitch}]
+    set moved 0
+    foreach entry $taken {
+        lassign $entry py name
+        if {$name in $result_ports} {
+            continue
+        }
+        set crowded 0
+        foreach other $taken {
+            if {[lindex $other 1] in $result_ports && abs([lindex $other 0] - $py) < $spacing} {
+                set crowded 1
+            }
+        }
+        if {!$crowded} {
+            continue
+        }
+        while {[llength [lmap other $taken { expr {abs([lindex $other 0] - $next_y) < $spacing ? 1 : [continue]} }]]} {
+            incr next_y $track_pitch
+        }
+        place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $die_east [microns $next_y]] \
+            -pin_size {0.72 0.2} -force_to_die_boundary
+        puts [format "metrics: east pin %s moved from %.2f to %.2f um, clear of the result pins" $name [microns $py] [microns $next_y]]
+        lappend taken [list $next_y $name]
+        incr moved
+    }
 }
 place_output_registers
 

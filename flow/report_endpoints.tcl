@@ -1,8 +1,10 @@
-# Beetlehead-LSP final timing of one mode at one corner, alone in its session
+# Beetlehead-LSP final timing of one mode at one corner with one cell Liberty revision, alone in its session
 
 # Each mode and corner is timed in a session of its own, with that corner's Liberty and extracted parasitics only,
-# as sign-off times them: with several corners loaded, clock arrivals and views mix the corners. Writes the
-# corner's figures and each endpoint's worst setup and hold slack to build/flow/timing/MODE_CORNER.tsv:
+# as sign-off times them: with several corners loaded, clock arrivals and views mix the corners. REVISION is kit
+# (the kit's own cell Liberty, which the stages optimize against) or platform (the flow platform's copy, which
+# sign-off times with). Writes the corner's figures and each endpoint's worst setup and hold slack to
+# build/flow/timing/REVISION/MODE_CORNER.tsv:
 #   figure  NAME  VALUE
 #   max|min  CHECK  SLACK_NS  ENDPOINT  STARTPOINT
 # CHECK is setup, latch_setup, recovery, hold, removal or another check role of the timer.
@@ -11,7 +13,11 @@ source flow/backend.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set timing_dir $build_dir/timing
+set revision $::env(REVISION)
+if {$revision ni $liberty_revisions} {
+    fail "report_endpoints: REVISION is '$revision', not one of $liberty_revisions"
+}
+set timing_dir $build_dir/timing/$revision
 file mkdir $timing_dir
 set spef $build_dir/final_$corner.spef
 foreach file [list $build_dir/final.odb $spef constraints/$mode.sdc] {
@@ -20,17 +26,9 @@ foreach file [list $build_dir/final.odb $spef constraints/$mode.sdc] {
     }
 }
 
-# CELL_LIBERTY names another cell Liberty for a reading beside the flow's; its file then ends in that Liberty's name.
-if {[info exists ::env(CELL_LIBERTY)]} {
-    set liberty $::env(CELL_LIBERTY)
-    set tag _[file rootname [file tail $liberty]]
-    read_liberty $liberty
-    foreach master $sram_masters {
-        read_liberty $sram_dir/lib/${master}_[dict get $sram_corners $corner].lib
-    }
-} else {
-    set tag ""
-    read_timing_libraries $corner
+read_liberty [cell_liberty $revision $corner]
+foreach master $sram_masters {
+    read_liberty $sram_dir/lib/${master}_[dict get $sram_corners $corner].lib
 }
 read_db $build_dir/final.odb
 read_spef $spef
@@ -40,7 +38,7 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-set out [open $timing_dir/${mode}_$corner$tag.tsv.part w]
+set out [open $timing_dir/${mode}_$corner.tsv.part w]
 set worst [dict create]
 foreach side {max min} {
     set count 0
@@ -59,13 +57,13 @@ foreach side {max min} {
         incr count
     }
     if {$count == 0} {
-        fail "report_endpoints: no $side path in $mode at $corner"
+        fail "report_endpoints: no $side path in $mode at $corner with the $revision Liberty"
     }
-    puts "report_endpoints: $mode $corner: $count $side endpoints"
+    puts "report_endpoints: $revision $mode $corner: $count $side endpoints"
 }
 dict for {key value} $worst {
     puts $out [join [list figure worst_$key [format %.6f $value]] \t]
-    puts [format "metrics: final %s %s%s, worst %s %.3f ns" $mode $corner $tag $key $value]
+    puts [format "metrics: final %s %s %s, worst %s %.3f ns" $revision $mode $corner $key $value]
 }
 close $out
-file rename -force $timing_dir/${mode}_$corner$tag.tsv.part $timing_dir/${mode}_$corner$tag.tsv
+file rename -force $timing_dir/${mode}_$corner.tsv.part $timing_dir/${mode}_$corner.tsv

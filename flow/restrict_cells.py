@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Restricted cell library for IHP SG13G2
 
-The Liberty comes from the installed flow's IHP SG13G2 platform, which is the copy that sign-off times with
-(revision 0.1.3). The kit's own copy is a later revision (0.1.4) whose tables differ: on release 1.0's worst path
-it read 0.18 ns slower, so a flow that timed with it disagreed with sign-off. The cell LEF comes from the kit.
+The restricted Liberty of every corner is written from the installed kit's own copy (revision 0.1.4 as installed),
+which every implementation stage and the hand-off views read. The installed flow's IHP SG13G2 platform carries an
+older copy (revision 0.1.3), which is the one that sign-off times with; it goes through the same filter into
+OUT/platform, for the timing stage's second reading and the correlation with sign-off. The two copies must hold the
+same cells and give the same removed set. The cell LEF comes from the kit.
 """
 
 import argparse
@@ -158,27 +160,34 @@ def strip_macros(text, removed):
     return "".join(out), found
 
 
+def revision(path):
+    match = re.search(r'revision\s*:\s*"\$Revision:\s*([^ $]+)', path.read_text()[:4000])
+    if not match:
+        sys.exit(f"restrict_cells: {path} names no revision")
+    return match.group(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pdk", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
-    parser.add_argument("--liberty", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                                        "platforms", "ihp-sg13g2", "lib"),
-                        help="folder of the cell Liberty that sign-off times with")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                         "platforms", "ihp-sg13g2", "lib"),
+                        help="folder of the flow platform's cell Liberty, the copy that sign-off times with")
     parser.add_argument("--out", default="build/kit")
     args = parser.parse_args()
 
     kit = Path(args.pdk) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell"
-    liberty = Path(args.liberty)
     out = Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
+    sources = [("kit", kit / "lib", out), ("platform", Path(args.platform), out / "platform")]
 
-    # Derive the removed set from the slow corner
+    # Derive the removed set from the kit's slow corner
     texts = {}
-    for corner in CORNERS:
-        path = liberty / f"sg13g2_stdcell_{corner}.lib"
-        print(f"restrict_cells: reading {path}")
-        texts[corner] = path.read_text()
-    slow_cells = read_cells(texts[CORNERS[0]])
+    for name, folder, _target in sources:
+        for corner in CORNERS:
+            path = folder / f"sg13g2_stdcell_{corner}.lib"
+            print(f"restrict_cells: reading {path} ({name}, revision {revision(path)})")
+            texts[name, corner] = path.read_text()
+    slow_cells = read_cells(texts["kit", CORNERS[0]])
     reasons = removed_cells(slow_cells)
     if not reasons:
         sys.exit("restrict_cells: no cell removed, the kit's Liberty was not understood")
@@ -187,18 +196,23 @@ def main():
     for name in sorted(reasons):
         print(f"  {name:24s} {reasons[name]}")
 
-    # Write the restricted Liberty of every corner
-    for corner in CORNERS:
-        cells = read_cells(texts[corner])
-        if set(cells) != set(slow_cells):
-            sys.exit(f"restrict_cells: {corner} has another cell set than {CORNERS[0]}")
-        restricted = strip_cells(texts[corner], cells, reasons)
-        left = read_cells(restricted)
-        if set(left) != set(cells) - set(reasons):
-            sys.exit(f"restrict_cells: filtering {corner} left the wrong cells")
-        target = out / f"sg13g2_stdcell_{corner}.lib"
-        target.write_text(restricted)
-        print(f"restrict_cells: wrote {target} ({len(left)} cells)")
+    # Write the restricted Liberty of every corner, the kit's in OUT and the platform's in OUT/platform
+    for name, _folder, target_dir in sources:
+        target_dir.mkdir(parents=True, exist_ok=True)
+        platform_reasons = removed_cells(read_cells(texts[name, CORNERS[0]]))
+        if set(platform_reasons) != set(reasons):
+            sys.exit(f"restrict_cells: the {name} copy gives another removed set than the kit's")
+        for corner in CORNERS:
+            cells = read_cells(texts[name, corner])
+            if set(cells) != set(slow_cells):
+                sys.exit(f"restrict_cells: {name} {corner} has another cell set than the kit's {CORNERS[0]}")
+            restricted = strip_cells(texts[name, corner], cells, reasons)
+            left = read_cells(restricted)
+            if set(left) != set(cells) - set(reasons):
+                sys.exit(f"restrict_cells: filtering {name} {corner} left the wrong cells")
+            target = target_dir / f"sg13g2_stdcell_{corner}.lib"
+            target.write_text(restricted)
+            print(f"restrict_cells: wrote {target} ({len(left)} cells)")
 
     # Write the restricted cell LEF
     lef_text = (kit / "lef" / "sg13g2_stdcell.lef").read_text()

@@ -11,9 +11,15 @@ set pdk_dir $::env(PDK_ROOT)/ihp-sg13g2
 set tech_lef $pdk_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/sg13g2_stdcell.lef
 set sram_dir $pdk_dir/libs.ref/sg13g2_sram
-# Cell Liberty: the installed flow's platform copy, which sign-off times with (see flow/restrict_cells.py)
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set cell_liberty_dir $flow_home/platforms/ihp-sg13g2/lib
+# Cell Liberty, restricted by flow/restrict_cells.py from two revisions: the kit's own copy (kit), which every
+# implementation stage and the hand-off views read, and the installed flow platform's older copy (platform), which
+# sign-off times with. The timing stage and the clock checks read both.
+set liberty_revisions {kit platform}
+proc cell_liberty {revision corner} {
+    global kit_dir cell_corners
+    set folder [dict get [list kit $kit_dir platform $kit_dir/platform] $revision]
+    return $folder/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+}
 set sram_masters {
     RM_IHPSG13_1P_256x16_c2_bm_bist
     RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -27,6 +33,14 @@ set site CoreSite
 # Map for a shorter cycle than clk_core's 7.5 ns: ABC's estimate leaves out wires, the scan mux and the derates.
 set abc_delay_ps 5000
 set adder_architecture han-carlson
+# Datapaths mapped alone, in this order, before the rest (see flow/synth.tcl): a name, a Yosys selection of the
+# registers whose D pins' logic cone is the group, and the delay relaxation that ABC's mapper may spend on area (in
+# percent of the group's least delay)
+set abc_groups {
+    loop       {c:u_demodulator.g_word* c:u_demodulator.sum_a* %u c:u_demodulator.sum_b* %u}   50
+    calibrator {c:u_calibrator.*}                                                             50
+    divider    {c:u_normalizer.chain_remainder* c:u_normalizer.chain_quotient* %u}            100
+}
 set abc_driver sg13g2_buf_4
 set abc_load_ff 15
 set tie_high {sg13g2_tiehi L_HI}

@@ -67,7 +67,28 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load [expr {$abc_load_ff / 1000.0}]"
 close $handle
-# Run ABC's mapping script without dc2, which rewrites the hand-built prefix adders into near-ripple chains.
+# Map the binding datapaths alone, each against its own least delay
+# ABC maps for the least delay of the netlist that it is given and then recovers area on every path up to that delay.
+# Mapped in one piece, the netlist's longest path (4.8 ns at the slow corner in ABC's model, which has no wires) set
+# the target for every path, and the datapaths whose registers bind after placement got their hand-built prefix adders
+# back as carry chains over 25 cells deep. The accumulator loop read 5.6 ns in the mapped netlist with the kit's cell
+# Liberty, and release 1.1's layout missed setup by 0.101 ns on it. Mapped alone, a group's own longest path sets the
+# target, and the trees stay. A group is the input cone of its registers' D pins, back to registers and to logic
+# already mapped, and ABC may relax the group's least delay by the given percent to recover area. In the mapped
+# netlist, with the kit's cell Liberty at the slow corner and ideal clocks, the worst slack into the loop went from
+# 1.37 to 3.43 ns, into the calibrator from 1.63 to 2.09 ns and into the divider from 1.76 to 2.79 ns, for 15,500 um2
+# more cells (0.8 points of starting utilization).
+foreach {name registers relaxation} $abc_groups {
+    select -set group {*}$registers %ci1:+\[D\] %cie*
+    select -assert-min 100 @group
+    tee -q -o $build_dir/synth_group_$name.txt stat @group
+    abc -script "+strash;&get,-n;&dch,-f;&nf,-D,$abc_delay_ps,-R,$relaxation;&put;buffer;upsize,-D,$abc_delay_ps;dnsize,-D,$abc_delay_ps;stime,-p" \
+        -liberty $liberty -constr $constraints @group
+    select -clear
+}
+
+# Map the rest with ABC's mapping script without dc2, which rewrites the hand-built prefix adders into near-ripple
+# chains.
 set delay "-D,$abc_delay_ps"
 abc -script "+strash;&get,-n;&dch,-f;&nf,$delay;&put;buffer;upsize,$delay;dnsize,$delay;stime,-p" \
     -liberty $liberty -constr $constraints

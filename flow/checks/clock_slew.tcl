@@ -29,7 +29,7 @@ proc count_limits {path} {
     return $count
 }
 
-# Time each mode that sets a limit, at each corner, in a session of its own
+# Time each mode that sets a limit, at each corner, with each cell Liberty revision, in a session of its own
 if {![info exists ::env(CHECK_CORNER)]} {
     if {![llength $sdc_files]} {
         finish 0 "no SDC files found"
@@ -56,22 +56,24 @@ if {![info exists ::env(CHECK_CORNER)]} {
     }
     puts "clock_slew: $database, parasitics by $parasitics"
     set failed {}
-    foreach sdc $modes {
-        set mode [file rootname [file tail $sdc]]
-        foreach corner $corners {
-            set result_file $work/$mode.$corner.result
-            file delete $result_file
-            set status [catch {
-                exec env CHECK_CORNER=$corner CHECK_MODE_SDC=$sdc openroad -no_init -no_splash -threads $thread_count \
-                    -exit [info script] > $work/$mode.$corner.log 2>@1
-            }]
-            set result [expr {[file readable $result_file] ? [string trim [read [open $result_file]]] : ""}]
-            if {$result eq ""} {
-                set result "no result, see $work/$mode.$corner.log"
-            }
-            puts "clock_slew: $mode $corner: $result"
-            if {$status || ![string match "within limits*" $result]} {
-                lappend failed $mode/$corner
+    foreach revision $liberty_revisions {
+        foreach sdc $modes {
+            set mode [file rootname [file tail $sdc]]
+            foreach corner $corners {
+                set result_file $work/$revision.$mode.$corner.result
+                file delete $result_file
+                set status [catch {
+                    exec env CHECK_CORNER=$corner CHECK_MODE_SDC=$sdc CHECK_REVISION=$revision openroad -no_init \
+                        -no_splash -threads $thread_count -exit [info script] > $work/$revision.$mode.$corner.log 2>@1
+                }]
+                set result [expr {[file readable $result_file] ? [string trim [read [open $result_file]]] : ""}]
+                if {$result eq ""} {
+                    set result "no result, see $work/$revision.$mode.$corner.log"
+                }
+                puts "clock_slew: $revision $mode $corner: $result"
+                if {$status || ![string match "within limits*" $result]} {
+                    lappend failed $revision/$mode/$corner
+                }
             }
         }
     }
@@ -81,14 +83,15 @@ if {![info exists ::env(CHECK_CORNER)]} {
     if {[llength $failed]} {
         finish 0 "clock-path slew over its limit or not measured in: $failed"
     }
-    finish 1 "clock-path slew within the SDC's limits in every mode and corner"
+    finish 1 "clock-path slew within the SDC's limits in every mode and corner, with the $liberty_revisions cell Liberty"
 }
 
 # Load the corner
 set corner $::env(CHECK_CORNER)
 set sdc $::env(CHECK_MODE_SDC)
+set revision $::env(CHECK_REVISION)
 set mode [file rootname [file tail $sdc]]
-set result_file $work/$mode.$corner.result
+set result_file $work/$revision.$mode.$corner.result
 proc result {ok text} {
     global result_file
     set handle [open $result_file w]
@@ -97,7 +100,7 @@ proc result {ok text} {
     exit [expr {!$ok}]
 }
 read_db $database
-read_liberty $cell_liberty_dir/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+read_liberty [cell_liberty $revision $corner]
 foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_[dict get $sram_corners $corner].lib
 }

@@ -15,7 +15,7 @@ proc finish {ok message} {
     exit [expr {!$ok}]
 }
 
-# Time each corner in a session of its own
+# Time each corner with each cell Liberty revision in a session of its own
 if {![info exists ::env(CHECK_CORNER)]} {
     if {![file readable $database]} {
         finish 0 "database $database is missing"
@@ -25,21 +25,24 @@ if {![info exists ::env(CHECK_CORNER)]} {
     }
     puts "clock_tree: $database, parasitics by $parasitics, limits $insertion_limit ns insertion and $skew_limit ns skew"
     set failed {}
-    foreach corner $corners {
-        file delete $work/$corner.result
-        set status [catch {
-            exec env CHECK_CORNER=$corner openroad -no_init -no_splash -threads $thread_count -exit [info script] \
-                > $work/$corner.log 2>@1
-        }]
-        set result [expr {[file readable $work/$corner.result] ? [string trim [read [open $work/$corner.result]]] : ""}]
-        if {$result eq ""} {
-            puts "clock_tree: $corner: no result, see $work/$corner.log"
-            lappend failed $corner
-            continue
-        }
-        puts "clock_tree: $corner: $result"
-        if {$status || ![string match "within limits*" $result]} {
-            lappend failed $corner
+    foreach revision $liberty_revisions {
+        foreach corner $corners {
+            set result_file $work/$revision.$corner.result
+            file delete $result_file
+            set status [catch {
+                exec env CHECK_CORNER=$corner CHECK_REVISION=$revision openroad -no_init -no_splash \
+                    -threads $thread_count -exit [info script] > $work/$revision.$corner.log 2>@1
+            }]
+            set result [expr {[file readable $result_file] ? [string trim [read [open $result_file]]] : ""}]
+            if {$result eq ""} {
+                puts "clock_tree: $revision $corner: no result, see $work/$revision.$corner.log"
+                lappend failed $revision/$corner
+                continue
+            }
+            puts "clock_tree: $revision $corner: $result"
+            if {$status || ![string match "within limits*" $result]} {
+                lappend failed $revision/$corner
+            }
         }
     }
     if {$parasitics ne "extract"} {
@@ -48,13 +51,14 @@ if {![info exists ::env(CHECK_CORNER)]} {
     if {[llength $failed]} {
         finish 0 "corners over the limits or not timed: $failed"
     }
-    finish 1 "insertion and skew within limits at [join $corners {, }]"
+    finish 1 "insertion and skew within limits at [join $corners {, }], with the $liberty_revisions cell Liberty"
 }
 
 # Load the corner
 set corner $::env(CHECK_CORNER)
+set revision $::env(CHECK_REVISION)
 read_db $database
-read_liberty $cell_liberty_dir/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+read_liberty [cell_liberty $revision $corner]
 foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_[dict get $sram_corners $corner].lib
 }
@@ -153,7 +157,7 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[catch {inverted $iterm} odd]} {
         puts "clock_tree: $odd"
-        set handle [open $work/$corner.result w]
+        set handle [open $work/$revision.$corner.result w]
         puts $handle "could not trace [get_full_name $pin]"
         close $handle
         exit 1
@@ -165,7 +169,7 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
     }
 }
 if {[llength $latencies] == 0} {
-    set handle [open $work/$corner.result w]
+    set handle [open $work/$revision.$corner.result w]
     puts $handle "no clock pins found"
     close $handle
     exit 1
@@ -179,14 +183,14 @@ set skew [expr {$latest - $earliest}]
 puts "clock_tree: $corner: [llength $latencies] clock pins, $macros on macros"
 puts [format "clock_tree: %s: earliest %.3f ns at %s" $corner $earliest $earliest_pin]
 puts [format "clock_tree: %s: latest %.3f ns at %s" $corner $latest $latest_pin]
-set handle [open $work/$corner.latency.txt w]
+set handle [open $work/$revision.$corner.latency.txt w]
 foreach entry $latencies {
     puts $handle [format "%.4f %s" {*}$entry]
 }
 close $handle
 set ok [expr {$latest <= $insertion_limit && $skew <= $skew_limit}]
 set verdict [expr {$ok ? "within limits" : "over the limits"}]
-set handle [open $work/$corner.result w]
+set handle [open $work/$revision.$corner.result w]
 puts $handle [format "%s, insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f), %d pins" \
     $verdict $latest $insertion_limit $skew $skew_limit [llength $latencies]]
 close $handle

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Flow timing against sign-off's timing on the same final database
 
-Reads the flow's endpoint slacks (build/flow/timing/MODE_CORNER.tsv, written by flow/report_endpoints.tcl) and
+Reads the flow's endpoint slacks with the cell Liberty revision that sign-off times with, the flow platform's copy
+(build/flow/timing/platform/MODE_CORNER.tsv, written by flow/report_endpoints.tcl), and
 sign-off's (its timing folder, MODE/CORNER/sta.tsv, slack lines), and compares for each mode and corner:
   - the worst slack of each side (setup side: every check; hold side: every check),
   - the worst register setup (check 'setup', which leaves out the head lockup latches' borrowing) and worst hold,
@@ -74,7 +75,7 @@ def worst(ends, check=None):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--flow", default="build/flow/timing")
+    parser.add_argument("--flow", default="build/flow/timing/platform")
     parser.add_argument("--signoff", default="build/signoff/beetlehead_lsp/timing")
     parser.add_argument("--out", default="build/checks/correlation.rst")
     parser.add_argument("--tolerance", type=float, default=0.020)
@@ -120,8 +121,9 @@ def main():
     largest = max(abs(row[-1]) for row in summary + endpoints)
     lines = [".. Written by flow/checks/correlation.py from the flow's and sign-off's timing of one final database.", "",
              args.title, "=" * len(args.title), "",
-             f"The flow's timing stage (build/flow/timing) against sign-off's timing of the same final database, "
-             f"in ns. The check fails on a difference over {args.tolerance * 1000:.0f} ps.", "",
+             f"The flow's timing stage with the cell Liberty that sign-off reads ({args.flow}) against sign-off's "
+             f"timing of the same final database, in ns. The check fails on a difference over "
+             f"{args.tolerance * 1000:.0f} ps.", "",
              "Worst slacks", "-" * 12, "", ".. csv-table::", "   :header: mode, corner, figure, flow, sign-off, difference", ""]
     lines += [f"   {m}, {c}, {label}, {o:.3f}, {t:.3f}, {d:+.3f}" for m, c, label, o, t, d in summary]
     title = f"The {WORST} worst endpoints of each mode and corner"

@@ -38,7 +38,8 @@ check clock_tree env CHECK_DB="$database" "${openroad[@]}" flow/checks/clock_tre
 check utilization env CHECK_START_DB="$start_database" CHECK_DB="$database" "${openroad[@]}" flow/checks/utilization.tcl
 check tm2_spacing "$python" flow/checks/tm2_spacing.py --gds "$gds"
 check clock_slew env CHECK_DB="$database" "${openroad[@]}" flow/checks/clock_slew.tcl
-check correlation python3 flow/checks/correlation.py --flow "${CHECK_TIMING:-build/flow/timing}" \
+check kit_timing python3 flow/checks/kit_timing.py --timing "${CHECK_TIMING:-build/flow/timing}/kit"
+check correlation python3 flow/checks/correlation.py --flow "${CHECK_TIMING:-build/flow/timing}/platform" \
     --signoff "${CHECK_SIGNOFF:-build/signoff/beetlehead_lsp/timing}" --out build/checks/correlation.rst
 
 if ((failed > 0)); then

@@ -89,6 +89,19 @@ expect_failure "flow timing 30 ps from sign-off's" "func slow: worst register se
     python3 flow/checks/correlation.py --flow "$correlation/flow" --signoff "$correlation/signoff" \
     --out "$correlation/correlation.rst"
 
+# Read a kit timing whose func slow file has one register 12 ps short of setup
+kit_timing=$scratch/kit_timing
+rm -rf "$kit_timing"
+mkdir -p "$kit_timing"
+for mode in func shift; do
+    for corner in slow typ fast; do
+        cp tests/cases/check_kit_timing_met.tsv "$kit_timing/${mode}_$corner.tsv"
+    done
+done
+cp tests/cases/check_kit_timing_setup.tsv "$kit_timing/func_slow.tsv"
+expect_failure "setup missed with the kit's cell Liberty" "func slow: setup -0.012 ns" \
+    python3 flow/checks/kit_timing.py --timing "$kit_timing"
+
 if [[ $failures -ne 0 ]]; then
     echo "test-checks: $failures checks did not fail on their bad input"
     exit 1
