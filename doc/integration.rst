@@ -7,8 +7,10 @@ receiver, and delivers one 96-bit height result for each spot and measurement wi
 block is delivered as GDS, a LEF abstract, Liberty views at the slow, typical and fast corners, netlists, SPEF and the
 SDC of each mode (see Views). This guide tells you what the chip around it must provide. The ports and registers are
 described in the Beetlehead-LSP interface, and the figures that are read from the layout are those of the release
-1.1 build. Its Liberty views and SPEF come from the flow's timing, which reads every endpoint exactly as sign-off
-does on the same database (the release 1.1 run record).
+1.2 build. The block is closed on both revisions of the kit's cell Liberty that are installed: the kit's own copy of
+``sg13g2_stdcell`` (revision 0.1.4), which the flow optimizes against and from which the Liberty views are written,
+and the installed flow platform's copy (revision 0.1.3), which sign-off times with (see Timing on both cell Liberty
+revisions).
 
 Outline and pins
 ----------------
@@ -20,7 +22,7 @@ therefore can't route across the block, and every signal pin must be reached fro
 
 Each signal pin is a rectangle of 0.20 um by 0.72 um at the outline, on Metal4 on the south and north edges and on
 Metal3 on the west and east edges. Pins are at least two tracks apart (0.96 um on Metal4, 0.84 um on Metal3), and
-the result pins three (1.26 um), except ``res_ready``, which is one Metal3 track (0.42 um) from ``res_data[88]``. The
+the result pins three (1.26 um). ``res_ready`` sits above the result pins, 3.78 um from the nearest. The
 bits of a bus are not in index order along the edge, so take the place of each bit from the LEF. The table gives the
 pins of the release build. Spans are measured from the south-west corner, in x along the south and north edges and
 in y along the west and east edges.
@@ -53,7 +55,7 @@ in y along the west and east edges.
      - Metal4
      - ``enc_valid``
      - 1
-     - 765.02 to 765.22
+     - 683.42 to 683.62
    * - north
      - Metal4
      - ``enc_x``, ``enc_y``, ``enc_z``
@@ -63,7 +65,7 @@ in y along the west and east edges.
      - Metal3
      - ``res_valid``, ``res_ready``, ``res_data``
      - 98
-     - 548.84 to 670.00
+     - 545.06 to 670.00
    * - west
      - Metal3
      - ``scan_in``, ``scan_en``, ``scan_mode``, ``scan_out``
@@ -73,7 +75,7 @@ in y along the west and east edges.
      - Metal3
      - ``pclk``, ``presetn`` and the APB ports except ``apb_paddr[1:0]``
      - 83
-     - 491.30 to 660.34
+     - 491.30 to 687.22
    * - west
      - Metal3
      - ``apb_paddr[1:0]``
@@ -133,7 +135,7 @@ too, so your grid tool must be allowed to draw the join into the outline up to t
 the block's south and north edges.
 
 The block's share of the static drop is 3% of the 1.2 V supply (36 mV) on each rail, counted from its TopMetal2 pins.
-The sign-off run of the release 1.1 build measures a static drop of 0.144% (1.72 mV) on ``VDD`` and 0.090% (1.07 mV) on
+The sign-off run of the release 1.2 build measures a static drop of 0.173% (2.08 mV) on ``VDD`` and 0.090% (1.08 mV) on
 ``VSS`` at the typical corner on the workload, with ideal supplies at the pins. The drop in your grid up to the pins
 comes on top of the block's share.
 
@@ -164,36 +166,39 @@ Your clock tree must balance against the block's insertion. Clock the block's ``
 than those of your registers that exchange data with the block, by the insertion in the table below. Most tree
 builders take this as an insertion delay on the block's clock pin. The ``clk_core`` figures are the latest arrival
 at the block's registers and macro clock pins from the port, with nominal delays, and the spread of those arrivals,
-that ``make checks`` measured on the release 1.1 build with the extracted parasitics of each corner. The specification's
-clocking section says why this is the figure that the limits are held against, and how it differs from sign-off's
-``clock_skew_ns``. The ``pclk`` tree is level with the mean of ``clk_core``: the flow's final stage log of the release
-build reads a ``pclk`` insertion of 1.870 ns at the slow corner, against a ``clk_core`` mean of 1.898 ns.
+that ``make checks`` measured on the release 1.2 build with the extracted parasitics of each corner, once with each
+cell Liberty revision. The specification's clocking section says why this is the figure that the limits are held
+against, and how it differs from sign-off's ``clock_skew_ns``. The ``pclk`` tree is level with the mean of
+``clk_core``: the flow's final stage log of the release build reads a ``pclk`` insertion of 1.907 ns at the slow
+corner with the kit's revision, against a ``clk_core`` mean of 1.903 ns.
 
 The demodulator's accumulator loop is skewed on purpose (the specification's clocking section): its ``read_select``
-registers are the earliest ``clk_core`` sinks and its words the latest. Both lie inside the figures above.
+registers are the earliest ``clk_core`` sinks. The latest are the falling-edge registers at the inputs of the
+coefficient SRAM ``u_coef1``. Both lie inside the figures below.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - library conditions
-     - ``clk_core`` insertion
-     - ``clk_core`` skew
+     - ``clk_core`` insertion, kit 0.1.4 / platform 0.1.3
+     - ``clk_core`` skew, kit 0.1.4 / platform 0.1.3
    * - slow
      - 1.08 V, 125 C
-     - 2.124 ns
-     - 0.469 ns
+     - 2.219 / 2.195 ns
+     - 0.540 / 0.531 ns
    * - typ
      - 1.20 V, 25 C
-     - 1.354 ns
-     - 0.320 ns
+     - 1.488 / 1.467 ns
+     - 0.431 / 0.422 ns
    * - fast
      - 1.32 V, -40 C (SRAMs -55 C)
-     - 0.935 ns
-     - 0.241 ns
+     - 1.067 / 1.046 ns
+     - 0.355 / 0.342 ns
 
-The Liberty views carry this latency. They are written from the propagated trees, so every setup, hold and
-clock-to-output arc already contains the insertion, and you add no latency for it in your constraints.
+The Liberty views carry this latency. They are written from the propagated trees with the kit's cell Liberty
+revision 0.1.4, so every setup, hold and clock-to-output arc already contains the insertion, and you add no latency
+for it in your constraints.
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The SDC views
 give every port delay with ``-reference_pin`` on one register whose clock arrival is near the mean. A budget of
@@ -453,9 +458,10 @@ tied high), which is open while ``clk_core`` is low and feeds the chain's fallin
 are ordered from south to north, and the rising-edge flops follow along bands that alternate in direction. The head
 latch holds each ``scan_in`` bit until the falling edge at which the first flop takes it, so a bit driven on
 ``scan_in[c]`` after a rising edge appears on ``scan_out[c]`` after as many further rising edges as the chain has
-flops. Loading the longest chains therefore takes 702 shift cycles. Chain 2 holds the 92 ``pclk`` flops together,
-between two more lockup latches, each open in the low phase of the clock of the flop before it. No chain ends on the
-first stage of a synchronizer.
+flops. Loading the longest chains therefore takes 702 shift cycles. The 92 ``pclk`` flops lie in two runs, each
+behind one more lockup latch: 86 at the tail of chain 2, which ends on one of them, and 6 in chain 3, which returns to
+``clk_core`` through a further latch. Each of these latches is open in the low phase of the clock of the flop before
+it. No chain ends on the first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -473,60 +479,131 @@ first stage of a synchronizer.
      - 50
      - 0
      - 1
-     - ``u_coef1.memory_write_data[1]$_DFF_P_``
-     - ``u_intake.input_a[7]$_DFF_P_``
+     - ``u_coef1.memory_write_data[5]$_DFF_P_``
+     - ``u_intake.input_b[4]$_DFF_P_``
    * - 1
      - 702
      - 51
      - 0
      - 1
-     - ``u_coef1.memory_write_data[26]$_DFF_P_``
-     - ``u_calibrator.product_carry[34]$_DFF_P_``
+     - ``u_coef1.memory_address[6]$_DFF_P_``
+     - ``sample_first$_DFF_P_``
    * - 2
      - 702
      - 50
-     - 92
-     - 3
-     - ``u_coef0.memory_write_data[56]$_DFF_P_``
-     - ``access_read_data[2]$_DFFE_PP_``
+     - 86
+     - 2
+     - ``u_coef0.memory_write_data[48]$_DFF_P_``
+     - ``u_apb_bridge.held_write_data[28]$_DFFE_PP_``
    * - 3
      - 702
      - 51
-     - 0
-     - 1
-     - ``u_coef0.memory_write_data[40]$_DFF_P_``
-     - ``u_demodulator.g_word[6].word_b[34]$_DFF_P_``
+     - 6
+     - 3
+     - ``u_coef0.memory_write_data[42]$_DFF_P_``
+     - ``sum_b[31]$_DFF_P_``
    * - 4
      - 702
      - 51
      - 0
      - 1
-     - ``u_result1.memory_write_data[8]$_DFF_P_``
-     - ``u_demodulator.g_word[7].word_b[34]$_DFF_P_``
+     - ``u_result1.memory_write_data[46]$_DFF_P_``
+     - ``sum_b[34]$_DFF_P_``
    * - 5
      - 702
      - 50
      - 0
      - 1
-     - ``u_result0.memory_write_data[21]$_DFF_P_``
-     - ``u_calibrator.request_job[2][6]$_DFF_P_``
+     - ``u_result0.memory_write_data[6]$_DFF_P_``
+     - ``u_position.newest_to_last[3]$_SDFFCE_PP0P_``
    * - 6
      - 701
      - 51
      - 0
      - 1
-     - ``u_delay1.memory_write_data[34]$_DFF_P_``
-     - ``delay_read_data[47]$_DFFE_PP_``
+     - ``u_delay1.memory_write_data[45]$_DFF_P_``
+     - ``u_position.write_pointer[2]$_DFFE_PN0P_``
    * - 7
      - 701
      - 51
      - 0
      - 1
-     - ``u_delay0.memory_write_data[26]$_DFF_P_``
-     - ``u_normalizer.chain_remainder[108]$_DFF_P_``
+     - ``u_delay0.memory_write_data[33]$_DFF_P_``
+     - ``u_normalizer.chain_divisor[122]$_DFF_P_``
 
 The stitch step writes the whole order, with every latch, to ``scan_chains.txt`` in the flow's build folder, under
 the names that the timer and the netlist give them.
+
+Timing on both cell Liberty revisions
+-------------------------------------
+
+Two revisions of the ``sg13g2_stdcell`` Liberty are installed beside each other, and their delay and capacitance
+tables differ: the kit's own copy (revision 0.1.4) and the copy in the installed flow's platform for the kit (revision
+0.1.3). The block's sign-off times the cells with 0.1.3. The flow optimizes and repairs against 0.1.4, writes the
+Liberty views from it, and times the final layout with both, each mode at each corner in a session of its own
+(``make timing``). ``make checks`` holds the 0.1.3 reading to sign-off's, within 20 ps on every worst figure and on
+the 20 worst setup and 20 worst hold endpoints of each mode and corner, and the 0.1.4 reading to positive setup, zero
+TNS and positive hold. On the release 1.2 build, the worst register setup and hold slacks are (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, 0.1.4
+     - setup, 0.1.3 and sign-off
+     - hold, 0.1.4
+     - hold, 0.1.3 and sign-off
+   * - func, slow
+     - +0.118
+     - +0.157
+     - +0.133
+     - +0.180
+   * - func, typ
+     - +1.569
+     - +1.598
+     - +0.075
+     - +0.111
+   * - func, fast
+     - +2.245
+     - +2.282
+     - +0.038
+     - +0.065
+   * - shift, slow
+     - +16.800
+     - +16.874
+     - +0.133
+     - +0.180
+   * - shift, typ
+     - +18.012
+     - +18.067
+     - +0.075
+     - +0.111
+   * - shift, fast
+     - +18.686
+     - +18.733
+     - +0.038
+     - +0.065
+
+TNS is zero in every row. The worst setup at the slow corner is the half-cycle path from the core reset synchronizer
+to the falling-edge write enable of the delay-line SRAM ``u_delay0``; the worst hold at the fast corner is a scan
+input of a demodulator word. The head lockup latches' setup reads 0 ns in ``func`` with either revision, since
+``scan_in`` borrows into them. Time your top with the revision that your sign-off uses. The Liberty views are 0.1.4's;
+with 0.1.3 the block's own arcs are a few tens of picoseconds faster, as the table shows.
+
+Design rule checks
+------------------
+
+The kit's KLayout DRC deck ran on the release GDS in two sign-off runs, with no marker and no waiver:
+
+- ``make signoff``: the main deck and the kit's extra rules, 862 rules. The main deck is the front end (Activ,
+  GatPoly, contacts, implants, wells and devices), the back end (Metal1 to Metal5, TopMetal1 and TopMetal2, their vias,
+  pins, pads, seal ring and slits) and the well rules. The 272 extra rules add 179 further front-end, device and
+  seal-ring rules, 5 latch-up rules, and 88 metal slit and fill-shape rules.
+- ``signoff run --release``: the main deck only, 590 rules (front end 41, back end 540, wells 9). A release run of a
+  block over 10,000 cells leaves out the extra rules, and says so.
+
+Neither run checks layer density (see Metal fill and density), and neither looks inside the kit's SRAMs, which are
+checked as black boxes against their neighbours.
 
 Metal fill and density
 ----------------------
@@ -538,7 +615,7 @@ check layer density on the block, and no density check was part of its sign-off.
 The kit's density rules hold on the whole chip, so the chip must fill over the block's area as over its own: Activ
 and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, with the kit's fill generator or your own, and then run the
 kit's density rules on the chip. Keep fill out of the block's cells and macros, as for any placed layout, and leave the
-SRAMs to their own keep-out rules. Read without fill on the release 1.1 GDS with the kit's density rules
+SRAMs to their own keep-out rules. Read without fill on the release 1.2 GDS with the kit's density rules
 (``make density``, which runs the kit's ``run_drc.py --density_only``), the block is under the kit's minimum global
 density on every layer but GatPoly:
 
@@ -549,25 +626,25 @@ density on every layer but GatPoly:
      - density over the block
      - kit's global limits
    * - Activ
-     - 33.19%
+     - 33.27%
      - 35% to 55%
    * - GatPoly
-     - 20.33%
+     - 20.14%
      - at least 15%
    * - Metal1
-     - 28.57%
+     - 28.77%
      - 35% to 60%
    * - Metal2
-     - 14.91%
+     - 15.06%
      - 35% to 60%
    * - Metal3
-     - 18.15%
+     - 18.33%
      - 35% to 60%
    * - Metal4
-     - 14.45%
+     - 14.42%
      - 35% to 60%
    * - Metal5
-     - 7.71%
+     - 7.89%
      - 35% to 60%
    * - TopMetal1
      - 10.47%
@@ -585,17 +662,11 @@ Known limits and open items
 
 - The TopMetal2 supply pins end 10.08 um inside the outline, and the abstract blocks TopMetal2 over the whole
   outline, so your grid tool must be allowed to draw the join into the outline up to each pin.
-- ``res_ready`` is one Metal3 track from ``res_data[88]``. The spacing is legal, but leave the two routes room at the
-  edge.
 - Neither mode times a change of ``scan_en`` or ``scan_mode``, and the scan capture cycle is not constrained.
 - Macro inputs tied to a constant have no antenna diode of their own. See the release record for the stricter antenna
   reading.
-- The block is timed, in the flow and at sign-off, with the cell Liberty of the installed flow's platform for the kit
-  (revision 0.1.3), which is the copy that sign-off times with. The kit's own copy (revision 0.1.4) has other delay
-  tables. Timed with it instead (``CELL_LIBERTY`` set for ``flow/report_endpoints.tcl``), release 1.1's final
-  database reads -0.101 ns of setup at the slow corner on the demodulator's accumulator loop, and +0.030 ns of hold at
-  the fast corner, against +0.095 ns and +0.063 ns with the platform's copy. Sign-off's figures are the block's. Time
-  your top with the revision that your sign-off uses, and ask for a re-closure if that is 0.1.4.
+- The Liberty views are written with the kit's cell Liberty revision 0.1.4. No views are delivered for revision 0.1.3,
+  with which the block's arcs are slightly faster (Timing on both cell Liberty revisions).
 
 Views
 -----

@@ -219,7 +219,7 @@ record of the first placement). Synthesis at 12 spots gives 557,168 um\ :sup:`2`
 
 The outline is frozen with the RTL. It is set by the die, which is what chip integration reads in the LEF. The die is
 1.400 times as wide as it is high and at most 2,088,000 um\ :sup:`2`. The core is the die less 10.08 um (21 sites)
-on the west and east sides and 11.34 um (3 rows) on the south and north sides. The frozen RTL synthesizes to
+on the west and east sides and 11.34 um (3 rows) on the south and north sides. At the freeze the RTL synthesized to
 1,053,018 um\ :sup:`2` of cells and macros, and these figures follow:
 
 .. list-table::
@@ -234,7 +234,10 @@ on the west and east sides and 11.34 um (3 rows) on the south and north sides. T
    * - starting utilization
      - 52.03%
 
-One row fewer would put the start at 52.35%, and one more would put the die over the area limit. The flow stops on any
+One row fewer would put the start at 52.35%, and one more would put the die over the area limit. From release 1.2,
+synthesis maps the accumulator loop, the calibrator and the divider chain each alone for delay (see Cell set and
+test), and the same RTL gives 1,068,473 um\ :sup:`2`: 52.79% at the start, within the one point of the target that the
+utilization check allows, in the same outline. The flow stops on any
 other outline, and the floorplan check fails when the die's size, its aspect (by more than one site) or its area moves.
 
 The macros can't turn, and their pins are all on one long edge, so each pair faces its partner across a channel that
@@ -245,7 +248,9 @@ blockages so that the channel mouths stay open.
 
 The result output register (97 flops of 19.2 um) is fixed at the east end of the result channel in 33 rows of three,
 12 um from the core's edge so that the port buffers fit beside it. Each row's three result pins are on Metal3 tracks
-inside that row, so no register is more than 86.5 um across and 3.4 um along from its pin.
+inside that row, so no register is more than 86.5 um across and 3.4 um along from its pin. Any other east pin that
+the result pins come within two tracks of moves to the first free track above them: on the release 1.2 build that is
+``res_ready``, 3.78 um above the topmost result pin.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +291,8 @@ the earliest. The sinks are the clock pins of the registers and latches that ``c
 SRAMs; a falling-edge register counts from the falling edge. Arrivals count from the port's edge, through the
 ``sg13g2_buf_4`` that the constraints set as its driver, with extracted parasitics and nominal delays: the 5% OCV
 derates are margin on the slack checks, not part of the tree. ``make checks`` (``flow/checks/clock_tree.tcl``) holds
-the layout to the limits this way, and the flow's stage logs report the same figure. Three figures were in use at
+the layout to the limits this way, once with each cell Liberty revision, and the flow's stage logs report the same
+figure with the kit's revision 0.1.4. Three figures were in use at
 release 1.0, and each counted something else:
 
 .. list-table::
@@ -315,8 +321,10 @@ release 1.0, and each counted something else:
        ``clk_core`` register (2.250 ns). It is not the skew of ``clk_core``, and sign-off holds no limit on it. Its
        functional ``clk_core`` spread at the slow corner is 0.474 ns.
 
-The two ``clk_core`` readings differ by less than 25 ps, from the cell Liberty revision (the check read the kit's
-0.1.4, sign-off the platform's 0.1.3) and the SRAM pins, which lie inside the spread of the registers.
+At release 1.0 the two ``clk_core`` readings differed by less than 25 ps, from the cell Liberty revision (the check
+read the kit's 0.1.4, sign-off the platform's 0.1.3) and the SRAM pins, which lie inside the spread of the registers.
+The check now reads both revisions. On the release 1.2 build, at the slow corner, it reads 2.219 / 0.540 ns with
+0.1.4 and 2.195 / 0.531 ns with 0.1.3.
 
 The accumulator loop is skewed on purpose. Its paths start at ``read_select``, on the plain tree, and at the words,
 and end at the words and the sums, all three behind clock gates whose trees reached them about 0.3 ns earlier than
@@ -324,8 +332,10 @@ and end at the words and the sums, all three behind clock gates whose trees reac
 buffer higher in the tree, and puts one ``sg13g2_buf_4`` in front of the clock gate of each word and of the sums:
 about 0.12 ns each way (``flow/cts.tcl``, settings ``early_clock_sinks`` and ``late_clock_gates``). The paths from
 the words to the words and the sums keep their skew, and ``read_select``'s paths gain both steps. ``read_select``'s
-registers then become the earliest ``clk_core`` sinks and the words the latest. On the release 1.1 build the skew is
-0.469 ns at the slow corner, and the loop's worst path runs from one word to another (+0.095 ns at sign-off).
+registers then become the earliest ``clk_core`` sinks. On the release 1.1 build the skew was 0.469 ns at the slow
+corner, and the loop's worst path ran from one word to another (+0.095 ns at sign-off). From release 1.2 the loop's
+margin comes from synthesis (see Cell set and test), and its worst path into the words reads +0.533 ns with revision
+0.1.4 and +0.725 ns with 0.1.3; the skewed clock stays, and its earliest sinks are still ``read_select``'s.
 
 The tree builder neither buffers nor balances a net behind an inverter, so the flow gives each falling-edge flop its
 own copy of its wrapper's ``sg13g2_inv_4``, and the copies become leaves of the tree. In shift mode both clock ports
@@ -346,17 +356,26 @@ and the trunk needs no change.
 Cell set and test
 -----------------
 
-A build-time script writes the restricted Liberty and LEF. The LEF is the installed kit's. The Liberty is the
-installed flow's copy for the kit (revision 0.1.3), which is the one that sign-off times with: the kit's own copy is
-revision 0.1.4, whose delay tables differ, and a flow that timed with it read release 1.0's worst path 0.18 ns slower
-than sign-off did. It removes the AND-OR and OR-AND
-cells, ``sg13g2_mux4_1``, the delay cells, and the weakest drive of every function that has a stronger one, except
+A build-time script writes the restricted Liberty and LEF from the installed kit. The LEF is the kit's. The Liberty
+is written twice through the same filter: from the kit's own copy (revision 0.1.4), which synthesis, every stage
+through the ECO and the hand-off views read, and from the installed flow platform's copy (revision 0.1.3), which is
+the one that sign-off times with. The two share their cells, and their delay and capacitance tables differ. The final
+layout is timed with both: the 0.1.3 reading must agree with sign-off's within 20 ps, and the 0.1.4 reading must have
+positive setup, zero TNS and positive hold in both modes at every corner (``make checks``). The script removes the
+AND-OR and OR-AND cells, ``sg13g2_mux4_1``, the delay cells, and the weakest drive of every function that has a stronger one, except
 inverters, buffers, ``nand2`` and ``nor2``. Flip-flops are therefore drive 2 only. A check after every stage shows
 that no removed cell is in the netlist or database.
 
+Synthesis maps three datapaths alone before the rest, each against its own least delay: the accumulator loop (the
+input cone of the words and the sums), the calibrator, and the divider chain. Mapped in one piece, ABC set every path's
+target by the netlist's longest path and recovered area up to it, and turned their prefix adders into carry chains:
+release 1.1's layout then missed setup by 0.101 ns on the loop with revision 0.1.4. Mapped alone, the loop's worst
+slack in the mapped netlist with revision 0.1.4 rose from 1.37 to 3.43 ns (``flow/synth.tcl``, setting
+``abc_groups``).
+
 Full scan uses 8 chains of 701 or 702 flops, ordered by placement, with a lockup latch (``sg13g2_dllrq_1``) wherever a
-chain passes between ``pclk`` and ``clk_core`` registers. The 92 ``pclk`` flops sit together in one chain between two
-latches. No chain ends on a synchronizer's first stage, and the falling-edge registers at the macro inputs sit at the
+chain passes between ``pclk`` and ``clk_core`` registers. On the release 1.2 build the 92 ``pclk`` flops lie in two
+runs, 86 at the tail of one chain and 6 between two latches in another. No chain ends on a synchronizer's first stage, and the falling-edge registers at the macro inputs sit at the
 head of their chains, behind a lockup latch that gives ``scan_in`` half a period to reach them. Each chain ends on an
 AND gate with ``scan_mode``, so ``scan_out`` stays low in functional operation. In ``shift`` mode both clock ports
 carry the same 25 MHz scan clock.

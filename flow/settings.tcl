@@ -34,8 +34,8 @@ set site CoreSite
 set abc_delay_ps 5000
 set adder_architecture han-carlson
 # Datapaths mapped alone, in this order, before the rest (see flow/synth.tcl): a name, a Yosys selection of the
-# registers whose D pins' logic cone is the group, and the delay relaxation that ABC's mapper may spend on area (in
-# percent of the group's least delay)
+# registers whose D pins' logic cone is the group, and the delay relaxation ratio of ABC's mapper (&nf -R), which
+# lets it recover area beyond the group's least delay
 set abc_groups {
     loop       {c:u_demodulator.g_word* c:u_demodulator.sum_a* %u c:u_demodulator.sum_b* %u}   50
     calibrator {c:u_calibrator.*}                                                             50

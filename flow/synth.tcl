@@ -74,7 +74,7 @@ close $handle
 # back as carry chains over 25 cells deep. The accumulator loop read 5.6 ns in the mapped netlist with the kit's cell
 # Liberty, and release 1.1's layout missed setup by 0.101 ns on it. Mapped alone, a group's own longest path sets the
 # target, and the trees stay. A group is the input cone of its registers' D pins, back to registers and to logic
-# already mapped, and ABC may relax the group's least delay by the given percent to recover area. In the mapped
+# already mapped, and ABC's mapper may relax the group's least delay by the given ratio to recover area. In the mapped
 # netlist, with the kit's cell Liberty at the slow corner and ideal clocks, the worst slack into the loop went from
 # 1.37 to 3.43 ns, into the calibrator from 1.63 to 2.09 ns and into the divider from 1.76 to 2.79 ns, for 15,500 um2
 # more cells (0.8 points of starting utilization).

@@ -7,39 +7,74 @@ position interpolated at the centroid of its measurement window. It is one flat 
 SG13G2 at 133 MHz, built from hand-written SystemVerilog with seven SRAM macros on a restricted cell set, by its own
 Yosys and OpenROAD flow.
 
-![Release layout](runs/release_1_1.png)
+![Release layout](runs/release_1_2.png)
 
 The picture is the release layout after fill: the macro column on the east edge, the sine table on the south edge,
 and the logic to the west.
 
 ## Targets and results
 
-Every figure comes from the release 1.1 build and its sign-off runs (the run record *Release 1.1*): commit 57c178f,
-built and then signed off at 55d8266.
+Every figure comes from the release 1.2 build and its runs (the run record *Release 1.2*): commit f861600, built from
+a fresh clone and signed off at the release commit. Two revisions of the kit's cell Liberty are installed: the kit's
+own copy (0.1.4), which the flow optimizes against and writes the views from, and the flow platform's copy (0.1.3),
+which sign-off times with. Timing rows give both.
 
 | target | specification | measured |
 |---|---|---|
-| clock `clk_core`, register setup | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV | sign-off setup passes in both modes at every corner (39 of 39 slack items); worst register-to-register +0.095 ns (func, slow, `u_demodulator.g_word[4].word_b[1]` to `g_word[1].word_b[36]`); the flow's timing reads the same on every endpoint compared |
-| clock `clk_core`, latch setup | the same | 0 ns on the eight head lockup latches, which borrow from `scan_in` |
-| hold | met at slow and fast | sign-off worst +0.063 ns (fast), the flow's timing the same |
-| clock insertion and skew | at most 2.7 ns and 0.6 ns from the port | `clk_core` 2.124 and 0.469 ns at slow, 1.354 and 0.320 at typ, 0.935 and 0.241 at fast (`make checks`; the specification's clocking section says what this counts and how sign-off's `clock_skew_ns` of 0.537 ns differs) |
-| clock slew | 150 ps at clock pins (sign-off) | 107.5 ps worst at typ |
+| clock `clk_core`, register setup | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV; positive with zero TNS in both modes at every corner | sign-off (0.1.3): every setup item passes in both modes at every corner, worst register-to-register +0.157 ns (func, slow, `u_core_reset.synced_n` to the falling-edge `u_delay0.write_enable`), run `make signoff`. Flow with the kit's 0.1.4: +0.118 ns on the same path, TNS 0, run `make timing`, held by `make checks` (`kit_timing`) |
+| clock `clk_core`, latch setup | the same | 0 ns on the eight head lockup latches, which borrow from `scan_in`, with either revision |
+| hold | positive in both modes at every corner | sign-off (0.1.3): +0.065 ns (fast), run `make signoff`. Flow with 0.1.4: +0.038 ns (fast, a demodulator word's scan input), run `make timing`, held by `make checks` |
+| flow timing against sign-off | within 20 ps | 0.0 ps on every worst figure and on 240 endpoints, 0.1.3 against sign-off (`make checks`, `correlation`) |
+| clock insertion and skew | at most 2.7 ns and 0.6 ns from the port | `clk_core` at slow 2.219 and 0.540 ns with 0.1.4, 2.195 and 0.531 ns with 0.1.3; at typ 1.488 / 0.431 and 1.467 / 0.422; at fast 1.067 / 0.355 and 1.046 / 0.342 (`make checks`; the specification's clocking section says what this counts and how sign-off's `clock_skew_ns` of 0.573 ns differs) |
+| clock slew | 150 ps at clock pins (sign-off) | 55.9 ps worst |
 | throughput | 16 results in 128 cycles at the shortest window | 128 cycles per 16 results (bench `workload`) |
 | first result | within 44 cycles of the window's last sample | 28 cycles (bench `workload`) |
 | later results | within 4 cycles of the one before | 4 cycles (bench `workload`) |
 | outline | 1.4:1, die at most 2,088,000 um2 | die 1709.28 x 1220.94 um, 1.400:1, 2,086,928 um2 |
-| starting utilization | 52% | 52.03% at the floorplan, 63.44% at the end (`make checks`) |
-| placed cells | about 31,000 (estimate) | 31,302 cells without buffers and ties (sign-off count), 32,257 synthesized, 39,584 in all after the ECO |
+| starting utilization | 52% | 52.79% at the floorplan, within the check's one point, and 64.19% at the end (`make checks`) |
+| placed cells | about 31,000 (estimate) | 32,433 cells without buffers and ties (sign-off count), 33,356 synthesized, 41,006 in all after the ECO |
 | cell set | no removed cell in any netlist or database | none, checked after every stage from synthesis to the final database |
 | routing | Metal1 to Metal5 for signals | 0 violations, 0 antenna nets, nothing above Metal5 |
-| DRC and LVS | clean, no waiver | both pass (DRC 18 minutes); layer density is not checked, and the block carries no fill (integration guide, Metal fill and density) |
-| static IR drop | at most 3% per rail | 0.144% VDD, 0.090% VSS, 41.7 mW on the workload at typ |
+| DRC and LVS | clean, no waiver | both pass. `make signoff` ran the kit's main deck and its extra rules, 862 rules (front end 41, back end 540, wells 9; extra: 179 front-end, device and seal-ring rules, 5 latch-up, 88 metal slit and fill-shape), DRC 21 minutes. `signoff run --release` ran the main deck only, 590 rules, since a release of over 10,000 cells leaves the extra rules out. Layer density is checked by neither, and the block carries no fill (integration guide, Metal fill and density) |
+| static IR drop | at most 3% per rail | 0.173% VDD, 0.090% VSS, 42.0 mW on the workload at typ |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the two left can't be told from the design by any input (specification, Verification) |
-| review R5 | hold at the macro inputs without hold buffers | at least 2.700 ns slow and 3.296 ns fast (`make review`) |
-| review R6 | output register at the result channel's east end | 66.8 um from the pins on average, 89.9 um at most, within 100 um; channels 32.9%, 52.4% and 37.5% full (`make review`) |
+| review R5 | hold at the macro inputs without hold buffers | at least 2.827 ns slow and 3.361 ns fast (`make review`) |
+| review R6 | output register at the result channel's east end | 66.8 um from the pins on average, 89.9 um at most, within 100 um; channels 34.4%, 52.4% and 38.2% full (`make review`) |
 
-## Release 1.1
+## Release 1.2
+
+Release 1.2 is commit RELEASE_COMMIT, with the RTL of c12a7e6 and the outline of release 1.0. Its flow is that of f861600.
+Its build came from a fresh clone beside the checkout, so that sign-off compared the locked limits and the locked
+bench, with an empty build folder. The run record *Release 1.2* gives the cause, the fix, the attempts and the
+figures before and after.
+
+- **Closed on the kit's own cell Liberty.** Release 1.1 closed on the flow platform's revision 0.1.3 only; with the
+  kit's 0.1.4 its layout read -0.101 ns of setup at slow on the accumulator loop and +0.030 ns of hold at fast. The
+  flow now optimizes and repairs against 0.1.4 from synthesis through the ECO, writes the views from it, and times the
+  final layout with both revisions. On the release build, 0.1.4 reads +0.118 ns setup (TNS 0) and +0.038 ns hold,
+  and 0.1.3 and sign-off +0.157 ns and +0.065 ns.
+- **Cause and fix.** ABC mapped the whole netlist to its longest path and recovered area on every shorter one, which
+  turned the hand-built prefix adders of the loop, the calibrator and the divider into carry chains over 25 cells
+  deep. Synthesis now maps those three datapaths alone, each against its own least delay. In the mapped netlist the
+  loop's worst slack went from 1.37 to 3.43 ns, for 0.8 points of starting utilization.
+- **Checks.** `make checks` holds the 0.1.4 reading to the timing targets (`kit_timing`), and the clock tree and
+  clock slew checks measure with both revisions.
+- **A pin fix.** `res_ready` now sits clear above the result pins. With the new netlist, the move of the result pins
+  had put one of them on `res_ready`'s track, which stopped global routing.
+- **DRC coverage.** The target table and the integration guide say which sign-off run checked which rule groups.
+
+On that build `make signoff` ended `SIGNOFF PASS beetlehead_lsp: SIGNOFF_COUNT`, with `lock` comparing the locked limits and
+bench, and with every project script passing (8 of 8), and `signoff run --release` ended `RELEASE_LINE` (release true).
+
+To rebuild, run `make signoff` from a clean checkout, with `build/` empty or absent. Make writes each stage's database,
+logs and reports under `build/flow/`, the final timing of each revision under `build/flow/timing/kit/` and
+`build/flow/timing/platform/`, and the hand-off views under `build/flow/views/`: `beetlehead_lsp.gds`,
+`beetlehead_lsp.lef`, `beetlehead_lsp.v`, `beetlehead_lsp_powered.v`, Liberty and SPEF at `slow`, `typ` and `fast`,
+and `beetlehead_lsp_func.sdc` and `beetlehead_lsp_shift.sdc`. `flow/check_views.sh` checks them, and the
+Beetlehead-LSP integration guide (doc/) is the guide for placing the block.
+
+## Release 1.1 (history)
 
 Release 1.1 is commit 55d8266, with the RTL of c12a7e6 and the outline of release 1.0. Its build came from a fresh
 clone beside the checkout, so that sign-off compared the locked limits, with an empty build folder. The run record
@@ -62,12 +97,8 @@ clone beside the checkout, so that sign-off compared the locked limits, with an 
 On that build `make signoff` ended `SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with `lock` comparing the locked limits, with every project script passing, and `signoff run
 --release` ended `SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen, rebuilt, levels, faults` (release true).
 
-To rebuild, run `make signoff` from a clean checkout, with `build/` empty or absent. Make writes each stage's database,
-logs and reports under `build/flow/`, the final timing under `build/flow/timing/`, and the hand-off views under
-`build/flow/views/`: `beetlehead_lsp.gds`, `beetlehead_lsp.lef`, `beetlehead_lsp.v`, `beetlehead_lsp_powered.v`,
-Liberty and SPEF at `slow`, `typ` and `fast`, and `beetlehead_lsp_func.sdc` and `beetlehead_lsp_shift.sdc`.
-`flow/check_views.sh` checks them, and the Beetlehead-LSP integration guide (doc/) is the guide for placing the
-block.
+Left open at 1.1 and closed in release 1.2: timed with the kit's own cell Liberty revision 0.1.4, the layout missed
+setup by 0.101 ns on the accumulator loop.
 
 ## Release 1.0 (history)
 
@@ -106,13 +137,15 @@ endpoints, unmatched constraints, illegal macros, unconnected supplies), each of
 
 The project's own scripts cover what `signoff` does not measure: scan shift through every chain, a four-state
 simulation in which no control output is unknown after reset, clock insertion and skew from the `clk_core` port at
-every corner, utilization against the 52% start, TopMetal2 spacing beside wide lines, clock-path slew where the SDC
-limits it, the flow's final timing against sign-off's within 20 ps, and the completeness of the hand-off views. Each is shown failing on a bad input by `make test-checks`
+every corner with both cell Liberty revisions, utilization against the 52% start, TopMetal2 spacing beside wide lines,
+clock-path slew where the SDC limits it, the flow's final timing with the kit's revision 0.1.4 against the timing
+targets (sign-off times with 0.1.3 only), the flow's final timing with 0.1.3 against sign-off's within 20 ps, and the
+completeness of the hand-off views. Each is shown failing on a bad input by `make test-checks`
 and `make test-backend`.
 
     make signoff                       # rebuild to GDS and views, run signoff and the project's own scripts
     make views                         # the flow through the ECO stage, GDS and the hand-off views
-    make timing                        # the final timing, each mode at each corner, every endpoint
+    make timing                        # the final timing, each mode at each corner with each Liberty revision
     make density                       # each layer's density in the final GDS (a reading; the block has no fill)
     make checks                        # the project's own sign-off scripts on the final layout
     make review                        # the review findings R5 and R6 on the layout
