@@ -684,7 +684,8 @@ another) and checks them. None of them is kept in the repository.
    * - ``beetlehead_lsp.lef``
      - abstract, with every layer that the block uses blocked over its area
    * - ``beetlehead_lsp_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing model of the functional mode (``scan_en`` low) at each corner, without the input drivers
+     - timing model of the functional mode (``scan_en`` low) at each corner, without the input drivers, from the
+       kit's cell Liberty revision 0.1.4
    * - ``beetlehead_lsp.v``
      - netlist without supply pins and without fill cells
    * - ``beetlehead_lsp_powered.v``

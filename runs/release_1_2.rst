@@ -248,11 +248,6 @@ skew rose to 0.540 ns with 0.1.4 at slow, within the 0.6 ns limit: ``read_select
 at 1.678 ns and the falling-edge registers at ``u_coef1``'s inputs the latest at 2.219 ns. With the loop's margin now
 coming from synthesis, the skewed clock is no longer needed; taking it out was not tried.
 
-Release build
--------------
-
-RELEASE_BUILD_PLACEHOLDER
-
 Not checked, and noticed
 ------------------------
 

@@ -171,11 +171,53 @@ sign-off runs' deck results are in their records. Area is the standard-cell area
      - 0
      - 39,584
      - 0.786
+   * - kit Liberty 0.1.4 in every stage (release 1.2, attempt 1)
+     - f861600, earlier state
+     - ECO round 1 after detailed route; round 2 stopped (RSZ-0074)
+     - -0.070
+     - -0.219
+     - +0.045 fast
+     - 0
+     - 0
+     - 40,626
+     - 0.795
+   * - and the accumulator loop mapped alone (release 1.2, attempt 2)
+     - f861600, earlier state
+     - ECO after detailed route, timing stage with 0.1.4
+     - +0.043
+     - 0
+     - +0.044 fast
+     - 0
+     - 0
+     - 40,542
+     - 0.794
+   * - and the calibrator mapped alone (release 1.2, attempt 3)
+     - f861600, earlier state
+     - ECO after detailed route, timing stage with 0.1.4
+     - +0.117
+     - 0
+     - +0.052 fast
+     - 0
+     - 0
+     - 40,655
+     - 0.802
+   * - and the divider chain mapped alone, groups relaxed for area (release 1.2 build)
+     - dbeb7ea
+     - ECO after detailed route, timing stage with 0.1.4
+     - +0.118
+     - 0
+     - +0.038 fast
+     - 0
+     - 0
+     - 41,006
+     - 0.801
 
 From release 1.1 the flow's timing after routing is the ``timing`` stage, which times with the Liberty that sign-off
 reads, one corner to a session, and equals sign-off's timing on every endpoint that was compared (the *Release 1.1*
 record). Rows before it timed with the kit's Liberty revision 0.1.4, which reads the accumulator loop about 0.18 ns
-slower.
+slower. From release 1.2 the flow optimizes against the kit's 0.1.4 again and its ``timing`` stage times with both
+revisions; the rows of release 1.2 give the 0.1.4 reading, and the *Release 1.2* record gives the 0.1.3 reading,
+which equals sign-off's.
 
-The records beside this page give the cause and the fix of each run that decided something. The release 1.1 build is
+The records beside this page give the cause and the fix of each run that decided something. The release 1.2 build is
 the last whole sign-off run, and its figures stand in ``signoff.csv``.

@@ -14,7 +14,7 @@ and the logic to the west.
 
 ## Targets and results
 
-Every figure comes from the release 1.2 build and its runs (the run record *Release 1.2*): commit f861600, built from
+Every figure comes from the release 1.2 build and its runs (the run record *Release 1.2*): commit dbeb7ea, built from
 a fresh clone and signed off at the release commit. Two revisions of the kit's cell Liberty are installed: the kit's
 own copy (0.1.4), which the flow optimizes against and writes the views from, and the flow platform's copy (0.1.3),
 which sign-off times with. Timing rows give both.
@@ -44,10 +44,10 @@ which sign-off times with. Timing rows give both.
 
 ## Release 1.2
 
-Release 1.2 is commit RELEASE_COMMIT, with the RTL of c12a7e6 and the outline of release 1.0. Its flow is that of f861600.
-Its build came from a fresh clone beside the checkout, so that sign-off compared the locked limits and the locked
-bench, with an empty build folder. The run record *Release 1.2* gives the cause, the fix, the attempts and the
-figures before and after.
+Release 1.2 has the RTL of c12a7e6 and the outline of release 1.0. Its build came from a fresh clone of dbeb7ea
+beside the checkout, so that sign-off compared the locked limits and the locked bench, with an empty build folder;
+the later commits add the run records and change no flow input. The run record *Release 1.2* gives the cause, the
+fix, the attempts and the figures before and after.
 
 - **Closed on the kit's own cell Liberty.** Release 1.1 closed on the flow platform's revision 0.1.3 only; with the
   kit's 0.1.4 its layout read -0.101 ns of setup at slow on the accumulator loop and +0.030 ns of hold at fast. The
@@ -63,9 +63,6 @@ figures before and after.
 - **A pin fix.** `res_ready` now sits clear above the result pins. With the new netlist, the move of the result pins
   had put one of them on `res_ready`'s track, which stopped global routing.
 - **DRC coverage.** The target table and the integration guide say which sign-off run checked which rule groups.
-
-On that build `make signoff` ended `SIGNOFF PASS beetlehead_lsp: SIGNOFF_COUNT`, with `lock` comparing the locked limits and
-bench, and with every project script passing (8 of 8), and `signoff run --release` ended `RELEASE_LINE` (release true).
 
 To rebuild, run `make signoff` from a clean checkout, with `build/` empty or absent. Make writes each stage's database,
 logs and reports under `build/flow/`, the final timing of each revision under `build/flow/timing/kit/` and
