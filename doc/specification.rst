@@ -237,8 +237,8 @@ on the west and east sides and 11.34 um (3 rows) on the south and north sides. A
 One row fewer would put the start at 52.35%, and one more would put the die over the area limit. From release 1.2,
 synthesis maps the accumulator loop, the calibrator and the divider chain each alone for delay (see Cell set and
 test), and the same RTL gives 1,068,473 um\ :sup:`2`: 52.79% at the start, within the one point of the target that the
-utilization check allows, in the same outline. The flow stops on any
-other outline, and the floorplan check fails when the die's size, its aspect (by more than one site) or its area moves.
+utilization check allows, in the same outline. The flow stops on any other outline, and the floorplan check fails when
+the die's size, its aspect (by more than one site) or its area moves.
 
 The macros can't turn, and their pins are all on one long edge, so each pair faces its partner across a channel that
 holds the capture and launch registers: the upper macro in R0 and the lower one in MX. The channels are 100 um for the
@@ -286,14 +286,13 @@ The clock enters at the south-west corner. The tree uses only ``sg13g2_buf_4``, 
 column. The limits are an insertion delay of 2.7 ns and a skew of 0.6 ns from the port, macro clock pins included.
 
 The limits are held against ``clk_core`` in the functional mode, at every corner, with the slow corner binding. The
-insertion is the latest arrival of the rising port edge at any ``clk_core`` sink, and the skew is the latest minus
-the earliest. The sinks are the clock pins of the registers and latches that ``clk_core`` reaches and of the seven
-SRAMs; a falling-edge register counts from the falling edge. Arrivals count from the port's edge, through the
+insertion is the latest arrival of the rising port edge at any ``clk_core`` sink, and the skew is the latest minus the
+earliest. The sinks are the clock pins of the registers and latches that ``clk_core`` reaches and of the seven SRAMs;
+a falling-edge register counts from the falling edge. Arrivals count from the port's edge, through the
 ``sg13g2_buf_4`` that the constraints set as its driver, with extracted parasitics and nominal delays: the 5% OCV
 derates are margin on the slack checks, not part of the tree. ``make checks`` (``flow/checks/clock_tree.tcl``) holds
 the layout to the limits this way, once with each cell Liberty revision, and the flow's stage logs report the same
-figure with the kit's revision 0.1.4. Three figures were in use at
-release 1.0, and each counted something else:
+figure with the kit's revision 0.1.4. Three figures were in use at release 1.0, and each counted something else:
 
 .. list-table::
    :header-rows: 1
@@ -356,15 +355,15 @@ and the trunk needs no change.
 Cell set and test
 -----------------
 
-A build-time script writes the restricted Liberty and LEF from the installed kit. The LEF is the kit's. The Liberty
-is written twice through the same filter: from the kit's own copy (revision 0.1.4), which synthesis, every stage
-through the ECO and the hand-off views read, and from the installed flow platform's copy (revision 0.1.3), which is
-the one that sign-off times with. The two share their cells, and their delay and capacitance tables differ. The final
-layout is timed with both: the 0.1.3 reading must agree with sign-off's within 20 ps, and the 0.1.4 reading must have
+A build-time script writes the restricted Liberty and LEF from the installed kit. The LEF is the kit's. The Liberty is
+written twice through the same filter: from the kit's own copy (revision 0.1.4), which synthesis, every stage through
+the ECO and the hand-off views read, and from the installed flow platform's copy (revision 0.1.3), which is the one
+that sign-off times with. The two share their cells, and their delay and capacitance tables differ. The final layout
+is timed with both: the 0.1.3 reading must agree with sign-off's within 20 ps, and the 0.1.4 reading must have
 positive setup, zero TNS and positive hold in both modes at every corner (``make checks``). The script removes the
-AND-OR and OR-AND cells, ``sg13g2_mux4_1``, the delay cells, and the weakest drive of every function that has a stronger one, except
-inverters, buffers, ``nand2`` and ``nor2``. Flip-flops are therefore drive 2 only. A check after every stage shows
-that no removed cell is in the netlist or database.
+AND-OR and OR-AND cells, ``sg13g2_mux4_1``, the delay cells, and the weakest drive of every function that has a
+stronger one, except inverters, buffers, ``nand2`` and ``nor2``. Flip-flops are therefore drive 2 only. A check after
+every stage shows that no removed cell is in the netlist or database.
 
 Synthesis maps three datapaths alone before the rest, each against its own least delay: the accumulator loop (the
 input cone of the words and the sums), the calibrator, and the divider chain. Mapped in one piece, ABC set every path's
@@ -375,10 +374,10 @@ slack in the mapped netlist with revision 0.1.4 rose from 1.37 to 3.43 ns (``flo
 
 Full scan uses 8 chains of 701 or 702 flops, ordered by placement, with a lockup latch (``sg13g2_dllrq_1``) wherever a
 chain passes between ``pclk`` and ``clk_core`` registers. On the release 1.2 build the 92 ``pclk`` flops lie in two
-runs, 86 at the tail of one chain and 6 between two latches in another. No chain ends on a synchronizer's first stage, and the falling-edge registers at the macro inputs sit at the
-head of their chains, behind a lockup latch that gives ``scan_in`` half a period to reach them. Each chain ends on an
-AND gate with ``scan_mode``, so ``scan_out`` stays low in functional operation. In ``shift`` mode both clock ports
-carry the same 25 MHz scan clock.
+runs, 86 at the tail of one chain and 6 between two latches in another. No chain ends on a synchronizer's first stage,
+and the falling-edge registers at the macro inputs sit at the head of their chains, behind a lockup latch that gives
+``scan_in`` half a period to reach them. Each chain ends on an AND gate with ``scan_mode``, so ``scan_out`` stays low
+in functional operation. In ``shift`` mode both clock ports carry the same 25 MHz scan clock.
 
 Verification
 ------------
