@@ -47,7 +47,7 @@ The paths by group
 ------------------
 
 Release 1.1's worst setup paths at the slow corner, read with revision 0.1.4 by group, as its record read them with
-0.1.3 (each endpoint's worst path; the startpoint of the group's worst in brackets):
+0.1.3 (each endpoint's worst path; in brackets, where the worst of the loop and the calibrator starts):
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +62,8 @@ Release 1.1's worst setup paths at the slow corner, read with revision 0.1.4 by 
      - +0.119 ns (a word)
      - +0.320 ns (a word)
    * - the calibrator
-     - +0.046 ns (``coef_data``)
-     - +0.226 ns
+     - +0.046 ns (a ``coef_data`` register)
+     - +0.226 ns (the same)
    * - the divider chain
      - +0.098 ns
      - +0.402 ns
@@ -76,8 +76,9 @@ Release 1.1's worst setup paths at the slow corner, read with revision 0.1.4 by 
 
 The loop's worst path, read in full with 0.1.4, runs from ``u_demodulator.g_word[4].word_b[1]`` through the 12-way
 read of the words (a ``nand2``, a ``nand4`` and an ``or3``) and then through 34 more cells of the 38-bit add, 6 of
-them buffers, to ``g_word[1].word_b[36]``: 6.45 ns of logic. The RTL writes the add as a Kogge-Stone tree, six levels of prefix cells
-and one exclusive-or. The mapped netlist had turned it into a carry chain. The known causes were weighed so:
+them buffers, to ``g_word[1].word_b[36]``: 6.45 ns of logic. The RTL writes the add as a Kogge-Stone tree, six levels
+of prefix cells and one exclusive-or. The mapped netlist had turned it into a carry chain. The known causes were
+weighed so:
 
 - **OCV on the word gates' branches.** Launch and capture sit behind different word gates, whose clock branches part
   near the root, and the 5% derates on about 1.4 ns of unshared clock path cost about 0.14 ns. That is real, but it
@@ -96,11 +97,11 @@ The fix
 
 Synthesis (``flow/synth.tcl``, setting ``abc_groups``) maps three datapaths alone before the rest: the accumulator
 loop (the input cone of the words' and the sums' D pins), the calibrator, and the divider chain (the cones of
-``chain_remainder`` and ``chain_quotient``). Each group's own longest path sets ABC's target, so the trees stay.
-ABC's mapper may relax each group's least delay to recover area, by its delay relaxation ratio (``-R``): 50 for the
-loop and the calibrator, 100 for the divider, whose cone is the largest. Mapped at its least delay, the divider group alone added
-23,700 um\ :sup:`2` and put the start at 53.58%, over the utilization check's one point. Worst slack in the mapped
-netlist, with 0.1.4 at the slow corner and ideal clocks:
+``chain_remainder`` and ``chain_quotient``). Each group's own longest path sets ABC's target, so the trees stay. ABC's
+mapper may relax each group's least delay to recover area, by its delay relaxation ratio (``-R``): 50 for the loop and
+the calibrator, 100 for the divider, whose cone is the largest. Mapped at its least delay, the divider group alone
+added 23,700 um\ :sup:`2` and put the start at 53.58%, over the utilization check's one point. Worst slack in the
+mapped netlist, with 0.1.4 at the slow corner and ideal clocks:
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +248,32 @@ The tree is the same as at 1.1, with ``read_select`` one stage early and the wor
 skew rose to 0.540 ns with 0.1.4 at slow, within the 0.6 ns limit: ``read_select``'s registers are the earliest sinks
 at 1.678 ns and the falling-edge registers at ``u_coef1``'s inputs the latest at 2.219 ns. With the loop's margin now
 coming from synthesis, the skewed clock is no longer needed; taking it out was not tried.
+
+Release build
+-------------
+
+A fresh clone beside the checkout, with an empty build folder outside it, ran ``make signoff`` at dbeb7ea, and was
+brought to 8da25f1 (the run records and a rewrap, no flow input) before its sign-off step. The flow took 30 minutes to
+the timing stage (kit 7 s, synthesis 29 s, floorplan 6 s, scan 4 s, grid 6 s, placement 115 s, legalization 36 s,
+stitching 17 s, clock tree 168 s, global route 286 s, detailed route 646 s, ECO 273 s, finish 65 s, views 75 s, timing
+45 s). Its final DEF and its timing of every endpoint with both revisions are the same as those of the attempt 4
+build, on which ``signoff run --record`` wrote ``runs/signoff.csv``.
+
+- ``make signoff``: ``SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen, rebuilt, levels, faults``,
+  with ``lock`` passing against the locked limits and the locked bench (3 of 3), ``record`` 19 of 19, DRC 862 rules
+  in 1,426 s, and every project script passing (8 of 8: ``kit_timing`` and the timing correlation among them, 240
+  endpoints, largest difference 0.0 ps).
+- ``signoff run --release``: ``SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen, rebuilt, levels,
+  faults``, release true, DRC 590 rules in 757 s. Its DRC noted that the kit's extra rules were not run on a release
+  of over 10,000 cells. Both runs noted that layer density was not checked.
+- ``signoff run --record`` in the clone: ``SIGNOFF PASS beetlehead_lsp: 29 passed; not applicable: frozen, rebuilt,
+  levels, faults, record``, and it wrote a ``runs/signoff.csv`` equal to the committed one.
+- ``make test-checks`` (every project script on its bad input, the new ``kit_timing`` case among them) passed, and
+  CI's ``.ci/run`` on a clean clone with an empty home gave ``5 passed, 0 failed`` in 305 s on dbeb7ea.
+
+The ECO's first round buffered 15 macro pins for their slew and capacitance margins, cloned one clock buffer, and
+skipped setup repair from +0.118 ns; its second round found nothing to repair. The final database holds 41,006 cells
+(801,379 um\ :sup:`2`), 64.19% of the core.
 
 Not checked, and noticed
 ------------------------

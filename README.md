@@ -15,15 +15,15 @@ and the logic to the west.
 ## Targets and results
 
 Every figure comes from the release 1.2 build and its runs (the run record *Release 1.2*): commit dbeb7ea, built from
-a fresh clone and signed off at the release commit. Two revisions of the kit's cell Liberty are installed: the kit's
-own copy (0.1.4), which the flow optimizes against and writes the views from, and the flow platform's copy (0.1.3),
-which sign-off times with. Timing rows give both.
+a fresh clone and signed off at 8da25f1. Two revisions of the kit's cell Liberty are installed: the kit's own copy
+(0.1.4), which the flow optimizes against and writes the views from, and the flow platform's copy (0.1.3), which
+sign-off times with. Timing rows give both.
 
 | target | specification | measured |
 |---|---|---|
-| clock `clk_core`, register setup | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV; positive with zero TNS in both modes at every corner | sign-off (0.1.3): every setup item passes in both modes at every corner, worst register-to-register +0.157 ns (func, slow, `u_core_reset.synced_n` to the falling-edge `u_delay0.write_enable`), run `make signoff`. Flow with the kit's 0.1.4: +0.118 ns on the same path, TNS 0, run `make timing`, held by `make checks` (`kit_timing`) |
+| clock `clk_core`, register setup | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV | sign-off (0.1.3): every setup item passes in both modes at every corner, worst register-to-register +0.157 ns (func, slow, `u_core_reset.synced_n` to the falling-edge `u_delay0.write_enable`), run `make signoff`. Flow with the kit's 0.1.4: +0.118 ns on the same path, TNS 0, positive in both modes at every corner, run `make timing`, held by `make checks` (`kit_timing`) |
 | clock `clk_core`, latch setup | the same | 0 ns on the eight head lockup latches, which borrow from `scan_in`, with either revision |
-| hold | positive in both modes at every corner | sign-off (0.1.3): +0.065 ns (fast), run `make signoff`. Flow with 0.1.4: +0.038 ns (fast, a demodulator word's scan input), run `make timing`, held by `make checks` |
+| hold | met at slow and fast | sign-off (0.1.3): +0.065 ns (fast), run `make signoff`. Flow with 0.1.4: +0.038 ns (fast, a demodulator word's scan input), positive in both modes at every corner, run `make timing`, held by `make checks` |
 | flow timing against sign-off | within 20 ps | 0.0 ps on every worst figure and on 240 endpoints, 0.1.3 against sign-off (`make checks`, `correlation`) |
 | clock insertion and skew | at most 2.7 ns and 0.6 ns from the port | `clk_core` at slow 2.219 and 0.540 ns with 0.1.4, 2.195 and 0.531 ns with 0.1.3; at typ 1.488 / 0.431 and 1.467 / 0.422; at fast 1.067 / 0.355 and 1.046 / 0.342 (`make checks`; the specification's clocking section says what this counts and how sign-off's `clock_skew_ns` of 0.573 ns differs) |
 | clock slew | 150 ps at clock pins (sign-off) | 55.9 ps worst |
@@ -44,10 +44,10 @@ which sign-off times with. Timing rows give both.
 
 ## Release 1.2
 
-Release 1.2 has the RTL of c12a7e6 and the outline of release 1.0. Its build came from a fresh clone of dbeb7ea
-beside the checkout, so that sign-off compared the locked limits and the locked bench, with an empty build folder;
-the later commits add the run records and change no flow input. The run record *Release 1.2* gives the cause, the
-fix, the attempts and the figures before and after.
+Release 1.2 is commit 8da25f1, with the RTL of c12a7e6 and the outline of release 1.0. Its build came from a fresh
+clone of dbeb7ea beside the checkout, so that sign-off compared the locked limits and the locked bench, with an empty
+build folder; the two commits after it add the run records and change no flow input. The run record *Release 1.2*
+gives the cause, the fix, the attempts and the figures before and after.
 
 - **Closed on the kit's own cell Liberty.** Release 1.1 closed on the flow platform's revision 0.1.3 only; with the
   kit's 0.1.4 its layout read -0.101 ns of setup at slow on the accumulator loop and +0.030 ns of hold at fast. The
@@ -63,6 +63,11 @@ fix, the attempts and the figures before and after.
 - **A pin fix.** `res_ready` now sits clear above the result pins. With the new netlist, the move of the result pins
   had put one of them on `res_ready`'s track, which stopped global routing.
 - **DRC coverage.** The target table and the integration guide say which sign-off run checked which rule groups.
+
+On that build, brought to 8da25f1, `make signoff` ended `SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`, with `lock` comparing the locked limits and bench, `record` 19 of 19, and every
+project script passing (8 of 8), and `signoff run --release` ended `SIGNOFF PASS beetlehead_lsp: 30 passed; not
+applicable: frozen, rebuilt, levels, faults` (release true). The flow took 30 minutes to the final timing.
 
 To rebuild, run `make signoff` from a clean checkout, with `build/` empty or absent. Make writes each stage's database,
 logs and reports under `build/flow/`, the final timing of each revision under `build/flow/timing/kit/` and
