@@ -282,8 +282,9 @@ Clocking
 --------
 
 The clock enters at the south-west corner. The tree uses only ``sg13g2_buf_4``, ``buf_8``, ``buf_16`` and
-``sg13g2_inv_4``, ``inv_8``, ``inv_16``, with at most 8 sinks a driver, and a ``buf_16`` trunk toward the east macro
-column. The limits are an insertion delay of 2.7 ns and a skew of 0.6 ns from the port, macro clock pins included.
+``sg13g2_inv_4``, ``inv_8``, ``inv_16``, with at most 8 sinks a driver. Its root and branches are ``buf_16`` and its
+leaves ``buf_8``. The limits are an insertion delay of 2.7 ns and a skew of 0.6 ns from the port, macro clock pins
+included, and a clock slew of 150 ps.
 
 The limits are held against ``clk_core`` in the functional mode, at every corner, with the slow corner binding. The
 insertion is the latest arrival of the rising port edge at any ``clk_core`` sink, and the skew is the latest minus the
@@ -325,21 +326,17 @@ read the kit's 0.1.4, sign-off the platform's 0.1.3) and the SRAM pins, which li
 The check now reads both revisions. On the release 1.2 build, at the slow corner, it reads 2.219 / 0.540 ns with
 0.1.4 and 2.195 / 0.531 ns with 0.1.3.
 
-The accumulator loop is skewed on purpose. Its paths start at ``read_select``, on the plain tree, and at the words,
-and end at the words and the sums, all three behind clock gates whose trees reached them about 0.3 ns earlier than
-``read_select`` at release 1.0. After the tree is built, the flow hangs each leaf of ``read_select``'s registers one
-buffer higher in the tree, and puts one ``sg13g2_buf_4`` in front of the clock gate of each word and of the sums:
-about 0.12 ns each way (``flow/cts.tcl``, settings ``early_clock_sinks`` and ``late_clock_gates``). The paths from
-the words to the words and the sums keep their skew, and ``read_select``'s paths gain both steps. ``read_select``'s
-registers then become the earliest ``clk_core`` sinks. On the release 1.1 build the skew was 0.469 ns at the slow
-corner, and the loop's worst path ran from one word to another (+0.095 ns at sign-off). From release 1.2 the loop's
-margin comes from synthesis (see Cell set and test), and its worst path into the words reads +0.533 ns with revision
-0.1.4 and +0.725 ns with 0.1.3; the skewed clock stays, and its earliest sinks are still ``read_select``'s.
+Up to release 1.2 the flow skewed the accumulator loop on purpose. It clocked ``read_select``'s registers one buffer
+higher in the tree and put one ``sg13g2_buf_4`` in front of the clock gate of each word and of the sums, which gave
+the loop about 0.12 ns each way. From release 1.2 the loop's margin comes from synthesis (see Cell set and test), so
+release 1.3 builds the tree without it and holds the loop to the plain balanced tree.
 
-The tree builder neither buffers nor balances a net behind an inverter, so the flow gives each falling-edge flop its
-own copy of its wrapper's ``sg13g2_inv_4``, and the copies become leaves of the tree. In shift mode both clock ports
-carry one clock, and the APB paths between the domains then become hold paths. A chain of ``sg13g2_buf_4`` at the
-``pclk`` port therefore brings the ``pclk`` tree level with ``clk_core``'s mean insertion delay.
+The tree builder neither buffers nor balances a net behind an inverter. The flow therefore splits each wrapper's
+falling-edge registers by location into groups of at most 8, and gives each group its own copy of the wrapper's
+``sg13g2_inv_4`` at the group's centre. The copies become leaves of the tree. Up to release 1.2 every falling-edge
+register had its own copy (406 inverters, against 55 now). In shift mode both clock ports carry one clock, and the
+APB paths between the domains then become hold paths. A chain of ``sg13g2_buf_4`` at the ``pclk`` port therefore
+brings the ``pclk`` tree level with ``clk_core``'s mean insertion delay.
 
 Clock insertion is extracted with the kit's ``IHP_rcx_patterns.rules``, capacitance scaled by 1.12 at the slow corner
 and 0.88 at the fast one, as sign-off extracts. The kit's ``ihp-sg13g2.max.magic.rules`` read the insertion of
@@ -351,6 +348,19 @@ agrees with the pattern rules within 10% from 0.21 um to 2.52 um (``flow/field_s
 right one. The magic rules also take the technology LEF's maximum sheet resistance of 0.103 ohm/sq where the pattern
 rules take the typical 0.088 ohm/sq, which adds only 0.011 ns. The slow-corner insertion is therefore about 2.19 ns,
 and the trunk needs no change.
+
+Power
+-----
+
+Workload power is sign-off's figure at the typical corner, on the final netlist with extracted parasitics and the
+activity of the testbench's ``workload`` run at 7.5 ns. At release 1.2 it was 42.0 mW, and the clock network (the
+tree's buffers and inverters and the clock gates) drew 18.9 mW of it. Release 1.3 budgets workload power at 37.8 mW,
+10% below release 1.2, and the clock network at 14.2 mW, 25% below it. Every other limit holds as before.
+
+Release 1.2's power came from the clock. Its 1,271 ``buf_16`` drew 17.7 mW, and the register clock pins most of the
+20.1 mW of the registers: 2,834 registers were clocked at every edge, and 2,176 of those, whose output changes in
+fewer than 2% of cycles, drew 11.6 mW. The logic drew 2.2 mW and the memories 0.9 mW, most of it in the delay line's
+data pins, which toggled at every edge although the line is written in under 1% of cycles.
 
 Cell set and test
 -----------------
