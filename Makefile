@@ -30,7 +30,7 @@ STREAM := klayout -b -r flow/gds.py -rd top=beetlehead_lsp -rd def_file=$(FLOW)/
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 .PHONY: help ci signoff review bench kit synth floorplan scan pdn place place_detail stitch cts global_route route eco finish views ir \
-    check-floorplan check-clock timing ci-flow test-flow test-backend clean-flow
+    check-floorplan check-clock power-estimate timing ci-flow test-flow test-backend clean-flow
 
 help: ## list the targets
 	@grep -E '^[a-z_-]+:.*## ' $(MAKEFILE_LIST) | sed -E 's/^([a-z_-]+):.*## /  \1\t/' | expand -t 20
@@ -128,6 +128,10 @@ test-backend: views ## show each back-end check failing on its bad input in test
 review: finish ## report the review findings R5 (macro input hold) and R6 (channel density, output register distance)
 	REVIEW_STEP=channels $(OPENROAD) flow/report_review.tcl
 	REVIEW_STEP=hold $(OPENROAD) flow/report_review.tcl
+
+power-estimate: ## estimate workload power on POWER_DB (default the clock tree) with sign-off's activity, to build/power
+	POWER_DB=$${POWER_DB:-$(FLOW)/cts.odb} POWER_ACTIVITY=$${POWER_ACTIVITY:-build/signoff/beetlehead_lsp/activity/activity.tcl} \
+	    POWER_OUT=$${POWER_OUT:-build/power} $(OPENROAD) flow/power_estimate.tcl
 
 ir: place_detail ## estimate the static IR drop of each rail at the typical corner
 	$(OPENROAD) flow/ir.tcl

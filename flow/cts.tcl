@@ -9,16 +9,81 @@ set_estimated_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 file mkdir $build_dir/reports
 
-# Clone the clock inverters beside their flops
-# Each wrapper's inverter drives up to 75 falling-edge flops. The tree builder neither buffers nor balances a net
-# behind an inverter, so every flop gets its own copy of the inverter and the copies become leaves of the tree.
-repair_clock_inverters
+# Share each clock inverter among up to 8 falling-edge flops
+# The tree builder neither buffers nor balances a net behind an inverter, so the inverters become leaves of the tree.
+# Each wrapper's inverter is copied once for every 8 of its flops, the flops are split by location, and each copy
+# sits at the centre of its group.
+proc split_by_location {entries limit} {
+    if {[llength $entries] <= $limit} {
+        return [list $entries]
+    }
+    set xs [lmap entry $entries { lindex $entry 1 }]
+    set ys [lmap entry $entries { lindex $entry 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $entries]
+    set groups [expr {int(ceil([llength $entries] / double($limit)))}]
+    set cut [expr {int(ceil($groups / 2.0)) * $limit}]
+    if {$cut >= [llength $entries]} {
+        set cut [expr {[llength $entries] / 2}]
+    }
+    return [concat [split_by_location [lrange $sorted 0 $cut-1] $limit] [split_by_location [lrange $sorted $cut end] $limit]]
+}
+proc share_clock_inverters {limit} {
+    set block [ord::get_db_block]
+    set copies 0
+    set inverters 0
+    foreach inverter [$block getInsts] {
+        if {![string match *u_clock_inverter.u_cell [$inverter getName]]} {
+            continue
+        }
+        incr inverters
+        set output [[$inverter findITerm Y] getNet]
+        set entries {}
+        foreach iterm [net_loads $output] {
+            lassign [$iterm getAvgXY] found x y
+            lappend entries [list $iterm $x $y]
+        }
+        set groups [split_by_location $entries $limit]
+        set input [[$inverter findITerm A] getNet]
+        set index 0
+        foreach group $groups {
+            set xs [lmap entry $group { lindex $entry 1 }]
+            set ys [lmap entry $group { lindex $entry 2 }]
+            if {$index == 0} {
+                set cell $inverter
+            } else {
+                set cell [odb::dbInst_create $block [$inverter getMaster] [$inverter getName]_share_$index]
+                set net [odb::dbNet_create $block [$output getName]_share_$index]
+                [$cell findITerm A] connect $input
+                [$cell findITerm Y] connect $net
+                foreach entry $group {
+                    set iterm [lindex $entry 0]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                incr copies
+            }
+            $cell setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+            $cell setPlacementStatus PLACED
+            incr index
+        }
+    }
+    if {$inverters == 0} {
+        fail "no clock inverter found"
+    }
+    detailed_placement
+    puts "metrics: $inverters clock inverters, $copies copies, at most $limit falling-edge flops each"
+}
+share_clock_inverters 8
 
 # Build the trees of clk_core and pclk
-# Approved clock cells only, at most 8 sinks a driver, with buf_16 on the trunk from the south-west corner.
+# Approved clock cells only, at most 8 sinks a driver. The leaves are buf_8, which drive their 8 sinks well inside the
+# clock slew limit at half the power of buf_16. With buf_4 leaves, or buf_8 branches, insertion grew by 0.2 ns and
+# the gated branches fell 0.15 ns further behind.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16 -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer -sink_clustering_buffer $clock_leaf_buffer \
+    -buf_list $clock_buffers -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
     -distance_between_buffers 300 -dont_use_dummy_load -apply_ndr none
 
 # Clone clock drivers over the fanout limit
@@ -85,17 +150,6 @@ clone_clock_drivers 8
 set ::clock_tree_built 1
 read_functional_constraints
 estimate_parasitics -placement
-
-# Skew the accumulator loop on purpose
-# The accumulator update is a one-cycle loop from read_select through the 16-way read and the 38-bit add into the
-# words. The words sit behind their clock gates, whose trees reach them earlier than the plain tree reaches
-# read_select: release 1.0's worst paths had the launch clocked about 0.3 ns after the capture. Both ends move by
-# one stage, so that the skew stays within its limit: read_select's registers hang one buffer higher in the tree
-# (their paths in take a counter's few gates, with 5.8 ns of setup to spare), and each word's clock gate gets one
-# buffer in front of it. The gate of the sums, which the same adder loads, gets one too, so that the words' paths
-# into the sums keep their slack; the sums' own paths out had 0.75 ns to spare.
-advance_clock_sinks {*}$early_clock_sinks
-delay_clock_gates {*}$late_clock_gates
 
 # Delay pclk to the mean insertion of clk_core
 set core_mean [mean [dict get [clock_arrivals] clk_core]]

@@ -65,11 +65,10 @@ set layer_rc {
 }
 set via_resistance 2.0E-02
 
-# Useful skew on the accumulator loop (see flow/cts.tcl)
-# Sinks (a pattern of instance names) clocked from a net this many buffers above their leaves
-set early_clock_sinks {{^u_demodulator\.read_select\[\d+\]\$_DFF_P_$} 1}
-# Clock gates (a pattern of instance names) behind this many buffers of this cell
-set late_clock_gates {{^u_demodulator\.(g_word\[\d+\]\.u_gate_[ab]|u_gate_sum)\.u_cell$} 1 sg13g2_buf_4}
+# Clock tree cells
+set clock_root_buffer sg13g2_buf_16
+set clock_tree_buffer sg13g2_buf_16
+set clock_leaf_buffer sg13g2_buf_8
 
 # Floorplan
 set utilization 0.52
