@@ -1,16 +1,14 @@
 # Beetlehead-LSP power estimate
 
-# Estimates workload power at the typical corner on any database from the clock tree on, so that a change can be
-# judged before a whole build. Data pins take the activity of sign-off's workload run by name, where the name still
-# exists, and the timer propagates the rest. Clock pins are set from the tree down instead: a clock gate passes its
-# input's transitions in the share of cycles that its enable is high, by that enable's annotated duty. Sign-off's
-# own figure, on the final netlist with its own simulation, stays the one that counts.
-#
-# Environment: POWER_DB (database), POWER_ACTIVITY (sign-off's activity/activity.tcl), POWER_OUT (report folder),
-# POWER_SPEF (optional typical-corner SPEF; without it, parasitics are estimated from the placement).
+# Data pins take the activity of sign-off's workload run by name, where the name still exists, and the timer
+# propagates the rest. Clock pins are set from the ports down, and a clock gate passes its input's transitions in the
+# share of cycles that its enable is high. Sign-off's figure, from its own simulation of the final netlist, is the
+# one that counts.
 
 source flow/common.tcl
 
+# Read the environment: POWER_DB, POWER_ACTIVITY (sign-off's activity/activity.tcl), POWER_OUT (a folder), and
+# POWER_SPEF (a typical-corner SPEF, else parasitics are estimated from the placement)
 foreach name {POWER_DB POWER_ACTIVITY POWER_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
@@ -96,8 +94,7 @@ proc set_clock_net_activity {net density duty level gated} {
             set next_duty [expr {[string match sg13g2_inv_* $master] ? 1.0 - $duty : $duty}]
             set_clock_net_activity [$output getNet] $density $next_duty [expr {$level + 1}] $gated
         } elseif {[string match sg13g2_slgcp_* $master] && $term eq "CLK"} {
-            set enable $name.GATE
-            set share [expr {[info exists ::so::activity($enable)] ? [lindex $::so::activity($enable) 1] : 1.0}]
+            set share [lindex [get_property [get_pins [$inst getName]/GATE] activity] 1]
             set clock_cell($name) 1
             set key "$level $master"
             set level_count($key) [expr {[info exists level_count($key)] ? $level_count($key) + 1 : 1}]
