@@ -133,3 +133,81 @@ The reviewers found these sound: the macro area of 0.498 mm\ :sup:`2`, the macro
 (37, 97, 98 and 103), the 14-bit APB map, the 38-bit accumulators and 39-bit sum, the spot queue's peak of 12
 entries, the memory port sharing in steady state, the cell filter, the sine table access rule, the input port
 budgets, the two-cycle macro read and the accumulator loop near 5.3 ns with a parallel-prefix adder.
+
+Release 1.3's clocking changes (the clock gates, the shared inverters, the lighter tree and the loop without skew)
+were written into the specification first and reviewed in the same way, by a reviewer who had only the requirements
+and the changed specification. The case P9 came from the second build of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - One gate clocks a bank that several writes fill (the 96 ``PHASE`` bits, the staged coefficients). With the load
+       multiplexer gone, writing spot 4's phase would reload spots 0 to 3 from whatever their inputs carry.
+     - none in the design
+     - The RTL keeps each part's selection behind the gate, so only the addressed spot or coefficient loads. The
+       specification now says so.
+     - ``tables`` writes every spot's ``PHASE`` and reads each back, and stages coefficients in and out of order
+       (C3). ``workload`` uses every spot's phase.
+   * - P2
+     - The falling-edge registers at the memory inputs have a synchronous reset only. A memory request that they hold
+       when the test-mode reset is pulsed under a held ``clk_core`` reaches the macro at the next rising edge.
+     - moderate
+     - Not changed, since release 1.3 does not touch these registers and their reset. The specification's
+       Verification section states the exception.
+     - not covered: no run pulses the test-mode reset with a request held
+   * - P3
+     - ``u_gate_output``'s enable comes from the ``res_ready`` port, which the specification's list of port-driven
+       enables left out, and the gated ``res_data`` registers had no stated output slack.
+     - moderate
+     - The specification names both port-driven enables with their budgets and gives the enable and output slacks.
+     - ``make signoff`` (port budgets, setup) and ``make checks`` (``kit_timing``)
+   * - P4
+     - The Pipeline section still said that X, Y and Z load at every cycle and that ``enc_valid`` drives one flop and
+       no enable.
+     - minor
+     - Pipeline now describes the gate. ``enc_valid`` drives one flop and one gate enable.
+     - ``encoder``, and the ``enc_*`` port budget at sign-off
+   * - P5
+     - 55 inverter copies seemed too few for 406 registers in groups of 8 by wrapper.
+     - none in the design
+     - Several data bits are constant and synthesis removes their registers. The specification now gives each
+       wrapper's count (75, 67, 4 x 59 and 27 registers, 10, 9, 4 x 8 and 4 copies).
+     - the clock tree stage's report, 55 inverters of at most 8 flops each
+   * - P6
+     - ``u_sine``'s read register loads at every sample, so its gate seemed to save nothing.
+     - none in the design
+     - The workload sends a sample in about one cycle in ten, so the gate is open in one cycle in ten.
+     - sign-off's power figure on the workload
+   * - P7
+     - A gate (drive 1) allowed to drive 8 flops directly would miss the clock slew limit, and the lateness of the
+       gated branches was not given.
+     - minor
+     - Each gate drives one or two ``buf_16``, which the tree builder adds. The specification gives the clock
+       figures of the release build.
+     - sign-off's clock slew check on every register clock pin, and ``make checks`` (``clock_tree``)
+   * - P8
+     - If the ``shift`` constraints held ``scan_en`` at 1 and so disabled the functional paths, hold misses in the
+       capture cycle between the domains would go unchecked.
+     - none in the design
+     - The flops' Liberty puts no condition on the data pins' checks, so those paths are timed in ``shift`` under the
+       one scan clock. The specification now says so.
+     - the ``timing`` stage and sign-off, ``shift`` mode, hold at every corner
+   * - P9
+     - The APB bridge's core-side transfer registers behind their own gate: under the one scan clock, the paths from
+       the ``pclk`` holding registers missed hold by up to 0.046 ns at the fast corner, since the tree reaches a gated
+       branch late.
+     - serious
+     - Those registers stay on the plain tree.
+     - ``make checks`` (``kit_timing``) and sign-off, ``shift`` mode hold at the fast corner
+
+The reviewer found these sound: scan shift through every gate and every inverter copy, the chain heads and lockup
+latches, each reset alone, the stale values that a closed gate leaves, ``enc_valid`` during a core reset, the mode
+changes, the macro paths behind the inverter copies, the enable slack figures, the loop without skew, the gate
+table's counts, the power budget and the mutant survivor.

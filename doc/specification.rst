@@ -134,9 +134,9 @@ so a holding register releases the results to the result buffer on a fixed 4-cyc
 the buffer at edge ``w + 28 + 4k``, and the first at edge ``w + 28`` meets the limit of 44. The result buffer adds
 ``Z - ZREF`` in the cycle before the write.
 
-The encoder's X, Y and Z are registered at the port in every cycle and ``enc_valid`` beside them; the delay line
-writes the registered sample only in a cycle with the registered valid, so ``enc_valid`` drives one flop and no load
-enable. The position unit starts when the window closes. It reads the two delay-line entries around the centroid, with
+The encoder's X, Y and Z are registered at the port behind a clock gate that ``enc_valid`` opens, and ``enc_valid``
+is registered beside them. The delay line writes the registered sample only in a cycle with the registered valid, so
+``enc_valid`` drives one flop and one gate enable. The position unit starts when the window closes. It reads the two delay-line entries around the centroid, with
 encoder writes taking priority, and has the interpolated position registered by edge ``w + 16``, ahead of the first
 result. The position register holds until the next window's position, which is at least 96 cycles later.
 
@@ -333,8 +333,10 @@ release 1.3 builds the tree without it and holds the loop to the plain balanced 
 
 The tree builder neither buffers nor balances a net behind an inverter. The flow therefore splits each wrapper's
 falling-edge registers by location into groups of at most 8, and gives each group its own copy of the wrapper's
-``sg13g2_inv_4`` at the group's centre. The copies become leaves of the tree. Up to release 1.2 every falling-edge
-register had its own copy (406 inverters, against 55 now). In shift mode both clock ports carry one clock, and the
+``sg13g2_inv_4`` at the group's centre. The copies and the ``buf_8`` leaves are the tree's two kinds of leaf.
+``u_coef0`` has 75 falling-edge registers in 10 groups, ``u_coef1`` 67 in 9 (its top data byte is constant), each
+256 x 48 wrapper 59 in 8, and ``u_sine`` 27 in 4, which gives 55 copies. Up to release 1.2 every falling-edge
+register had its own copy. In shift mode both clock ports carry one clock, and the
 APB paths between the domains then become hold paths. A chain of ``sg13g2_buf_4`` at the ``pclk`` port therefore
 brings the ``pclk`` tree level with ``clk_core``'s mean insertion delay.
 
@@ -361,6 +363,195 @@ Release 1.2's power came from the clock. Its 1,271 ``buf_16`` drew 17.7 mW, and 
 20.1 mW of the registers: 2,834 registers were clocked at every edge, and 2,176 of those, whose output changes in
 fewer than 2% of cycles, drew 11.6 mW. The logic drew 2.2 mW and the memories 0.9 mW, most of it in the delay line's
 data pins, which toggled at every edge although the line is written in under 1% of cycles.
+
+Clock gates
+~~~~~~~~~~~
+
+A register bank that holds its value in most cycles is clocked through ``lsp_clock_gate`` (an ``sg13g2_slgcp_1``). The
+gate's enable is the bank's load condition, and ``scan_en`` is its test enable. The accumulator words and sums, the
+calibrator's multiply and add stages, the divider stages and the spot queue entries were gated before release 1.3.
+Release 1.3 adds 33 gates in front of 1,569 flops. A bank that loads whole takes its gate's clock and loses its load
+multiplexer. Where one write loads only part of a bank (a spot's ``PHASE``, one staged coefficient), the part's
+selection stays behind the gate, so only the addressed part loads. Each gate drives one ``buf_16``, or two where its
+branch has over 8 leaves, and the tree builds the branch below it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 34 8
+
+   * - instance
+     - gate
+     - enable
+     - registers
+     - flops
+   * - ``u_calibrator``
+     - ``u_gate_holding``
+     - ``holding_load``
+     - ``holding_height``, ``holding_low``, ``holding_sat``, ``holding_spot``
+     - 30
+   * - ``u_calibrator``
+     - ``u_gate_result``
+     - ``result_load``
+     - ``result_height``, ``result_low``, ``result_sat``, ``result_spot``
+     - 30
+   * - ``u_intake``
+     - ``u_gate_live``
+     - ``live_change``
+     - ``window_live``
+     - 8
+   * - ``u_position``
+     - ``u_gate_encoder``
+     - ``enc_valid``
+     - ``sample_x``, ``sample_y``, ``sample_z``
+     - 96
+   * - ``u_position``
+     - ``u_gate_sample``
+     - ``sample_valid``
+     - ``newest_stamp``, ``run``, ``write_pointer``
+     - 32
+   * - ``u_position``
+     - ``u_gate_start``
+     - ``window_start``
+     - ``first_stamp``
+     - 16
+   * - ``u_position``
+     - ``u_gate_close``
+     - ``window_close``
+     - ``newest_to_last``, ``span_and_offset``
+     - 33
+   * - ``u_position``
+     - ``u_gate_snapshot``
+     - ``closed``
+     - ``delta``, ``pointer_snapshot``, ``run_snapshot``
+     - 35
+   * - ``u_position``
+     - ``u_gate_address``
+     - ``measured``
+     - ``newer_address``, ``older_address``, ``position_valid``, ``weight``
+     - 22
+   * - ``u_position``
+     - ``u_gate_older``
+     - ``older_pending[1]``
+     - ``older``
+     - 96
+   * - ``u_position``
+     - ``u_gate_weigh``
+     - ``weighing``
+     - ``weighted``
+     - 68
+   * - ``u_position``
+     - ``u_gate_sum``
+     - ``summing``
+     - ``lower_sum``, ``upper_carry_part``, ``upper_sum_part``
+     - 51
+   * - ``u_position``
+     - ``u_gate_x``
+     - ``axis_done[0]``
+     - ``position_x``
+     - 32
+   * - ``u_position``
+     - ``u_gate_y``
+     - ``axis_done[1]``
+     - ``position_y``
+     - 32
+   * - ``u_position``
+     - ``u_gate_z``
+     - ``axis_done[2]``
+     - ``position_invalid``, ``position_z``
+     - 33
+   * - ``u_registers``
+     - ``u_gate_step``
+     - ``write_step``
+     - ``step``
+     - 8
+   * - ``u_registers``
+     - ``u_gate_offset``
+     - ``write_offset``
+     - ``offset``
+     - 12
+   * - ``u_registers``
+     - ``u_gate_low_limit``
+     - ``write_low_limit``
+     - ``low_limit``
+     - 32
+   * - ``u_registers``
+     - ``u_gate_zref``
+     - ``write_zref``
+     - ``zref``
+     - 32
+   * - ``u_registers``
+     - ``u_gate_phase``
+     - ``write_phase``
+     - ``phase``
+     - 96
+   * - ``u_registers``
+     - ``u_gate_staging``
+     - ``write_staging``
+     - ``staged_coefficients``, ``staged_entry``
+     - 104
+   * - ``u_registers``
+     - ``u_gate_access``
+     - ``access_event``
+     - ``access_error``, ``access_read_data``, ``table_address``, ``table_coef``, ``table_coefficient``, ``table_write``
+     - 46
+   * - ``u_result_buffer``
+     - ``u_gate_write``
+     - ``result_valid``
+     - ``memory_write_data``
+     - 96
+   * - ``u_result_buffer``
+     - ``u_gate_pointer``
+     - ``write_now``
+     - ``write_pointer``
+     - 9
+   * - ``u_result_buffer``
+     - ``u_gate_output``
+     - ``output_load``
+     - ``res_data``
+     - 96
+   * - ``u_result_buffer``
+     - ``u_gate_second``
+     - ``incoming``
+     - ``second_data``
+     - 96
+   * - ``u_sine``
+     - ``u_gate_read``
+     - ``read_pending``
+     - ``read_data``
+     - 16
+   * - ``u_delay0``, ``u_delay1``, ``u_result0``, ``u_result1``
+     - ``u_gate_read``
+     - ``read_pending``
+     - ``read_data``
+     - 192
+   * - ``u_coef0``, ``u_coef1``
+     - ``u_gate_read``
+     - ``read_pending``
+     - ``read_data``
+     - 120
+
+Each enable is a register, or a few gates of registers, except two that come from ports. ``u_gate_encoder``'s is the
+``enc_valid`` port (4.1 ns input budget), where a load enable on the 96 sample registers would need a buffer tree that
+the budget leaves no time for. ``u_gate_output``'s load enable takes ``res_ready`` directly (3.75 ns input budget, see
+finding R1 of the design review). The tree reaches a gate ahead of its registers, so its enable must settle earlier
+than a register's data. With revision 0.1.4 at the slow corner, the new enables keep at least 0.51 ns of setup slack,
+on ``u_gate_close``, whose ``window_close`` comes from the intake. ``res_ready`` into ``u_gate_output`` keeps 1.34 ns
+and ``enc_valid`` into ``u_gate_encoder`` 1.65 ns, and the gated ``res_data`` registers keep 2.60 ns against the 3.75
+ns output budget. ``u_sine``'s read register is gated too: the intake reads the sine table at every sample, which the
+workload sends in about one cycle in ten.
+
+A gated register with an asynchronous reset is cleared whether its gate is open or not. No gated register has a
+synchronous reset. The falling-edge memory registers, which have one, stay on the plain tree. In ``shift`` mode
+``scan_en`` opens every gate, so every chain shifts at every edge of the scan clock. In a capture cycle (``scan_en``
+low) a gated register loads only when its enable is high, as in operation. The ``shift`` constraints hold ``scan_en``
+at 1, and the flops' Liberty puts no condition on the checks at their data pins, so the functional paths are timed
+there too, under the one scan clock. That covers the capture cycle's hold between the domains.
+
+The falling-edge registers at the memory inputs, and pipeline registers that load at every edge, stay on the plain
+tree. So do the APB bridge's core-side transfer registers (``access_address``, ``access_write``,
+``access_write_data``). Their data comes from ``pclk`` registers, and behind a gate, whose branch the tree reaches
+late, those paths missed hold under the one scan clock by up to 0.046 ns at the fast corner. With the encoder samples
+gated, the delay line's input registers and data pins no longer toggle between writes.
 
 Cell set and test
 -----------------
@@ -436,13 +627,17 @@ that, so new cases join the run whose subject they share.
 At the nominal clocks a table read is answered before its acknowledge can reach ``pclk``, so only a slower core
 clock shows whether the bridge waits for the answer. A functional reset always spans a clock edge. The test-mode
 reset is pulsed between two edges of a held ``clk_core``, as a tester applies it, so every register must be cleared
-by the reset itself and not by an edge during it.
+by the reset itself and not by an edge during it. The falling-edge registers at the memory inputs are the exception:
+they take a synchronous reset only, so a memory request that they hold when the test-mode reset is pulsed still
+reaches the macro at the next rising edge. No run tests that case.
 
 Mutants
 ~~~~~~~
 
-Two mutants of sign-off's draw can't be told from the design by any input sequence, because each changes only
-values that no reader takes.
+A mutant that changes only values that no reader takes can't be told from the design by any input sequence. Such
+a mutant of a clock gate's enable, stuck at 1, opens the gate at every edge, so the registers behind it load values
+that nothing reads until their real load. Release 1.3's draw has one survivor, of that kind. Release 1.2's draw had
+the same one and ``schedule_count`` never reset, which release 1.3's draw leaves out.
 
 .. list-table::
    :header-rows: 1
@@ -451,14 +646,14 @@ values that no reader takes.
    * - place
      - change
      - why no input shows it
-   * - ``rtl/lsp_sram_256x64.sv:67``, ``u_coef0``
+   * - ``rtl/lsp_sram_256x64.sv:69``, ``u_coef0``
      - ``read_pending`` stuck at 1
-     - The capture register then loads ``A_DOUT`` at every edge instead of only after a read. The calibrator (on
-       ``request_valid[2]``) and the register block (on ``returned``) read it only at the edge after a read's
-       capture, through pipelines of the same length as ``read_pending``, and at that edge both registers hold the
-       same word.
-   * - ``rtl/lsp_calibrator.sv:147``
-     - ``schedule_count`` never reset
+     - ``u_gate_read`` then opens at every edge, and the capture register loads ``A_DOUT`` at every edge instead of
+       only after a read. The calibrator (on ``request_valid[2]``) and the register block (on ``returned``) read it
+       only at the edge after a read's capture, through pipelines of the same length as ``read_pending``, and at that
+       edge both registers hold the same word.
+   * - ``rtl/lsp_calibrator.sv:147`` at release 1.2
+     - ``schedule_count`` never reset (release 1.2's draw)
      - The count is read only by ``pop``, which also needs ``next_spot`` below ``SPOT_COUNT``, and by
        ``release_holding``, which also needs ``holding_valid``. Both are reset, and neither can change before the
        next ``window_close``, which loads the count.
