@@ -179,6 +179,7 @@ module beetlehead_lsp #(
     ) u_registers (
         .clk                 (clk_core),
         .rst_n               (rst_n),
+        .test_enable         (scan_en),
         .access_valid        (access_valid),
         .access_write        (access_write),
         .access_address      (access_address),
@@ -219,6 +220,7 @@ module beetlehead_lsp #(
     ) u_intake (
         .clk              (clk_core),
         .rst_n            (rst_n),
+        .test_enable      (scan_en),
         .enable           (enable),
         .window_length    (window_length),
         .step             (step),
@@ -246,13 +248,14 @@ module beetlehead_lsp #(
     );
 
     lsp_sram_256x16 u_sine (
-        .clk        (clk_core),
-        .rst_n      (rst_n),
-        .enable     (sine_enable),
-        .write      (sine_write),
-        .address    (sine_memory_address),
-        .write_data (sine_write_data),
-        .read_data  (sine_data)
+        .clk         (clk_core),
+        .rst_n       (rst_n),
+        .test_enable (scan_en),
+        .enable      (sine_enable),
+        .write       (sine_write),
+        .address     (sine_memory_address),
+        .write_data  (sine_write_data),
+        .read_data   (sine_data)
     );
 
     lsp_demodulator #(
@@ -341,29 +344,32 @@ module beetlehead_lsp #(
     );
 
     lsp_sram_256x64 u_coef0 (
-        .clk        (clk_core),
-        .rst_n      (rst_n),
-        .enable     (coef_enable),
-        .write      (coef_write),
-        .address    (coef_memory_address),
-        .write_data (coef_write_data[63:0]),
-        .read_data  (coef_data[63:0])
+        .clk         (clk_core),
+        .rst_n       (rst_n),
+        .test_enable (scan_en),
+        .enable      (coef_enable),
+        .write       (coef_write),
+        .address     (coef_memory_address),
+        .write_data  (coef_write_data[63:0]),
+        .read_data   (coef_data[63:0])
     );
 
     lsp_sram_256x64 u_coef1 (
-        .clk        (clk_core),
-        .rst_n      (rst_n),
-        .enable     (coef_enable),
-        .write      (coef_write),
-        .address    (coef_memory_address),
-        .write_data (coef_write_data[127:64]),
-        .read_data  (coef_data[127:64])
+        .clk         (clk_core),
+        .rst_n       (rst_n),
+        .test_enable (scan_en),
+        .enable      (coef_enable),
+        .write       (coef_write),
+        .address     (coef_memory_address),
+        .write_data  (coef_write_data[127:64]),
+        .read_data   (coef_data[127:64])
     );
 
     // Stage position
     lsp_position u_position (
         .clk               (clk_core),
         .rst_n             (rst_n),
+        .test_enable       (scan_en),
         .enc_valid         (enc_valid),
         .enc_x             (enc_x),
         .enc_y             (enc_y),
@@ -384,29 +390,32 @@ module beetlehead_lsp #(
     );
 
     lsp_sram_256x48 u_delay0 (
-        .clk        (clk_core),
-        .rst_n      (rst_n),
-        .enable     (delay_enable),
-        .write      (delay_write),
-        .address    (delay_address),
-        .write_data (delay_write_data[47:0]),
-        .read_data  (delay_read_data[47:0])
+        .clk         (clk_core),
+        .rst_n       (rst_n),
+        .test_enable (scan_en),
+        .enable      (delay_enable),
+        .write       (delay_write),
+        .address     (delay_address),
+        .write_data  (delay_write_data[47:0]),
+        .read_data   (delay_read_data[47:0])
     );
 
     lsp_sram_256x48 u_delay1 (
-        .clk        (clk_core),
-        .rst_n      (rst_n),
-        .enable     (delay_enable),
-        .write      (delay_write),
-        .address    (delay_address),
-        .write_data (delay_write_data[95:48]),
-        .read_data  (delay_read_data[95:48])
+        .clk         (clk_core),
+        .rst_n       (rst_n),
+        .test_enable (scan_en),
+        .enable      (delay_enable),
+        .write       (delay_write),
+        .address     (delay_address),
+        .write_data  (delay_write_data[95:48]),
+        .read_data   (delay_read_data[95:48])
     );
 
     // Result output
     lsp_result_buffer u_result_buffer (
         .clk               (clk_core),
         .rst_n             (rst_n),
+        .test_enable       (scan_en),
         .result_valid      (result_valid),
         .result_spot       (result_spot),
         .result_height     (result_height),
@@ -430,23 +439,25 @@ module beetlehead_lsp #(
     );
 
     lsp_sram_256x48 u_result0 (
-        .clk        (clk_core),
-        .rst_n      (rst_n),
-        .enable     (result_memory_enable),
-        .write      (result_memory_write),
-        .address    (result_memory_address),
-        .write_data (result_memory_write_data[47:0]),
-        .read_data  (result_memory_read_data[47:0])
+        .clk         (clk_core),
+        .rst_n       (rst_n),
+        .test_enable (scan_en),
+        .enable      (result_memory_enable),
+        .write       (result_memory_write),
+        .address     (result_memory_address),
+        .write_data  (result_memory_write_data[47:0]),
+        .read_data   (result_memory_read_data[47:0])
     );
 
     lsp_sram_256x48 u_result1 (
-        .clk        (clk_core),
-        .rst_n      (rst_n),
-        .enable     (result_memory_enable),
-        .write      (result_memory_write),
-        .address    (result_memory_address),
-        .write_data (result_memory_write_data[95:48]),
-        .read_data  (result_memory_read_data[95:48])
+        .clk         (clk_core),
+        .rst_n       (rst_n),
+        .test_enable (scan_en),
+        .enable      (result_memory_enable),
+        .write       (result_memory_write),
+        .address     (result_memory_address),
+        .write_data  (result_memory_write_data[95:48]),
+        .read_data   (result_memory_read_data[95:48])
     );
 
     // Leave the scan chains to the flow

@@ -80,6 +80,10 @@ module lsp_calibrator #(
     logic                finished;
     logic                direct;
     logic                release_holding;
+    logic                holding_load;
+    logic                result_load;
+    logic                holding_clock;
+    logic                result_clock;
     logic                holding_valid;
     logic [3:0]          holding_spot;
     logic [23:0]         holding_height;
@@ -268,6 +272,8 @@ module lsp_calibrator #(
     assign finished        = added_valid & (added_step == 2'd3);
     assign direct          = finished & ~added_job.spot[0];
     assign release_holding = holding_valid & (schedule_count[2:0] == 3'd6);
+    assign holding_load    = finished & added_job.spot[0];
+    assign result_load     = direct | release_holding;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -279,22 +285,34 @@ module lsp_calibrator #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (finished && added_job.spot[0]) begin
-            holding_spot   <= added_job.spot;
-            holding_height <= added_height;
-            holding_low    <= added_job.low;
-            holding_sat    <= added_job.sat;
-        end
+    lsp_clock_gate u_gate_holding (
+        .clk         (clk),
+        .enable      (holding_load),
+        .test_enable (test_enable),
+        .gated_clk   (holding_clock)
+    );
+
+    always_ff @(posedge holding_clock) begin
+        holding_spot   <= added_job.spot;
+        holding_height <= added_height;
+        holding_low    <= added_job.low;
+        holding_sat    <= added_job.sat;
     end
 
-    always_ff @(posedge clk) begin
+    lsp_clock_gate u_gate_result (
+        .clk         (clk),
+        .enable      (result_load),
+        .test_enable (test_enable),
+        .gated_clk   (result_clock)
+    );
+
+    always_ff @(posedge result_clock) begin
         if (direct) begin
             result_spot   <= added_job.spot;
             result_height <= added_height;
             result_low    <= added_job.low;
             result_sat    <= added_job.sat;
-        end else if (release_holding) begin
+        end else begin
             result_spot   <= holding_spot;
             result_height <= holding_height;
             result_low    <= holding_low;

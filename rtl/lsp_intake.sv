@@ -5,6 +5,7 @@ module lsp_intake #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   test_enable,
     input  logic                   enable,
     input  logic [6:0]             window_length,
     input  logic [7:0]             step,
@@ -58,6 +59,8 @@ module lsp_intake #(
     logic [7:0]    phase_table [NUM_SPOTS];
     logic [7:0]    phase_offset;
     logic [7:0]    round_offset;
+    logic          live_change;
+    logic          live_clock;
 
     logic          stage_valid [1:4];
     logic          stage_first [1:4];
@@ -138,12 +141,21 @@ module lsp_intake #(
     end
 
     // Mark windows live and dead
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign live_change = starting | abandon;
+
+    lsp_clock_gate u_gate_live (
+        .clk         (clk),
+        .enable      (live_change),
+        .test_enable (test_enable),
+        .gated_clk   (live_clock)
+    );
+
+    always_ff @(posedge live_clock or negedge rst_n) begin
         if (!rst_n) begin
             window_live <= 8'd0;
         end else if (starting) begin
             window_live[start_number] <= 1'b1;
-        end else if (abandon) begin
+        end else begin
             window_live[window_number] <= 1'b0;
         end
     end

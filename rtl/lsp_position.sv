@@ -3,6 +3,7 @@
 module lsp_position (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic        enc_valid,
     input  logic [31:0] enc_x,
@@ -34,10 +35,13 @@ module lsp_position (
     logic [31:0] sample_x;
     logic [31:0] sample_y;
     logic [31:0] sample_z;
+    logic        encoder_clock;
     logic [7:0]  write_pointer;
     logic [15:0] newest_stamp;
     logic [7:0]  run;
     logic [15:0] distance;
+    logic        run_continues;
+    logic        sample_clock;
 
     logic [15:0] first_stamp;
     logic [15:0] newest_to_last;
@@ -54,6 +58,10 @@ module lsp_position (
     logic [7:0]  newer_address;
     logic [4:0]  weight;
     logic        position_valid;
+    logic        start_clock;
+    logic        close_clock;
+    logic        snapshot_clock;
+    logic        address_clock;
 
     logic        older_request;
     logic        newer_request;
@@ -62,6 +70,7 @@ module lsp_position (
     logic [1:0]  older_pending;
     logic [1:0]  newer_pending;
     logic [95:0] older;
+    logic        older_clock;
 
     logic [2:0]  axis_select;
     logic [2:0]  axis_weighted;
@@ -73,6 +82,13 @@ module lsp_position (
     logic [18:0] upper_sum_part;
     logic [18:0] upper_carry_part;
     logic [18:0] upper_sum;
+    logic        weighing;
+    logic        summing;
+    logic        weigh_clock;
+    logic        sum_clock;
+    logic        x_clock;
+    logic        y_clock;
+    logic        z_clock;
 
     // Reduce three words to two
     function automatic logic [75:0] carry_save(input logic [37:0] x, input logic [37:0] y, input logic [37:0] z);
@@ -132,9 +148,17 @@ module lsp_position (
         end
     end
 
-    // The position registers load every cycle: the delay line writes them only with sample_valid, and an enable
-    // here would hang all 96 of them on enc_valid, whose input budget leaves no time for its buffer tree.
-    always_ff @(posedge clk) begin
+    // Load the encoder sample through a clock gate
+    // The delay line writes these registers only with sample_valid. The gate makes enc_valid a single load, where an
+    // enable on all 96 registers would need a buffer tree that its input budget leaves no time for.
+    lsp_clock_gate u_gate_encoder (
+        .clk         (clk),
+        .enable      (enc_valid),
+        .test_enable (test_enable),
+        .gated_clk   (encoder_clock)
+    );
+
+    always_ff @(posedge encoder_clock) begin
         sample_x <= enc_x;
         sample_y <= enc_y;
         sample_z <= enc_z;
@@ -142,26 +166,37 @@ module lsp_position (
 
     // Follow the regular run
     // The first sample after reset starts a run without a gap.
-    assign distance = cycle - newest_stamp;
+    assign distance      = cycle - newest_stamp;
+    assign run_continues = (run != 8'd0) & (distance == ENCODER_PERIOD);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    lsp_clock_gate u_gate_sample (
+        .clk         (clk),
+        .enable      (sample_valid),
+        .test_enable (test_enable),
+        .gated_clk   (sample_clock)
+    );
+
+    always_ff @(posedge sample_clock or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 8'd0;
             newest_stamp  <= 16'd0;
             run           <= 8'd0;
-            enc_gap       <= 1'b0;
         end else begin
-            enc_gap <= 1'b0;
-            if (sample_valid) begin
-                write_pointer <= write_pointer + 8'd1;
-                newest_stamp  <= cycle;
-                if ((run != 8'd0) & (distance == ENCODER_PERIOD)) begin
-                    run <= (run == 8'd255) ? run : run + 8'd1;
-                end else begin
-                    run     <= 8'd1;
-                    enc_gap <= run != 8'd0;
-                end
+            write_pointer <= write_pointer + 8'd1;
+            newest_stamp  <= cycle;
+            if (run_continues) begin
+                run <= (run == 8'd255) ? run : run + 8'd1;
+            end else begin
+                run <= 8'd1;
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enc_gap <= 1'b0;
+        end else begin
+            enc_gap <= sample_valid & ~run_continues & (run != 8'd0);
         end
     end
 
@@ -176,31 +211,46 @@ module lsp_position (
     assign memory_write_data = {sample_z, sample_y, sample_x};
 
     // Stamp the window
-    always_ff @(posedge clk) begin
-        if (window_start) begin
-            first_stamp <= cycle;
-        end
+    lsp_clock_gate u_gate_start (
+        .clk         (clk),
+        .enable      (window_start),
+        .test_enable (test_enable),
+        .gated_clk   (start_clock)
+    );
+
+    always_ff @(posedge start_clock) begin
+        first_stamp <= cycle;
     end
 
     // Take the stamp differences at the close
     // Both differences are taken modulo 2^16, so the counter may wrap inside a window. An encoder sample registered
     // together with the window's last sample is the newest one, at no distance.
-    always_ff @(posedge clk) begin
-        if (window_close) begin
-            newest_to_last  <= sample_valid ? 16'd0 : newest_stamp - cycle;
-            span_and_offset <= {1'b0, cycle - first_stamp} + {4'd0, offset, 1'b0};
-        end
+    lsp_clock_gate u_gate_close (
+        .clk         (clk),
+        .enable      (window_close),
+        .test_enable (test_enable),
+        .gated_clk   (close_clock)
+    );
+
+    always_ff @(posedge close_clock) begin
+        newest_to_last  <= sample_valid ? 16'd0 : newest_stamp - cycle;
+        span_and_offset <= {1'b0, cycle - first_stamp} + {4'd0, offset, 1'b0};
     end
 
     // Measure the centroid against the newest sample in half cycles
     // The snapshot is taken one cycle after the close, so it includes an encoder sample that was registered
     // together with the window's last sample.
-    always_ff @(posedge clk) begin
-        if (closed) begin
-            delta            <= {{2{newest_to_last[15]}}, newest_to_last, 1'b0} + {2'd0, span_and_offset};
-            run_snapshot     <= run;
-            pointer_snapshot <= write_pointer;
-        end
+    lsp_clock_gate u_gate_snapshot (
+        .clk         (clk),
+        .enable      (closed),
+        .test_enable (test_enable),
+        .gated_clk   (snapshot_clock)
+    );
+
+    always_ff @(posedge snapshot_clock) begin
+        delta            <= {{2{newest_to_last[15]}}, newest_to_last, 1'b0} + {2'd0, span_and_offset};
+        run_snapshot     <= run;
+        pointer_snapshot <= write_pointer;
     end
 
     // Find the two samples around the centroid
@@ -209,13 +259,18 @@ module lsp_position (
     assign fraction = 5'd0 - delta[4:0];
     assign valid    = (run_snapshot != 8'd0) & ~delta[18] & (steps < {6'd0, run_snapshot});
 
-    always_ff @(posedge clk) begin
-        if (measured) begin
-            older_address  <= pointer_snapshot + ~steps[7:0];
-            newer_address  <= pointer_snapshot - steps[7:0];
-            position_valid <= valid;
-            weight         <= fraction;
-        end
+    lsp_clock_gate u_gate_address (
+        .clk         (clk),
+        .enable      (measured),
+        .test_enable (test_enable),
+        .gated_clk   (address_clock)
+    );
+
+    always_ff @(posedge address_clock) begin
+        older_address  <= pointer_snapshot + ~steps[7:0];
+        newer_address  <= pointer_snapshot - steps[7:0];
+        position_valid <= valid;
+        weight         <= fraction;
     end
 
     // Read the two samples, then interpolate one axis a cycle
@@ -245,10 +300,15 @@ module lsp_position (
 
     // Keep the older sample
     // The newer one stays in the delay line's read register until the next window's reads.
-    always_ff @(posedge clk) begin
-        if (older_pending[1]) begin
-            older <= memory_read_data;
-        end
+    lsp_clock_gate u_gate_older (
+        .clk         (clk),
+        .enable      (older_pending[1]),
+        .test_enable (test_enable),
+        .gated_clk   (older_clock)
+    );
+
+    always_ff @(posedge older_clock) begin
+        older <= memory_read_data;
     end
 
     // Select the axis
@@ -265,41 +325,83 @@ module lsp_position (
     end
 
     // Weight the two samples
-    always_ff @(posedge clk) begin
-        if (axis_select != 3'd0) begin
-            weighted <= weigh(older_axis, newer_axis, weight);
-        end
+    assign weighing = axis_select != 3'd0;
+
+    lsp_clock_gate u_gate_weigh (
+        .clk         (clk),
+        .enable      (weighing),
+        .test_enable (test_enable),
+        .gated_clk   (weigh_clock)
+    );
+
+    always_ff @(posedge weigh_clock) begin
+        weighted <= weigh(older_axis, newer_axis, weight);
     end
 
     // Add the two words in two halves
     // The carry chain is split over two cycles to keep each half short.
-    always_ff @(posedge clk) begin
-        if (axis_weighted != 3'd0) begin
-            lower_sum        <= {1'b0, weighted[18:0]} + {1'b0, weighted[56:38]};
-            upper_sum_part   <= weighted[37:19];
-            upper_carry_part <= weighted[75:57];
-        end
+    assign summing = axis_weighted != 3'd0;
+
+    lsp_clock_gate u_gate_sum (
+        .clk         (clk),
+        .enable      (summing),
+        .test_enable (test_enable),
+        .gated_clk   (sum_clock)
+    );
+
+    always_ff @(posedge sum_clock) begin
+        lower_sum        <= {1'b0, weighted[18:0]} + {1'b0, weighted[56:38]};
+        upper_sum_part   <= weighted[37:19];
+        upper_carry_part <= weighted[75:57];
     end
 
     assign upper_sum = upper_sum_part + upper_carry_part + 19'(lower_sum[19]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Write each axis through its own clock gate
+    lsp_clock_gate u_gate_x (
+        .clk         (clk),
+        .enable      (axis_done[0]),
+        .test_enable (test_enable),
+        .gated_clk   (x_clock)
+    );
+
+    lsp_clock_gate u_gate_y (
+        .clk         (clk),
+        .enable      (axis_done[1]),
+        .test_enable (test_enable),
+        .gated_clk   (y_clock)
+    );
+
+    lsp_clock_gate u_gate_z (
+        .clk         (clk),
+        .enable      (axis_done[2]),
+        .test_enable (test_enable),
+        .gated_clk   (z_clock)
+    );
+
+    always_ff @(posedge x_clock or negedge rst_n) begin
         if (!rst_n) begin
-            position_x       <= 32'd0;
-            position_y       <= 32'd0;
+            position_x <= 32'd0;
+        end else begin
+            position_x <= position_valid ? {upper_sum[17:0], lower_sum[18:5]} : 32'd0;
+        end
+    end
+
+    always_ff @(posedge y_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            position_y <= 32'd0;
+        end else begin
+            position_y <= position_valid ? {upper_sum[17:0], lower_sum[18:5]} : 32'd0;
+        end
+    end
+
+    always_ff @(posedge z_clock or negedge rst_n) begin
+        if (!rst_n) begin
             position_z       <= 32'd0;
             position_invalid <= 1'b1;
         end else begin
-            if (axis_done[0]) begin
-                position_x <= position_valid ? {upper_sum[17:0], lower_sum[18:5]} : 32'd0;
-            end
-            if (axis_done[1]) begin
-                position_y <= position_valid ? {upper_sum[17:0], lower_sum[18:5]} : 32'd0;
-            end
-            if (axis_done[2]) begin
-                position_z       <= position_valid ? {upper_sum[17:0], lower_sum[18:5]} : 32'd0;
-                position_invalid <= ~position_valid;
-            end
+            position_z       <= position_valid ? {upper_sum[17:0], lower_sum[18:5]} : 32'd0;
+            position_invalid <= ~position_valid;
         end
     end
 

@@ -5,6 +5,7 @@ module lsp_registers #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   test_enable,
 
     input  logic                   access_valid,
     input  logic                   access_write,
@@ -100,6 +101,15 @@ module lsp_registers #(
     logic [31:0] register_data;
     logic [23:0] coefficient_data;
 
+    logic        step_clock;
+    logic        offset_clock;
+    logic        low_limit_clock;
+    logic        zref_clock;
+    logic        phase_clock;
+    logic        staging_clock;
+    logic        access_event;
+    logic        access_clock;
+
     // Decode the address
     assign region_registers = access_address[13:12] == 2'd0;
     assign region_sine      = (access_address[13:12] == 2'd1) & (access_address[11:10] == 2'd0);
@@ -161,10 +171,6 @@ module lsp_registers #(
         if (!rst_n) begin
             enable        <= 1'b0;
             window_length <= 7'd8;
-            step          <= 8'd0;
-            offset        <= 12'd0;
-            low_limit     <= 32'd0;
-            zref          <= 32'd0;
         end else begin
             if (write_ctrl) begin
                 enable <= access_write_data[0];
@@ -172,28 +178,84 @@ module lsp_registers #(
             if (write_window) begin
                 window_length <= access_write_data[6:0];
             end
-            if (write_step) begin
-                step <= access_write_data[7:0];
-            end
-            if (write_offset) begin
-                offset <= access_write_data[11:0];
-            end
-            if (write_low_limit) begin
-                low_limit <= access_write_data;
-            end
-            if (write_zref) begin
-                zref <= access_write_data;
-            end
+        end
+    end
+
+    lsp_clock_gate u_gate_step (
+        .clk         (clk),
+        .enable      (write_step),
+        .test_enable (test_enable),
+        .gated_clk   (step_clock)
+    );
+
+    always_ff @(posedge step_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            step <= 8'd0;
+        end else begin
+            step <= access_write_data[7:0];
+        end
+    end
+
+    lsp_clock_gate u_gate_offset (
+        .clk         (clk),
+        .enable      (write_offset),
+        .test_enable (test_enable),
+        .gated_clk   (offset_clock)
+    );
+
+    always_ff @(posedge offset_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            offset <= 12'd0;
+        end else begin
+            offset <= access_write_data[11:0];
+        end
+    end
+
+    lsp_clock_gate u_gate_low_limit (
+        .clk         (clk),
+        .enable      (write_low_limit),
+        .test_enable (test_enable),
+        .gated_clk   (low_limit_clock)
+    );
+
+    always_ff @(posedge low_limit_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            low_limit <= 32'd0;
+        end else begin
+            low_limit <= access_write_data;
+        end
+    end
+
+    lsp_clock_gate u_gate_zref (
+        .clk         (clk),
+        .enable      (write_zref),
+        .test_enable (test_enable),
+        .gated_clk   (zref_clock)
+    );
+
+    always_ff @(posedge zref_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            zref <= 32'd0;
+        end else begin
+            zref <= access_write_data;
         end
     end
 
     // Update the phases
-    always_ff @(posedge clk or negedge rst_n) begin
+    // One gate serves all spots, so the spot select stays in front of each phase register.
+    lsp_clock_gate u_gate_phase (
+        .clk         (clk),
+        .enable      (write_phase),
+        .test_enable (test_enable),
+        .gated_clk   (phase_clock)
+    );
+
+    always_ff @(posedge phase_clock or negedge rst_n) begin
         if (!rst_n) begin
             phase <= '0;
         end else begin
             for (int spot = 0; spot < NUM_SPOTS; spot++) begin
-                if (write_phase & (int'(phase_index) == spot)) begin
+                if (int'(phase_index) == spot) begin
                     phase[spot*8 +: 8] <= access_write_data[7:0];
                 end
             end
@@ -214,10 +276,8 @@ module lsp_registers #(
     // Stage coefficients 0 to 3
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            staged_entry <= 8'd0;
             staged_flags <= 4'd0;
         end else if (write_staging) begin
-            staged_entry <= coef_entry;
             for (int index = 0; index < 4; index++) begin
                 staged_flags[index] <= ((coef_entry == staged_entry) & staged_flags[index])
                                        | (coef_index[1:0] == 2'(index));
@@ -227,9 +287,24 @@ module lsp_registers #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    lsp_clock_gate u_gate_staging (
+        .clk         (clk),
+        .enable      (write_staging),
+        .test_enable (test_enable),
+        .gated_clk   (staging_clock)
+    );
+
+    always_ff @(posedge staging_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            staged_entry <= 8'd0;
+        end else begin
+            staged_entry <= coef_entry;
+        end
+    end
+
+    always_ff @(posedge staging_clock) begin
         for (int index = 0; index < 4; index++) begin
-            if (write_staging & (coef_index[1:0] == 2'(index))) begin
+            if (coef_index[1:0] == 2'(index)) begin
                 staged_coefficients[index*24 +: 24] <= access_write_data[23:0];
             end
         end
@@ -250,7 +325,19 @@ module lsp_registers #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Open the access gate only with an access or an answer
+    // The table and answer registers keep their own load conditions behind it. Both are deep in the address
+    // decode, and the gate takes its enable from two registers instead.
+    assign access_event = access_valid | returned;
+
+    lsp_clock_gate u_gate_access (
+        .clk         (clk),
+        .enable      (access_event),
+        .test_enable (test_enable),
+        .gated_clk   (access_clock)
+    );
+
+    always_ff @(posedge access_clock) begin
         if (start_table) begin
             table_write       <= access_write;
             table_coef        <= region_coef;
@@ -316,7 +403,7 @@ module lsp_registers #(
 
     // Answer the access
     // The answer has no reset and holds until the next access, so the bridge can take it across to pclk.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clock) begin
         if ((state == STATE_IDLE) & access_valid & ~start_table) begin
             access_error     <= ~(write_staging | (register_hit & ~access_write)
                                   | write_ctrl | write_window | write_step | write_offset

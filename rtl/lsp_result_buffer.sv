@@ -3,6 +3,7 @@
 module lsp_result_buffer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic        result_valid,
     input  logic [3:0]  result_spot,
@@ -57,11 +58,16 @@ module lsp_result_buffer (
     logic        read_pending;
     logic        incoming;
     logic [2:0]  committed;
+    logic        write_clock;
+    logic        pointer_clock;
 
     logic        second_valid;
     logic [95:0] second_data;
     logic        take;
     logic        head_free;
+    logic        output_load;
+    logic        output_clock;
+    logic        second_clock;
 
     // Offset Z by the reference ahead of the results
     // Z changes once a window, well before the first result, so the three register stages cost nothing.
@@ -131,24 +137,40 @@ module lsp_result_buffer (
         memory_address <= write_now ? write_pointer[7:0] : read_pointer[7:0];
     end
 
-    always_ff @(posedge clk) begin
-        if (result_valid) begin
-            memory_write_data <= {lost, position_invalid, result_sat | height_saturated, result_low, result_spot,
-                                  height, position_y, position_x};
-        end
+    lsp_clock_gate u_gate_write (
+        .clk         (clk),
+        .enable      (result_valid),
+        .test_enable (test_enable),
+        .gated_clk   (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+        memory_write_data <= {lost, position_invalid, result_sat | height_saturated, result_low, result_spot,
+                              height, position_y, position_x};
     end
 
     // Track the buffer
-    always_ff @(posedge clk or negedge rst_n) begin
+    lsp_clock_gate u_gate_pointer (
+        .clk         (clk),
+        .enable      (write_now),
+        .test_enable (test_enable),
+        .gated_clk   (pointer_clock)
+    );
+
+    always_ff @(posedge pointer_clock or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 9'd0;
-            read_pointer  <= 9'd0;
-            lost          <= 1'b0;
-            overflow      <= 1'b0;
         end else begin
-            if (write_now) begin
-                write_pointer <= write_pointer + 9'd1;
-            end
+            write_pointer <= write_pointer + 9'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer <= 9'd0;
+            lost         <= 1'b0;
+            overflow     <= 1'b0;
+        end else begin
             if (read_issue) begin
                 read_pointer <= read_pointer + 9'd1;
             end
@@ -175,26 +197,45 @@ module lsp_result_buffer (
     end
 
     // Move results through the output stage
+    // res_ready reaches the output register's clock gate, so its input delay also bounds the gate's enable.
+    assign output_load = head_free & (second_valid | incoming);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             res_valid    <= 1'b0;
-            res_data     <= 96'd0;
             second_valid <= 1'b0;
         end else begin
             if (head_free) begin
                 res_valid <= second_valid | incoming;
             end
-            if (head_free & (second_valid | incoming)) begin
-                res_data <= second_valid ? second_data : memory_read_data;
-            end
             second_valid <= head_free ? second_valid & incoming : second_valid | incoming;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (incoming) begin
-            second_data <= memory_read_data;
+    lsp_clock_gate u_gate_output (
+        .clk         (clk),
+        .enable      (output_load),
+        .test_enable (test_enable),
+        .gated_clk   (output_clock)
+    );
+
+    always_ff @(posedge output_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            res_data <= 96'd0;
+        end else begin
+            res_data <= second_valid ? second_data : memory_read_data;
         end
+    end
+
+    lsp_clock_gate u_gate_second (
+        .clk         (clk),
+        .enable      (incoming),
+        .test_enable (test_enable),
+        .gated_clk   (second_clock)
+    );
+
+    always_ff @(posedge second_clock) begin
+        second_data <= memory_read_data;
     end
 
     // Count results in the buffer and output stage

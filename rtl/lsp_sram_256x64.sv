@@ -3,6 +3,7 @@
 module lsp_sram_256x64 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        enable,
     input  logic        write,
     input  logic [7:0]  address,
@@ -18,6 +19,7 @@ module lsp_sram_256x64 (
     logic [63:0] memory_write_data;
     logic [63:0] memory_read_data;
     logic        read_pending;
+    logic        read_clock;
 
     lsp_clock_inverter u_clock_inverter (
         .clk   (clk),
@@ -73,10 +75,15 @@ module lsp_sram_256x64 (
     end
 
     // Capture read data one edge later
-    always_ff @(posedge clk) begin
-        if (read_pending) begin
-            read_data <= memory_read_data;
-        end
+    lsp_clock_gate u_gate_read (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (test_enable),
+        .gated_clk   (read_clock)
+    );
+
+    always_ff @(posedge read_clock) begin
+        read_data <= memory_read_data;
     end
 
 endmodule
