@@ -8,8 +8,11 @@ centroid of its measurement window. It is one flat block, ``beetlehead_lsp``, on
 restricted cell set. What you see at the ports and registers is in the Beetlehead-LSP interface. This page gives the
 arithmetic, the pipeline, the memories, the clocking and the floorplan.
 
-The RTL is frozen at commit c12a7e6, built with ``NUM_SPOTS`` = 12. A change to it needs a reason from a report, a
+The RTL was frozen at commit c12a7e6, built with ``NUM_SPOTS`` = 12. A change to it needs a reason from a report, a
 review finding or a failing test, and that reason is named in the commit message and in the run record of the build.
+Release 1.3 changes it at commit 7cc4221, for power: release 1.2's sign-off power report put 11.6 mW of its 42.0 mW
+in registers that were clocked at every edge while they held their value, and 33 register banks now sit behind clock
+gates (see Power). Function, latency, throughput and the ports are unchanged.
 
 Operation
 ---------
