@@ -112,7 +112,8 @@ puts "metrics: $name, $macro_buffers macro pins buffered"
 # Some branches of the register tree cross a macro pair to reach the coefficient channel, and a register hung
 # directly on such a branch sees up to 0.2 ns of clock slew at the slow corner, over the limit of 150 ps at the
 # typical one. The branch's other loads are leaf buffers, so a buf_16 beside those registers gives them about the
-# arrival of their neighbours behind the leaves.
+# arrival of their neighbours behind the leaves. An SRAM's clock pin keeps its branch: its slew is held to the
+# macro's own limit, and a leaf buffer there made it the latest clk_core sink by 0.13 ns.
 set clock_leaves 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
@@ -123,7 +124,7 @@ foreach net [$block getNets] {
     set sy 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal] || [string match sg13g2_buf_* [$master getName]] ||
+        if {[$iterm isOutputSignal] || [$master getType] eq "BLOCK" || [string match sg13g2_buf_* [$master getName]] ||
             [string match sg13g2_inv_* [$master getName]] || [string match sg13g2_slgcp_* [$master getName]]} {
             continue
         }
