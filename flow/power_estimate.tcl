@@ -182,6 +182,11 @@ foreach key [lsort -dictionary [array names level_count]] {
     puts $summary [format "  level %-32s %6d" $key $level_count($key)]
 }
 puts $summary [format "\nclock sinks: %d behind a gate, %d clocked every cycle" $sink_count(gated) $sink_count(free)]
+puts $summary "\nmemory pins high, percent of the time (enable, read, write)"
+foreach name [lsort [lmap inst [get_cells -hierarchical -filter "ref_name =~ RM_*"] { get_full_name $inst }]] {
+    set shares [lmap pin {A_MEN A_REN A_WEN} { expr {100.0 * [lindex [get_property [get_pins $name/$pin] activity] 1]} }]
+    puts $summary [format "  %-20s %6.1f %6.1f %6.1f" $name {*}$shares]
+}
 close $summary
 set handle [open $out_dir/summary.txt]
 puts [read $handle]
