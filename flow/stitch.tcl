@@ -113,10 +113,22 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     set members [concat $head $tail]
 
-    # Move a synchronizer's first stage off the end of the chain
-    if {[first_stage [lindex $members end]]} {
-        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-        puts "scan: moved [[lindex $members end-1] getName] off the end of chain $chain"
+    # Move a synchronizer's first stage off the end of the chain and off a change of clock
+    # Sign-off lets a first stage feed nothing but its second stage and the next flop of the chain, so neither the
+    # scan output nor a lockup latch may follow it.
+    for {set index 0} {$index < [llength $members]} {incr index} {
+        set inst [lindex $members $index]
+        set next [lindex $members [expr {$index + 1}]]
+        if {![first_stage $inst] || ($next ne "" && $domain($next) eq $domain($inst))} {
+            continue
+        }
+        set before [lindex $members [expr {$index - 1}]]
+        if {$index == 0 || $domain($before) ne $domain($inst) || $clock_edge($before) ne $clock_edge($inst) ||
+            [first_stage $before]} {
+            fail "chain $chain: no flop of its clock to swap with [$inst getName]"
+        }
+        set members [lreplace $members [expr {$index - 1}] $index $inst $before]
+        puts "scan: moved [$inst getName] back one place in chain $chain, ahead of a change of clock or the end"
     }
     lappend chains $members
 }
