@@ -3,16 +3,16 @@ beetlehead_lsp,bench_cycles,37370
 beetlehead_lsp,bench_cycles_per_16_results,128
 beetlehead_lsp,bench_first_result_latency_cycles,28
 beetlehead_lsp,bench_result_spacing_cycles,4
-beetlehead_lsp,cell_area_um2,801379
+beetlehead_lsp,cell_area_um2,777616
 beetlehead_lsp,core_area_um2,2.024e+06
 beetlehead_lsp,die_area_um2,2.08693e+06
-beetlehead_lsp,excepted_endpoints,1630
+beetlehead_lsp,excepted_endpoints,1624
 beetlehead_lsp,exceptions,13
-beetlehead_lsp,hold_slack_ns,0.064591
+beetlehead_lsp,hold_slack_ns,0.06189
 beetlehead_lsp,max_delays_ns,67.5
 beetlehead_lsp,period_ns,7.5
-beetlehead_lsp,power_mw,42.0196
+beetlehead_lsp,power_mw,20.3298
 beetlehead_lsp,setup_slack_ns,0
-beetlehead_lsp,synth_cells,33356
-beetlehead_lsp,timed_endpoints,24960
-beetlehead_lsp,wire_length_um,2.07195e+06
+beetlehead_lsp,synth_cells,31847
+beetlehead_lsp,timed_endpoints,25022
+beetlehead_lsp,wire_length_um,2.04418e+06
