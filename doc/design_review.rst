@@ -52,21 +52,22 @@ specification now says, and the bench run (``+test=NAME``) or flow run that cove
      - serious
      - Every macro input is launched from a falling-edge register behind ``lsp_clock_inverter``, ``A_BM`` is tied
        high, and those registers head their scan chains.
-     - ``make review`` on the routed design of the release 1.2 build, with the kit's cell Liberty: hold slack at
-       every macro input at least 2.827 ns at the slow corner and 3.361 ns at the fast one, with 75 buffers from slew,
+     - ``make review`` on the routed design of the release 1.3 build, with the kit's cell Liberty: hold slack at
+       every macro input at least 2.579 ns at the slow corner and 3.209 ns at the fast one, with 84 buffers from slew,
        capacitance and pin-margin repair in front of the macros. With that much hold slack, none of them is needed for
-       hold (2.700 ns, 3.296 ns and 78 at release 1.1; 2.724 ns, 3.290 ns and 77 at release 1.0).
+       hold (2.827 ns, 3.361 ns and 75 at release 1.2; 2.700 ns, 3.296 ns and 78 at release 1.1; 2.724 ns, 3.290 ns
+       and 77 at release 1.0).
    * - R6
      - A 100 um result channel with 20 um halos leaves 35,800 um\ :sup:`2` for 31,000 to 34,600 um\ :sup:`2` of
        cells, so the output register leaves its pins.
      - serious
      - The result channel is 140 um and the others 100 um, with halos of 5 um on the result pair's pin faces and
        10 um on the others. The output register is fixed at the channel's east end.
-     - ``make review`` on the placed design of the release 1.2 build: channels 34.4%, 52.4% and 38.2% full. The
+     - ``make review`` on the placed design of the release 1.3 build: channels 30.8%, 52.9% and 36.3% full. The
        output registers are fixed in three columns at the channel's east end, with each row's pins level with it, and
        sit 66.8 um from their pins on average and 89.9 um at most, inside the 100 um set for this finding (the same
-       at releases 1.0 and 1.1, with channels 33.2%, 52.7% and 37.3% full at 1.0 and 32.9%, 52.4% and 37.5% at
-       1.1).
+       at releases 1.0 to 1.2, with channels 33.2%, 52.7% and 37.3% full at 1.0, 32.9%, 52.4% and 37.5% at 1.1, and
+       34.4%, 52.4% and 38.2% at 1.2).
    * - R7
      - With 12 spots and a front end that scans 16, tag 12 breaks the order every round and no window ever closes.
      - minor

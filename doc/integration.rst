@@ -7,7 +7,7 @@ receiver, and delivers one 96-bit height result for each spot and measurement wi
 block is delivered as GDS, a LEF abstract, Liberty views at the slow, typical and fast corners, netlists, SPEF and the
 SDC of each mode (see Views). This guide tells you what the chip around it must provide. The ports and registers are
 described in the Beetlehead-LSP interface, and the figures that are read from the layout are those of the release
-1.2 build. The block is closed on both revisions of the kit's cell Liberty that are installed: the kit's own copy of
+1.3 build. The block is closed on both revisions of the kit's cell Liberty that are installed: the kit's own copy of
 ``sg13g2_stdcell`` (revision 0.1.4), which the flow optimizes against and from which the Liberty views are written,
 and the installed flow platform's copy (revision 0.1.3), which sign-off times with (see Timing on both cell Liberty
 revisions).
@@ -135,9 +135,10 @@ too, so your grid tool must be allowed to draw the join into the outline up to t
 the block's south and north edges.
 
 The block's share of the static drop is 3% of the 1.2 V supply (36 mV) on each rail, counted from its TopMetal2 pins.
-The sign-off run of the release 1.2 build measures a static drop of 0.173% (2.08 mV) on ``VDD`` and 0.090% (1.08 mV) on
-``VSS`` at the typical corner on the workload, with ideal supplies at the pins. The drop in your grid up to the pins
-comes on top of the block's share.
+The sign-off run of the release 1.3 build measures a static drop of 0.060% (0.72 mV) on ``VDD`` and 0.060% (0.72 mV)
+on ``VSS`` at the typical corner on the workload, with ideal supplies at the pins. The block draws 20.3 mW on that
+workload at the typical corner (8.1 mW of it in its clock network), where release 1.2 drew 42.0 mW. The drop in your
+grid up to the pins comes on top of the block's share.
 
 Clocks
 ------
@@ -166,15 +167,16 @@ Your clock tree must balance against the block's insertion. Clock the block's ``
 than those of your registers that exchange data with the block, by the insertion in the table below. Most tree
 builders take this as an insertion delay on the block's clock pin. The ``clk_core`` figures are the latest arrival
 at the block's registers and macro clock pins from the port, with nominal delays, and the spread of those arrivals,
-that ``make checks`` measured on the release 1.2 build with the extracted parasitics of each corner, once with each
+that ``make checks`` measured on the release 1.3 build with the extracted parasitics of each corner, once with each
 cell Liberty revision. The specification's clocking section says why this is the figure that the limits are held
 against, and how it differs from sign-off's ``clock_skew_ns``. The ``pclk`` tree is level with the mean of
-``clk_core``: the flow's final stage log of the release build reads a ``pclk`` insertion of 1.907 ns at the slow
-corner with the kit's revision, against a ``clk_core`` mean of 1.903 ns.
+``clk_core``: the flow's final stage log of the release build reads a ``pclk`` mean insertion of 1.931 ns at the slow
+corner with the kit's revision, against a ``clk_core`` mean of 1.904 ns.
 
-The demodulator's accumulator loop is skewed on purpose (the specification's clocking section): its ``read_select``
-registers are the earliest ``clk_core`` sinks. The latest are the falling-edge registers at the inputs of the
-coefficient SRAM ``u_coef1``. Both lie inside the figures below.
+The tree is balanced without skew on purpose. Its earliest ``clk_core`` sinks are registers of the position unit, the
+result port and the calibrator at 1.67 to 1.70 ns at the slow corner, and its latest are the divider stages behind
+their clock gates and the clock pin of ``u_result0``. 90 clock gates, 33 of them new in release 1.3, stop the clock of
+the banks that hold their value (the specification's Power section), and ``scan_en`` opens every gate.
 
 .. list-table::
    :header-rows: 1
@@ -185,16 +187,16 @@ coefficient SRAM ``u_coef1``. Both lie inside the figures below.
      - ``clk_core`` skew, kit 0.1.4 / platform 0.1.3
    * - slow
      - 1.08 V, 125 C
-     - 2.219 / 2.195 ns
-     - 0.540 / 0.531 ns
+     - 2.196 / 2.180 ns
+     - 0.524 / 0.522 ns
    * - typ
      - 1.20 V, 25 C
-     - 1.488 / 1.467 ns
-     - 0.431 / 0.422 ns
+     - 1.395 / 1.383 ns
+     - 0.351 / 0.348 ns
    * - fast
      - 1.32 V, -40 C (SRAMs -55 C)
-     - 1.067 / 1.046 ns
-     - 0.355 / 0.342 ns
+     - 0.956 / 0.943 ns
+     - 0.253 / 0.249 ns
 
 The Liberty views carry this latency. They are written from the propagated trees with the kit's cell Liberty
 revision 0.1.4, so every setup, hold and clock-to-output arc already contains the insertion, and you add no latency
@@ -543,7 +545,7 @@ tables differ: the kit's own copy (revision 0.1.4) and the copy in the installed
 Liberty views from it, and times the final layout with both, each mode at each corner in a session of its own
 (``make timing``). ``make checks`` holds the 0.1.3 reading to sign-off's, within 20 ps on every worst figure and on
 the 20 worst setup and 20 worst hold endpoints of each mode and corner, and the 0.1.4 reading to positive setup, zero
-TNS and positive hold. On the release 1.2 build, the worst register setup and hold slacks are (ns):
+TNS and positive hold. On the release 1.3 build, the worst register setup and hold slacks are (ns):
 
 .. list-table::
    :header-rows: 1
@@ -554,41 +556,41 @@ TNS and positive hold. On the release 1.2 build, the worst register setup and ho
      - hold, 0.1.4
      - hold, 0.1.3 and sign-off
    * - func, slow
-     - +0.118
-     - +0.157
-     - +0.133
-     - +0.180
+     - +0.356
+     - +0.493
+     - +0.130
+     - +0.184
    * - func, typ
-     - +1.569
-     - +1.598
-     - +0.075
+     - +1.558
+     - +1.653
+     - +0.071
      - +0.111
    * - func, fast
-     - +2.245
-     - +2.282
+     - +2.219
+     - +2.297
      - +0.038
-     - +0.065
+     - +0.062
    * - shift, slow
-     - +16.800
-     - +16.874
-     - +0.133
-     - +0.180
+     - +17.202
+     - +17.220
+     - +0.130
+     - +0.184
    * - shift, typ
-     - +18.012
-     - +18.067
-     - +0.075
+     - +18.307
+     - +18.321
+     - +0.071
      - +0.111
    * - shift, fast
-     - +18.686
-     - +18.733
+     - +18.918
+     - +18.936
      - +0.038
-     - +0.065
+     - +0.062
 
-TNS is zero in every row. The worst setup at the slow corner is the half-cycle path from the core reset synchronizer
-to the falling-edge write enable of the delay-line SRAM ``u_delay0``; the worst hold at the fast corner is a scan
-input of a demodulator word. The head lockup latches' setup reads 0 ns in ``func`` with either revision, since
-``scan_in`` borrows into them. Time your top with the revision that your sign-off uses. The Liberty views are 0.1.4's;
-with 0.1.3 the block's own arcs are a few tens of picoseconds faster, as the table shows.
+TNS is zero in every row. The worst setup at the slow corner is the path from ``res_ready`` into the result buffer's
+read pointer, within the port's 3.75 ns budget, and the next is the accumulator loop (+0.389 ns with 0.1.4). The worst
+hold at the fast corner is a divider stage's scan input. The head lockup latches' setup reads 0 ns in ``func`` with
+either revision, since ``scan_in`` borrows into them. Time your top with the revision that your sign-off uses. The
+Liberty views are 0.1.4's; with 0.1.3 the block's own arcs are a few tens of picoseconds faster, as the table shows.
 
 Design rule checks
 ------------------
@@ -655,14 +657,18 @@ density on every layer but GatPoly:
 
 The same run also fails the kit's window rules for Activ and Metal2 to Metal5 fill (``AFil.g``, ``M2Fil.h`` to
 ``M5Fil.h``). These figures are a reading of the block alone, not a check that it passes; what counts is the density
-of the filled chip.
+of the filled chip. The reading is release 1.2's, and release 1.3's GDS was not read.
 
 Known limits and open items
 ---------------------------
 
 - The TopMetal2 supply pins end 10.08 um inside the outline, and the abstract blocks TopMetal2 over the whole
   outline, so your grid tool must be allowed to draw the join into the outline up to each pin.
-- Neither mode times a change of ``scan_en`` or ``scan_mode``, and the scan capture cycle is not constrained.
+- Neither mode times a change of ``scan_en`` or ``scan_mode``, and the scan capture cycle has no mode of its own. Its
+  data paths are timed in ``shift`` under the one scan clock, since the flops' Liberty puts no condition on the checks
+  at their data pins.
+- A memory request held in the falling-edge registers at the SRAM inputs when the test-mode reset is pulsed reaches
+  the macro at the next rising edge, since those registers take a synchronous reset only (design review P2).
 - Macro inputs tied to a constant have no antenna diode of their own. See the release record for the stricter antenna
   reading.
 - The Liberty views are written with the kit's cell Liberty revision 0.1.4. No views are delivered for revision 0.1.3,

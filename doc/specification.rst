@@ -327,12 +327,13 @@ figure with the kit's revision 0.1.4. Three figures were in use at release 1.0, 
 At release 1.0 the two ``clk_core`` readings differed by less than 25 ps, from the cell Liberty revision (the check
 read the kit's 0.1.4, sign-off the platform's 0.1.3) and the SRAM pins, which lie inside the spread of the registers.
 The check now reads both revisions. On the release 1.2 build, at the slow corner, it reads 2.219 / 0.540 ns with
-0.1.4 and 2.195 / 0.531 ns with 0.1.3.
+0.1.4 and 2.195 / 0.531 ns with 0.1.3, and on the release 1.3 build 2.196 / 0.524 ns and 2.180 / 0.522 ns.
 
 Up to release 1.2 the flow skewed the accumulator loop on purpose. It clocked ``read_select``'s registers one buffer
 higher in the tree and put one ``sg13g2_buf_4`` in front of the clock gate of each word and of the sums, which gave
 the loop about 0.12 ns each way. From release 1.2 the loop's margin comes from synthesis (see Cell set and test), so
-release 1.3 builds the tree without it and holds the loop to the plain balanced tree.
+release 1.3 builds the tree without it and holds the loop to the plain balanced tree. On the release 1.3 build its
+worst path into the words reads +0.389 ns with revision 0.1.4 and +0.573 ns with 0.1.3.
 
 The tree builder neither buffers nor balances a net behind an inverter. The flow therefore splits each wrapper's
 falling-edge registers by location into groups of at most 8, and gives each group its own copy of the wrapper's
@@ -366,6 +367,10 @@ Release 1.2's power came from the clock. Its 1,271 ``buf_16`` drew 17.7 mW, and 
 20.1 mW of the registers: 2,834 registers were clocked at every edge, and 2,176 of those, whose output changes in
 fewer than 2% of cycles, drew 11.6 mW. The logic drew 2.2 mW and the memories 0.9 mW, most of it in the delay line's
 data pins, which toggled at every edge although the line is written in under 1% of cycles.
+
+Release 1.3 lightens the clock tree (see Clocking) and gates 33 register banks (below). On the release 1.3 build,
+sign-off reads 20.33 mW of workload power and 8.13 mW in the clock network, the registers 10.04 mW, the logic
+2.08 mW and the memories 0.08 mW. The run record *Release 1.3* gives the breakdown and the attempts.
 
 Clock gates
 ~~~~~~~~~~~
@@ -537,11 +542,11 @@ Each enable is a register, or a few gates of registers, except two that come fro
 ``enc_valid`` port (4.1 ns input budget), where a load enable on the 96 sample registers would need a buffer tree that
 the budget leaves no time for. ``u_gate_output``'s load enable takes ``res_ready`` directly (3.75 ns input budget, see
 finding R1 of the design review). The tree reaches a gate ahead of its registers, so its enable must settle earlier
-than a register's data. With revision 0.1.4 at the slow corner, the new enables keep at least 0.51 ns of setup slack,
-on ``u_gate_close``, whose ``window_close`` comes from the intake. ``res_ready`` into ``u_gate_output`` keeps 1.34 ns
-and ``enc_valid`` into ``u_gate_encoder`` 1.65 ns, and the gated ``res_data`` registers keep 2.60 ns against the 3.75
-ns output budget. ``u_sine``'s read register is gated too: the intake reads the sine table at every sample, which the
-workload sends in about one cycle in ten.
+than a register's data. On the release 1.3 build, with revision 0.1.4 at the slow corner, the new enables keep at
+least 0.84 ns of setup slack, on ``u_gate_close``, whose ``window_close`` comes from the intake. ``res_ready`` into
+``u_gate_output`` keeps 1.23 ns and ``enc_valid`` into ``u_gate_encoder`` 1.78 ns, and the gated ``res_data``
+registers keep 2.62 ns against the 3.75 ns output budget. ``u_sine``'s read register is gated too: the intake reads
+the sine table at every sample, which the workload sends in about one cycle in ten.
 
 A gated register with an asynchronous reset is cleared whether its gate is open or not. No gated register has a
 synchronous reset. The falling-edge memory registers, which have one, stay on the plain tree. In ``shift`` mode

@@ -212,6 +212,47 @@ sign-off runs' deck results are in their records. Area is the standard-cell area
      - 41,006
      - 0.801
 
+   * - release 1.2's netlist with the lighter tree and shared inverters (release 1.3, attempt 1)
+     - ddb7a40
+     - ECO after detailed route, timing stage with 0.1.4
+     - +0.151
+     - 0
+     - +0.040 fast
+     - 0
+     - 0
+     - 40,515
+     - 0.787
+   * - and 34 clock gates (release 1.3, attempt 2)
+     - 7cc4221, earlier state
+     - ECO after detailed route, timing stage with 0.1.4
+     - +0.155
+     - 0
+     - -0.046 fast, shift
+     - 0
+     - 0
+     - 39,928
+     - 0.777
+   * - 33 clock gates, SRAM clock pins left to their branch (release 1.3, attempt 3)
+     - 233e80a
+     - ECO after detailed route, timing stage with 0.1.4
+     - +0.294
+     - 0
+     - +0.035 fast
+     - 0
+     - 0
+     - 39,805
+     - 0.778
+   * - and first stages kept off a change of clock (release 1.3 build)
+     - 48edabc
+     - ECO after detailed route, timing stage with 0.1.4
+     - +0.356
+     - 0
+     - +0.038 fast
+     - 0
+     - 0
+     - 39,809
+     - 0.778
+
 From release 1.1 the flow's timing after routing is the ``timing`` stage, which times with the Liberty that sign-off
 reads, one corner to a session, and equals sign-off's timing on every endpoint that was compared (the *Release 1.1*
 record). Rows before it timed with the kit's Liberty revision 0.1.4, which reads the accumulator loop about 0.18 ns
@@ -219,5 +260,6 @@ slower. From release 1.2 the flow optimizes against the kit's 0.1.4 again and it
 revisions; the rows of release 1.2 give the 0.1.4 reading, and the *Release 1.2* record gives the 0.1.3 reading,
 which equals sign-off's.
 
-The records beside this page give the cause and the fix of each run that decided something. The release 1.2 build is
-the last whole sign-off run, and its figures stand in ``signoff.csv``.
+From release 1.3 the rows also run the ``timing`` stage with both revisions and give the 0.1.4 reading. The records
+beside this page give the cause and the fix of each run that decided something. The release 1.3 build is the last
+whole sign-off run, and its figures stand in ``signoff.csv``.

@@ -7,42 +7,77 @@ position interpolated at the centroid of its measurement window. It is one flat 
 SG13G2 at 133 MHz, built from hand-written SystemVerilog with seven SRAM macros on a restricted cell set, by its own
 Yosys and OpenROAD flow.
 
-![Release layout](runs/release_1_2.png)
+![Release layout](runs/release_1_3.png)
 
 The picture is the release layout after fill: the macro column on the east edge, the sine table on the south edge,
 and the logic to the west.
 
 ## Targets and results
 
-Every figure comes from the release 1.2 build and its runs (the run record *Release 1.2*): commit dbeb7ea, built from
-a fresh clone and signed off at 8da25f1. Two revisions of the kit's cell Liberty are installed: the kit's own copy
+Every figure comes from the release 1.3 build and its runs (the run record *Release 1.3*): commit 48edabc, built from
+a fresh clone and signed off at 72d299e. Two revisions of the kit's cell Liberty are installed: the kit's own copy
 (0.1.4), which the flow optimizes against and writes the views from, and the flow platform's copy (0.1.3), which
 sign-off times with. Timing rows give both.
 
 | target | specification | measured |
 |---|---|---|
-| clock `clk_core`, register setup | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV | sign-off (0.1.3): every setup item passes in both modes at every corner, worst register-to-register +0.157 ns (func, slow, `u_core_reset.synced_n` to the falling-edge `u_delay0.write_enable`), run `make signoff`. Flow with the kit's 0.1.4: +0.118 ns on the same path, TNS 0, positive in both modes at every corner, run `make timing`, held by `make checks` (`kit_timing`) |
+| workload power | at most 37.8 mW at typ, clock network at most 14.2 mW (specification, Power) | 20.33 mW, clock network 8.13 mW, on the bench's `workload` run at 7.5 ns (sign-off `power_mw` and `clock_power_mw`, run `make signoff`); release 1.2: 42.0 and 18.9 mW |
+| clock `clk_core`, register setup | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV | sign-off (0.1.3): every setup item passes in both modes at every corner, worst register setup +0.493 ns (func, slow, `res_ready` into the result buffer's read pointer), run `make signoff`. Flow with the kit's 0.1.4: +0.356 ns on the same path, TNS 0, positive in both modes at every corner, run `make timing`, held by `make checks` (`kit_timing`) |
 | clock `clk_core`, latch setup | the same | 0 ns on the eight head lockup latches, which borrow from `scan_in`, with either revision |
-| hold | met at slow and fast | sign-off (0.1.3): +0.065 ns (fast), run `make signoff`. Flow with 0.1.4: +0.038 ns (fast, a demodulator word's scan input), positive in both modes at every corner, run `make timing`, held by `make checks` |
+| hold | met at slow and fast | sign-off (0.1.3): +0.062 ns (fast), run `make signoff`. Flow with 0.1.4: +0.038 ns (fast, a divider stage's scan input), positive in both modes at every corner, run `make timing`, held by `make checks` |
 | flow timing against sign-off | within 20 ps | 0.0 ps on every worst figure and on 240 endpoints, 0.1.3 against sign-off (`make checks`, `correlation`) |
-| clock insertion and skew | at most 2.7 ns and 0.6 ns from the port | `clk_core` at slow 2.219 and 0.540 ns with 0.1.4, 2.195 and 0.531 ns with 0.1.3; at typ 1.488 / 0.431 and 1.467 / 0.422; at fast 1.067 / 0.355 and 1.046 / 0.342 (`make checks`; the specification's clocking section says what this counts and how sign-off's `clock_skew_ns` of 0.573 ns differs) |
-| clock slew | 150 ps at clock pins (sign-off) | 55.9 ps worst |
+| clock insertion and skew | at most 2.7 ns and 0.6 ns from the port | `clk_core` at slow 2.196 and 0.524 ns with 0.1.4, 2.180 and 0.522 ns with 0.1.3; at typ 1.395 / 0.351 and 1.383 / 0.348; at fast 0.956 / 0.253 and 0.943 / 0.249 (`make checks`; the specification's clocking section says what this counts and how sign-off's `clock_skew_ns` of 0.496 ns differs) |
+| clock slew | 150 ps at clock pins (sign-off) | 108.0 ps worst |
 | throughput | 16 results in 128 cycles at the shortest window | 128 cycles per 16 results (bench `workload`) |
 | first result | within 44 cycles of the window's last sample | 28 cycles (bench `workload`) |
 | later results | within 4 cycles of the one before | 4 cycles (bench `workload`) |
 | outline | 1.4:1, die at most 2,088,000 um2 | die 1709.28 x 1220.94 um, 1.400:1, 2,086,928 um2 |
-| starting utilization | 52% | 52.79% at the floorplan, within the check's one point, and 64.19% at the end (`make checks`) |
-| placed cells | about 31,000 (estimate) | 32,433 cells without buffers and ties (sign-off count), 33,356 synthesized, 41,006 in all after the ECO |
+| starting utilization | 52% | 51.57% at the floorplan, within the check's one point, and 63.02% at the end (`make checks`) |
+| placed cells | about 31,000 (estimate) | 31,066 cells without buffers and ties (sign-off count), 31,847 synthesized, 39,809 in all after the ECO |
 | cell set | no removed cell in any netlist or database | none, checked after every stage from synthesis to the final database |
 | routing | Metal1 to Metal5 for signals | 0 violations, 0 antenna nets, nothing above Metal5 |
-| DRC and LVS | clean, no waiver | both pass. `make signoff` ran the kit's main deck and its extra rules, 862 rules (front end 41, back end 540, wells 9; extra: 179 front-end, device and seal-ring rules, 5 latch-up, 88 metal slit and fill-shape), DRC 21 minutes. `signoff run --release` ran the main deck only, 590 rules, since a release of over 10,000 cells leaves the extra rules out. Layer density is checked by neither, and the block carries no fill (integration guide, Metal fill and density) |
-| static IR drop | at most 3% per rail | 0.173% VDD, 0.090% VSS, 42.0 mW on the workload at typ |
+| DRC and LVS | clean, no waiver | both pass. `make signoff` ran the kit's main deck and its extra rules, 862 rules (front end 41, back end 540, wells 9; extra: 179 front-end, device and seal-ring rules, 5 latch-up, 88 metal slit and fill-shape). `signoff run --release` ran the main deck only, 590 rules, since a release of over 10,000 cells leaves the extra rules out. Layer density is checked by neither, and the block carries no fill (integration guide, Metal fill and density) |
+| static IR drop | at most 3% per rail | 0.060% VDD, 0.060% VSS (0.72 mV each), 20.3 mW on the workload at typ |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the two left can't be told from the design by any input (specification, Verification) |
-| review R5 | hold at the macro inputs without hold buffers | at least 2.827 ns slow and 3.361 ns fast (`make review`) |
-| review R6 | output register at the result channel's east end | 66.8 um from the pins on average, 89.9 um at most, within 100 um; channels 34.4%, 52.4% and 38.2% full (`make review`) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the one left, a clock gate's enable stuck at 1, can't be told from the design by any input (specification, Mutants) |
+| review R5 | hold at the macro inputs without hold buffers | at least 2.579 ns slow and 3.209 ns fast (`make review`) |
+| review R6 | output register at the result channel's east end | 66.8 um from the pins on average, 89.9 um at most, within 100 um; channels 30.8%, 52.9% and 36.3% full (`make review`) |
 
-## Release 1.2
+## Release 1.3
+
+Release 1.3 is commit 72d299e. It keeps the outline, the locked limits and bench, the pin sides and the eight scan
+chains of release 1.2, and changes the RTL at commit 7cc4221 for power. Its build came from a fresh clone of 48edabc
+beside the checkout, so that sign-off compared the locked limits and the locked bench, with an empty build folder; the
+commits after it add the run records and change no flow input. The run record *Release 1.3* gives the power by group
+before and after, the cause and fix, the attempts and what went unchecked.
+
+- **Power.** Workload power at typ fell from 42.0 to 20.33 mW against the specification's budget of 37.8 mW, and
+  the clock network's from 18.9 to 8.13 mW against 14.2 mW.
+- **Clock tree.** The tree keeps its `buf_16` root and branches and has `buf_8` leaves, where release 1.2 had
+  `buf_16` at every level. Each wrapper's falling-edge registers share a copy of their inverter in groups of 8, 55
+  copies in place of 406. The accumulator loop's skew is gone.
+- **Clock gates.** 33 register banks (1,569 flops) that hold their value in most cycles take their clock from a gate
+  on their load condition, with `scan_en` as its test enable. The specification's Power section lists them, and the
+  changed clocking was reviewed against the requirements (design review, P1 to P9).
+- **Flow fixes.** The ECO leaves SRAM clock pins out of its long-branch leaf buffers, and scan stitching keeps a
+  synchronizer's first stage off a change of clock.
+- **Power estimate.** `make power-estimate` sums workload power by group, cell, unit and clock level on any database
+  from the clock tree on, with sign-off's activity, to judge a change before a whole build.
+
+On that build, brought to 72d299e, `make signoff` ended `SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`, with `lock` comparing the locked limits and bench, `record` 19 of 19, DRC 862 rules,
+and every project script passing (8 of 8), and `signoff run --release` ended `SIGNOFF PASS beetlehead_lsp: 30 passed;
+not applicable: frozen, rebuilt, levels, faults` (release true, 590 rules). The flow took 45 minutes to the final
+timing, sharing the machine with another sign-off run.
+
+To rebuild, run `make signoff` from a clean checkout, with `build/` empty or absent. Make writes each stage's database,
+logs and reports under `build/flow/`, the final timing of each revision under `build/flow/timing/kit/` and
+`build/flow/timing/platform/`, and the hand-off views under `build/flow/views/`: `beetlehead_lsp.gds`,
+`beetlehead_lsp.lef`, `beetlehead_lsp.v`, `beetlehead_lsp_powered.v`, Liberty and SPEF at `slow`, `typ` and `fast`,
+and `beetlehead_lsp_func.sdc` and `beetlehead_lsp_shift.sdc`. `flow/check_views.sh` checks them, and the
+Beetlehead-LSP integration guide (doc/) is the guide for placing the block.
+
+## Release 1.2 (history)
 
 Release 1.2 is commit 8da25f1, with the RTL of c12a7e6 and the outline of release 1.0. Its build came from a fresh
 clone of dbeb7ea beside the checkout, so that sign-off compared the locked limits and the locked bench, with an empty
@@ -68,13 +103,6 @@ On that build, brought to 8da25f1, `make signoff` ended `SIGNOFF PASS beetlehead
 frozen, rebuilt, levels, faults`, with `lock` comparing the locked limits and bench, `record` 19 of 19, and every
 project script passing (8 of 8), and `signoff run --release` ended `SIGNOFF PASS beetlehead_lsp: 30 passed; not
 applicable: frozen, rebuilt, levels, faults` (release true). The flow took 30 minutes to the final timing.
-
-To rebuild, run `make signoff` from a clean checkout, with `build/` empty or absent. Make writes each stage's database,
-logs and reports under `build/flow/`, the final timing of each revision under `build/flow/timing/kit/` and
-`build/flow/timing/platform/`, and the hand-off views under `build/flow/views/`: `beetlehead_lsp.gds`,
-`beetlehead_lsp.lef`, `beetlehead_lsp.v`, `beetlehead_lsp_powered.v`, Liberty and SPEF at `slow`, `typ` and `fast`,
-and `beetlehead_lsp_func.sdc` and `beetlehead_lsp_shift.sdc`. `flow/check_views.sh` checks them, and the
-Beetlehead-LSP integration guide (doc/) is the guide for placing the block.
 
 ## Release 1.1 (history)
 
@@ -151,6 +179,7 @@ and `make test-backend`.
     make density                       # each layer's density in the final GDS (a reading; the block has no fill)
     make checks                        # the project's own sign-off scripts on the final layout
     make review                        # the review findings R5 and R6 on the layout
+    make power-estimate                # workload power by group, cell, unit and clock level, with sign-off's activity
     make bench                         # the bench on the RTL, through signoff
     python3 model/make_vectors.py      # regenerate the vector sets in tests/cases
 
