@@ -212,3 +212,82 @@ The reviewer found these sound: scan shift through every gate and every inverter
 latches, each reset alone, the stale values that a closed gate leaves, ``enc_valid`` during a core reset, the mode
 changes, the macro paths behind the inverter copies, the enable slack figures, the loop without skew, the gate
 table's counts, the power budget and the mutant survivor.
+
+Engineering change 1 (the spot mask) was written into the specification and the interface first and reviewed in the
+same way, by a reviewer who had only the requirements and the changed specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan ORed the change into the answer register's next value. At 0x0020 that value was an error, and an OR
+       can't clear it, so a write would load the mask and still end with ``apb_pslverr``.
+     - serious
+     - The error's next value is cleared where the core answers 0x0020, and only the data is ORed. A write to
+       ``INFO`` still ends with an error.
+     - ``tables`` (read-back, no error at 0x0020 and its aliases), and sign-off's ``equiv`` and ``rtl`` on the ECO
+       netlist
+   * - E2
+     - The plan named only the write, drop and data-gate terms for ``kept``, while the ECO moves every load of
+       ``result_valid``. The write's priority over a buffer read also depends on it, so the two descriptions differed.
+     - moderate
+     - The specification lists every reader of ``result_valid`` (all in the result buffer) and puts ``kept`` in each,
+       as the patched RTL does.
+     - sign-off's ``equiv`` and ``rtl`` on the ECO netlist, ``backpressure`` and ``order``
+   * - E3
+     - A mask load built from held access levels alone would load the mask again after a core reset, from the held
+       address and data of the last write.
+     - moderate
+     - The load enable is ``access_valid``, the one-cycle strobe that the core reset clears. The specification says so.
+     - ``reset_core`` (``SPOT_MASK`` reads 0 after a reset that follows a mask write)
+   * - E4
+     - The plan gave hold misses a delay buffer, and the cell set has no delay cells.
+     - moderate
+     - The plan names ``sg13g2_buf_1``.
+     - the cell set check after the ECO, and hold at fast in both modes at sign-off
+   * - E5
+     - New loads on the access nets and on the mask's select and load nets could break the fanout limit of 8, and no
+       step repaired it.
+     - moderate
+     - The ECO gives each net over the limit a ``buf_4`` that takes the new loads and the old ones that the net must
+       shed.
+     - sign-off's ``electrical`` check on the ECO database
+   * - E6
+     - An APB transfer that starts just after the core leaves reset reaches a bridge that still sees the reset, and
+       the interface didn't say what it gets.
+     - moderate
+     - The interface gives both outcomes: an error with no effect, or the transfer carried out.
+     - ``reset_core`` (a ``SPOT_MASK`` read in the first ``pclk`` cycle after the reset accepts either)
+   * - E7
+     - The Verification section listed no case of the change.
+     - moderate
+     - The section lists the cases that the patched testbench adds to each run.
+     - the runs named there
+   * - E8
+     - Writing the mask "while ``ENABLE`` is low" doesn't keep it off the results of a window that has just closed:
+       those are written up to ``w + 72``.
+     - minor
+     - The interface gives the edge of the last result of a window instead.
+     - ``order`` (each write follows the last result of the window before)
+   * - E9
+     - The rule let results written during a mask transfer take the old or the new value in any order.
+     - minor
+     - The mask changes at one edge, so those results switch once, in write order. The interface says so.
+     - ``windows`` checks the old value before the transfer and the new one after it. That the results inside it
+       switch once is not checked
+   * - E10
+     - "Dropped" in ``status.lost`` could be read to include masked results, and "behaves exactly as release 1.3"
+       was untrue for ``INFO`` and 0x0020.
+     - minor
+     - Both sentences are narrowed.
+     - ``backpressure`` and ``tables``
+
+The reviewer found these sound: a mask write during a window, spots 0 and 11 and every spot masked, a full buffer with
+drops and masked results, each reset alone, an access to 0x0020 while the core is in reset, the chain balance of 703
+and 704 flops without lockup latches, the setup and hold margins on the new paths, and the power of 12 ungated flops.

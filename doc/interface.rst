@@ -164,11 +164,31 @@ Results
      - no valid position for this window
    * - 95
      - ``status.lost``
-     - one or more results were dropped since the one delivered before this one
+     - one or more results were dropped at a full buffer since the one delivered before this one
 
 The results of a window leave in spot order. Results are written into a 256-entry result buffer, ahead of a two-entry
 output stage. When the buffer is full, a new result is dropped, ``STATUS.OVERFLOW`` is set, and the next result that is
 written has ``status.lost`` set.
+
+Spot mask
+~~~~~~~~~
+
+From engineering change 1 on (``INFO.REVISION`` = 1), the register ``SPOT_MASK`` removes the results of the spots
+whose bits are set, for example spots that fall outside the wafer edge. A masked result is not written into the
+result buffer. It never reaches the port, takes no buffer entry, and sets neither ``STATUS.OVERFLOW`` nor
+``status.lost``, even when the buffer is full. A result that is dropped at a full buffer still sets ``status.lost`` on
+the next result that is written, and a masked result in between leaves that flag as it is. Every other result keeps
+its buffer write edge ``w + 28 + 4k``, its order and its content. With ``SPOT_MASK`` at 0 every result and every
+port behaves exactly as in release 1.3. Only ``INFO.REVISION`` and the answer at 0x0020, which ended with
+``apb_pslverr`` before, tell the two apart.
+
+Each result uses the value of ``SPOT_MASK`` at the edge at which it would be written into the result buffer
+(``w + 28 + 4k``). The core carries out a write to ``SPOT_MASK`` within the APB transfer, so a result whose write edge
+comes before the transfer starts uses the old value, a result whose write edge comes after ``apb_pready`` uses the new
+value, and a result in between uses one or the other, never a mix. The mask changes at one edge, so the results
+written during the transfer switch from the old value to the new one once, in write order. To change the mask between
+windows, write it after the last result of one window is written (``w + 28 + 4 x (NUM_SPOTS - 1)``) and before the
+first result of the next. Clearing ``ENABLE`` doesn't stop the results of a window that has closed.
 
 Result timing
 ~~~~~~~~~~~~~
@@ -243,7 +263,13 @@ Register map
      - ``INFO``
      - RO
      - 
-     - bits 4:0 ``NUM_SPOTS``, bits 24:16 results in the buffer and output stage
+     - bits 4:0 ``NUM_SPOTS``, bits 24:16 results in the buffer and output stage, bits 31:28 ``REVISION``
+   * - 0x0020
+     - ``SPOT_MASK``
+     - RW
+     - 0
+     - bits ``NUM_SPOTS`` - 1 to 0, one for each spot. A spot whose bit is set has no result written into the
+       result buffer (engineering change 1)
    * - 0x0040 + 4s
      - ``PHASE[s]``
      - RW
@@ -264,6 +290,8 @@ Register map
 
 Every other address, and a write to ``INFO``, ends with ``apb_pslverr`` and has no effect. Unused bits read as zero
 and are ignored when written.
+
+``REVISION`` is 0 in release 1.3 and 1 from engineering change 1 on.
 
 The sine address of spot ``s`` at its sample ``i`` of a window (``i`` from 0) is ``PHASE[s] + i x STEP``, modulo 256,
 with the values of ``PHASE[s]`` and ``STEP`` when the sample arrives.
@@ -304,6 +332,9 @@ Where requests meet
    * - APB write to ``LOW_LIMIT``, ``OFFSET`` or ``ZREF`` while results are in flight
      - each result uses the value at the cycle that its stage reads it, so results near the write may use either
        value. Change them while ``ENABLE`` is low and 100 cycles after the last sample
+   * - APB write to ``SPOT_MASK`` while results are in flight (engineering change 1)
+     - each result uses the value at its buffer write edge (see Spot mask). A result written during the transfer
+       may use either value. Results already in the buffer or the output stage are delivered whatever the new value
    * - ``STATUS`` clear against a new event on the same bit
      - the event wins, the bit stays set
    * - APB transfer while the core is in reset
@@ -335,7 +366,9 @@ While the core is in reset:
   the core before the reset, and that the core had not carried out, is dropped.
 
 The first cycle after the core leaves reset, the intake takes samples only once ``ENABLE`` is written, the encoder
-input takes samples, and ``res_ready`` is ignored until ``res_valid`` is high.
+input takes samples, and ``res_ready`` is ignored until ``res_valid`` is high. The bridge sees the core leave reset
+through its synchronizer, so an APB transfer that starts within 3 ``pclk`` cycles of the core leaving reset either
+ends with ``apb_pslverr`` and has no effect, or is carried out. This holds for every register, ``SPOT_MASK`` included.
 
 ``presetn`` clears the APB bridge and asserts asynchronously. Its release passes through a two-stage synchronizer on
 ``pclk``. The minimum length of ``presetn`` is 3 ``pclk`` cycles. After ``presetn`` the bridge starts no new request

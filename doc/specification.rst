@@ -14,6 +14,10 @@ Release 1.3 changes it at commit 7cc4221, for power: release 1.2's sign-off powe
 in registers that were clocked at every edge while they held their value, and 33 register banks now sit behind clock
 gates (see Power). Function, latency, throughput and the ports are unchanged.
 
+Engineering change 1 adds the register ``SPOT_MASK`` and ``INFO.REVISION`` (see Engineering change 1). It is made
+as an ECO on release 1.3's final database, with its RTL and testbench changes as patches, so release 1.3's RTL and
+scripts stay as they are and still rebuild release 1.3's layout.
+
 Operation
 ---------
 
@@ -588,6 +592,78 @@ and the falling-edge registers at the macro inputs sit at the head of their chai
 ``scan_in`` half a period to reach them. Each chain ends on an AND gate with ``scan_mode``, so ``scan_out`` stays low
 in functional operation. In ``shift`` mode both clock ports carry the same 25 MHz scan clock.
 
+Engineering change 1
+--------------------
+
+Engineering change 1 lets software drop the results of spots that it doesn't want, such as spots outside the wafer
+edge, before they take space in the result buffer. The Beetlehead-LSP interface gives the register ``SPOT_MASK``
+(0x0020), the rule for which value a result uses, and ``INFO.REVISION``, which reads 1 with the change.
+
+Logic
+~~~~~
+
+The register block holds the mask in 12 flops with a load enable on the ungated clock, like ``CTRL`` and
+``WINDOW``, and resets it with the core. The load enable is ``access_valid``, the one-cycle access strobe that the
+core reset clears, with ``access_write`` and the address 0x0020. The result buffer reads the mask bit of
+``result_spot`` in the cycle in which ``result_valid`` arrives and drops a masked result there (``kept`` =
+``result_valid`` and not the mask bit). ``kept`` takes the place of ``result_valid`` wherever the buffer reads it: in
+the write, in the drop, in the write's priority over a read into the output stage, and in the write data register's
+clock gate. A masked result therefore moves no pointer, holds back no read, sets neither ``lost`` nor ``overflow``, and
+doesn't load the write data register. ``result_valid`` has no other reader.
+
+The write's path ends at the memory request registers, a whole cycle before the falling-edge registers of the
+result memory wrapper, so the mask adds nothing to the half-cycle paths into the macros. On release 1.3's final
+database at slow, the worst setup slack through ``result_valid`` was 4.271 ns (into the read pointer) and through
+``result_spot`` 6.277 ns, and the worst hold slack at fast 0.211 and 0.161 ns. The mask select adds about three gate
+delays and a route back from the mask flops, well within that.
+
+The answer of an access changes only where the core is idle and the address is 0x0020 or 0x001C. Those are
+register-region addresses, where no table access starts, so the answer register takes the change on top of its old
+next value. At 0x0020 the old answer was zero data with an error: the error is cleared there, and a read ORs the mask
+into the data. At 0x001C a read ORs ``REVISION`` into bits 31:28, and a write still ends with an error.
+
+Cell estimate
+~~~~~~~~~~~~~
+
+The patched RTL synthesizes to 31,978 cells against release 1.3's 31,847, 131 more, of which 12 are flip-flops. The
+difference also holds ABC's remapping of unchanged logic. The change's own logic, synthesized alone onto the same
+cells (``eco/ec1_logic.sv``), is 79 cells, plus the 12 flops. The change's target is at most 151 cells added: the 131
+of the estimate and 20 for repair buffers and antenna diodes. No start cell may move or be removed.
+
+ECO plan
+~~~~~~~~
+
+The block has no spare cells, so the change is made with new cells and new wiring on Metal1 to Metal5, and the base
+layers change only where new cells sit. ``eco/ec1.tcl`` works on release 1.3's final database:
+
+#. It removes the fill cells, so that their sites are free, and locks every other cell.
+#. It synthesizes the change's logic alone and adds its cells and the 12 mask flops (``sg13g2_sdfrbp_2``, named as
+   synthesis names the patched RTL's flops). It ties the logic to the nets of the base: the access and address
+   registers, the write data, the register block's idle state, ``result_valid``, ``result_spot``, and the next values of
+   the answer registers. ``kept`` takes over every functional load of ``result_valid``.
+#. It places each new cell at the mean of the pins that it joins. Where the new loads take a net over the Liberty's
+   fanout of 8 (antenna diodes aside), a ``buf_4`` beside them drives them, with as many old loads as the net must
+   shed, scan inputs and hold buffers first. It then legalizes the new cells into free sites, with the start cells
+   locked.
+#. It clocks each mask flop from the nearest leaf of the ungated register tree (a ``buf_8``) that drives fewer than 8
+   pins, as the Liberty's fanout limit of 8 allows, and takes the core reset and the scan enable from the nearest
+   net of each kind with a spare load. No clock buffer or gate is added.
+#. It stitches the flops into the chains between two rising-edge ``clk_core`` flops, where the added wire is
+   shortest. Chains 6 and 7, one flop shorter than the others, take two flops each, and chains 0 to 5 one each, and
+   chains 0 and 1 the two left over. The chains then hold 703 or 704 flops, and no lockup latch is needed.
+#. It routes the changed nets incrementally, repairs antennas, fills the rows again, extracts each corner and writes
+   the database, netlists and parasitics. Make streams the GDS and writes the hand-off views and the final timing as
+   for release 1.3.
+
+Setup is judged at slow on the path from ``result_spot`` through the mask select into the buffer's write logic, and
+hold at fast on the mask register's load and on the new scan connections. Where hold misses, the pin gets an
+``sg13g2_buf_1`` in a free site (the cell set has no delay cells), and the nets are routed again.
+
+``make ec1`` builds the change alone from the base database. ``make signoff`` rebuilds release 1.3's layout and signs
+it off, applies the change and signs that off with ``signoff/beetlehead_lsp_eco1.toml``, whose ``[frozen]`` table
+holds the ports, pins, pin order, outline, placement and clock tree to the base, and runs the project's scripts on
+both layouts.
+
 Verification
 ------------
 
@@ -631,6 +707,38 @@ that, so new cases join the run whose subject they share.
      - ``presetn`` in each cycle of a commit and of a read
    * - ``reset_both``
      - both resets together under traffic
+
+Engineering change 1's testbench is a patch on this one (``eco/ec1_bench.patch``). It keeps every check above and
+adds the mask's cases to the runs that share their subject, so the twelve runs stay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - added by engineering change 1
+   * - ``tables``
+     - ``SPOT_MASK`` reset value, read-back of every bit and of bits 31:12 as zero, byte-offset aliases, no error at
+       0x0020, and ``INFO.REVISION`` (also read at the start of every run)
+   * - ``order``
+     - each spot masked alone for one window, spots 0 and 11 together, every spot (no result, no ``OVERFLOW``,
+       ``INFO`` level 0), and a buffer of held results that are all delivered when every spot is then masked
+   * - ``windows``
+     - 22 mask writes moved across the buffer writes of successive windows: old value before the transfer, new
+       value after ``apb_pready``, either in between, each result whole or absent
+   * - ``backpressure``
+     - a full buffer with every spot masked (no ``OVERFLOW``, no ``status.lost``), then an unmasked result dropped,
+       masked ones after it, and the next written result with ``status.lost``
+   * - ``reset_core``
+     - a core reset in mid-traffic with the mask set, accesses to 0x0020 during the reset and in the first cycle
+       after it, and ``SPOT_MASK`` at 0 afterwards
+   * - ``reset_apb``
+     - ``presetn`` in mid-traffic with the mask set, and a read and a write of ``SPOT_MASK`` in the first cycle after
+       it
+
+The reference vectors were written before the change and take 0x0020 as an undefined address. The patched bench makes
+their write to it, which now lands, and clears ``SPOT_MASK`` again before any sample, so the vectors' results still
+hold. No run masks spots with both resets together.
 
 At the nominal clocks a table read is answered before its acknowledge can reach ``pclk``, so only a slower core
 clock shows whether the bridge waits for the answer. A functional reset always spans a clock edge. The test-mode
