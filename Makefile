@@ -29,6 +29,31 @@ STREAM := klayout -b -r flow/gds.py -rd top=beetlehead_lsp -rd def_file=$(FLOW)/
     -rd map_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)"
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
+# Views and final timing of a finished layout, for release 1.3's flow and for engineering change 1
+LAYOUT_STAMP ?= finish
+
+define write_views
+	@$(STAGE) views $(FLOW)/views/beetlehead_lsp.lef $(STAMPS)/$(LAYOUT_STAMP) flow/views.tcl $(BACKEND) constraints/shift.sdc \
+	    -- bash -c 'VIEW=lef $(OPENROAD) flow/views.tcl \
+	        && for corner in slow typ fast; do VIEW=liberty VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done \
+	        && for mode in func shift; do VIEW=sdc VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done \
+	        && cp $(FLOW)/final.gds $(FLOW)/views/beetlehead_lsp.gds \
+	        && cp $(FLOW)/final.v $(FLOW)/views/beetlehead_lsp.v \
+	        && cp $(FLOW)/final_powered.v $(FLOW)/views/beetlehead_lsp_powered.v \
+	        && for corner in slow typ fast; do cp $(FLOW)/final_$$corner.spef $(FLOW)/views/beetlehead_lsp_$$corner.spef || exit 1; done'
+	@flow/check_views.sh $(FLOW)/views
+endef
+
+define time_layout
+	@$(STAGE) timing $(FLOW)/timing/platform/shift_fast.tsv $(STAMPS)/$(LAYOUT_STAMP) flow/report_endpoints.tcl $(BACKEND) \
+	    constraints/shift.sdc -- bash -c 'status=0; for revision in kit platform; do pids=(); \
+	        for mode in func shift; do for corner in slow typ fast; do \
+	        REVISION=$$revision MODE=$$mode CORNER=$$corner openroad -no_init -no_splash -threads 2 -exit \
+	        flow/report_endpoints.tcl > $(FLOW)/logs/timing_$${revision}_$${mode}_$$corner.log 2>&1 & pids+=($$!); \
+	        done; done; for pid in "$${pids[@]}"; do wait $$pid || status=1; done; done; \
+	        grep -h "^metrics" $(FLOW)/logs/timing_*.log | sort; exit $$status'
+endef
+
 .PHONY: help ci signoff review bench kit synth floorplan scan pdn place place_detail stitch cts global_route route eco finish views ir \
     check-floorplan check-clock power-estimate timing ci-flow test-flow test-backend clean-flow
 
@@ -38,8 +63,9 @@ help: ## list the targets
 ci: ## the test command of CI: model, bench, coverage, mutants, flow through placement, early sign-off
 	tests/run_ci.sh
 
-signoff: views timing ## rebuild through the hand-off views and the final timing, run the whole sign-off and the project's own scripts
-	signoff run signoff/beetlehead_lsp.toml; status=$$?; flow/checks/run_all.sh || status=1; exit $$status
+signoff: views timing ec1 ## rebuild release 1.3 and engineering change 1, run the whole sign-off and the project's own scripts on both
+	signoff run signoff/beetlehead_lsp.toml; status=$$?; flow/checks/run_all.sh || status=1; \
+	    signoff run signoff/beetlehead_lsp_eco1.toml || status=1; $(EC1_CHECKS) flow/checks/run_all.sh || status=1; exit $$status
 
 bench: ## run the bench on the RTL through signoff
 	signoff run signoff/beetlehead_lsp.toml --only lock,design,bench --out build/signoff/bench
@@ -99,24 +125,10 @@ finish: eco ## fill, write the final database, netlist, SPEF of each corner and 
 	    -- bash -c '$(OPENROAD) flow/finish.tcl && $(STREAM) && $(CHECK_CELLS) --clock $(FLOW)/final.odb'
 
 views: finish ## write and check the hand-off views: GDS, LEF, netlists, Liberty and SPEF of each corner, SDC of each mode
-	@$(STAGE) views $(FLOW)/views/beetlehead_lsp.lef $(STAMPS)/finish flow/views.tcl $(BACKEND) constraints/shift.sdc \
-	    -- bash -c 'VIEW=lef $(OPENROAD) flow/views.tcl \
-	        && for corner in slow typ fast; do VIEW=liberty VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done \
-	        && for mode in func shift; do VIEW=sdc VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done \
-	        && cp $(FLOW)/final.gds $(FLOW)/views/beetlehead_lsp.gds \
-	        && cp $(FLOW)/final.v $(FLOW)/views/beetlehead_lsp.v \
-	        && cp $(FLOW)/final_powered.v $(FLOW)/views/beetlehead_lsp_powered.v \
-	        && for corner in slow typ fast; do cp $(FLOW)/final_$$corner.spef $(FLOW)/views/beetlehead_lsp_$$corner.spef || exit 1; done'
-	@flow/check_views.sh $(FLOW)/views
+	$(write_views)
 
 timing: finish ## time the final layout in each mode at each corner with each cell Liberty revision, a session each
-	@$(STAGE) timing $(FLOW)/timing/platform/shift_fast.tsv $(STAMPS)/finish flow/report_endpoints.tcl $(BACKEND) \
-	    constraints/shift.sdc -- bash -c 'status=0; for revision in kit platform; do pids=(); \
-	        for mode in func shift; do for corner in slow typ fast; do \
-	        REVISION=$$revision MODE=$$mode CORNER=$$corner openroad -no_init -no_splash -threads 2 -exit \
-	        flow/report_endpoints.tcl > $(FLOW)/logs/timing_$${revision}_$${mode}_$$corner.log 2>&1 & pids+=($$!); \
-	        done; done; for pid in "$${pids[@]}"; do wait $$pid || status=1; done; done; \
-	        grep -h "^metrics" $(FLOW)/logs/timing_*.log | sort; exit $$status'
+	$(time_layout)
 
 
 check-clock: finish ## hold the final clock trees to their insertion and skew limits at the slow corner
@@ -160,3 +172,53 @@ checks: ## run the project's own sign-off scripts on the final layout
 
 test-checks: ## show each sign-off script failing on its bad input in tests/cases
 	flow/checks/test_all.sh
+
+# Engineering change 1: per-spot result mask, applied to release 1.3's final database
+EC1 := build/ec1
+EC1_FLOW := $(EC1)/flow
+EC1_PATCHES := eco/ec1_rtl.patch eco/ec1_bench.patch
+EC1_CHECKS := CHECK_DB=$(EC1_FLOW)/final.odb CHECK_GDS=$(EC1_FLOW)/final.gds CHECK_CHAINS=$(EC1_FLOW)/scan_chains.txt \
+    CHECK_DESIGN=eco/ec1_design.json CHECK_TIMING=$(EC1_FLOW)/timing CHECK_SIGNOFF=build/signoff/beetlehead_lsp_eco1/timing \
+    CHECK_OUT=build/ec1/checks
+
+.PHONY: ec1 ec1-copy ec1-synth ec1-layout ec1-finish ec1-checks ec1-layers ec1-density ec1-bench
+
+ec1-copy: ## copy the RTL and bench to build/ec1 and apply engineering change 1's patches
+	@rm -rf $(EC1)/rtl $(EC1)/tb
+	@mkdir -p $(EC1)
+	@cp -r rtl tb $(EC1)/
+	@for patch in $(EC1_PATCHES); do patch -s -d $(EC1) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@echo "ec1-copy: $(EC1_PATCHES) applied to $(EC1)"
+
+ec1-synth: ec1-copy ## synthesize the patched copy to build/ec1/flow/synth.v
+	@$(MAKE) --no-print-directory FLOW_DIR=$(EC1_FLOW) DESIGN_JSON=eco/ec1_design.json synth
+
+ec1: finish ec1-synth ## build engineering change 1 alone from release 1.3's final database, with its views and timing
+	@$(MAKE) --no-print-directory FLOW_DIR=$(EC1_FLOW) LAYOUT_STAMP=ec1 ec1-layout ec1-finish
+
+ec1-layout: ## (with FLOW_DIR=build/ec1/flow) synthesize the change's logic and apply it to the base database
+	@$(STAGE) ec1_logic $(EC1)/logic/ec1_logic.json eco/ec1_logic.sv eco/ec1_logic.ys $(KIT)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    -- bash -c 'mkdir -p $(EC1)/logic && yosys -q -s eco/ec1_logic.ys && $(CHECK_CELLS) $(EC1)/logic/ec1_logic.v'
+	@$(STAGE) ec1 $(FLOW)/final.gds build/flow/final.odb build/flow/final_slow.spef build/flow/final_fast.spef \
+	    build/flow/scan_chains.txt $(EC1)/logic/ec1_logic.json eco/ec1.tcl flow/gds.py $(BACKEND) \
+	    -- bash -c 'EC1_BASE=build/flow EC1_LOGIC=$(EC1)/logic/ec1_logic.json openroad -no_init -no_splash -threads 8 -exit \
+	        eco/ec1.tcl && $(STREAM) && $(CHECK_CELLS) --clock $(FLOW)/final.odb'
+
+ec1-finish: ## (with FLOW_DIR=build/ec1/flow) write the change's hand-off views and time it
+	$(write_views)
+	$(time_layout)
+
+ec1-checks: ## run the project's own sign-off scripts on engineering change 1's layout
+	$(EC1_CHECKS) flow/checks/run_all.sh
+
+ec1-layers: ## report the routing that engineering change 1 changed, layer by layer, and its new cells
+	python3 eco/ec1_layers.py --base build/flow/final.def --changed $(EC1_FLOW)/final.def | tee $(EC1)/layers.txt
+
+ec1-density: ## read each layer's density in engineering change 1's GDS with the kit's density rules
+	rm -rf $(EC1)/density
+	$${PYTHON_EXE:-python3} $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(EC1_FLOW)/final.gds \
+	    --topcell=beetlehead_lsp --density_only --density_thr=4 --run_dir=$(EC1)/density > $(EC1)/density.log 2>&1; \
+	    grep -E "Density % =|Violated rules" $(EC1)/density.log && test -s $(EC1)/density/final_beetlehead_lsp_density.lyrdb
+
+ec1-bench: ec1-copy ## run the patched bench on the patched RTL through signoff
+	signoff run signoff/beetlehead_lsp_eco1.toml --only lock,design,bench --out build/signoff/ec1_bench

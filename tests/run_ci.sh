@@ -38,6 +38,14 @@ step flow-checks make test-flow
 # Hold the placed design's constraints to the limits
 step early signoff run signoff/beetlehead_lsp.toml --early build/flow/place.odb --out build/signoff/ci-early
 
+# Apply engineering change 1 to a copy, and check its bench, coverage and mutants on the patched RTL
+step ec1-function bash -c 'make ec1-copy && signoff run signoff/beetlehead_lsp_eco1.toml \
+    --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-ec1-function'
+
+# Hold the change's synthesized netlist to the constraints
+step ec1-early bash -c 'make ec1-synth && signoff run signoff/beetlehead_lsp_eco1.toml --early build/ec1/flow/synth.v \
+    --out build/signoff/ci-ec1-early'
+
 if ((failed > 0)); then
     echo "ci: failed steps: ${failures[*]}"
 fi

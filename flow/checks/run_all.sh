@@ -8,9 +8,11 @@ database=${CHECK_DB:-build/flow/final.odb}
 start_database=${CHECK_START_DB:-build/flow/floorplan.odb}
 gds=${CHECK_GDS:-build/flow/final.gds}
 chains=${CHECK_CHAINS:-build/flow/scan_chains.txt}
+design=${CHECK_DESIGN:-design.json}
+out=${CHECK_OUT:-build/checks}
 python=${PYTHON_EXE:-python3}
 openroad=(openroad -no_init -no_splash -threads 4 -exit)
-logs=build/checks/logs
+logs=$out/logs
 mkdir -p "$logs"
 passed=0
 failed=0
@@ -32,15 +34,15 @@ check() {
     fi
 }
 
-check scan_shift python3 flow/checks/scan_shift.py --odb "$database" --chains "$chains"
-check xprop_rtl python3 flow/checks/xprop_rtl.py
-check clock_tree env CHECK_DB="$database" "${openroad[@]}" flow/checks/clock_tree.tcl
+check scan_shift python3 flow/checks/scan_shift.py --odb "$database" --chains "$chains" --work "$out/scan_shift"
+check xprop_rtl python3 flow/checks/xprop_rtl.py --design "$design" --work "$out/xprop_rtl"
+check clock_tree env CHECK_DB="$database" CHECK_WORK="$out/clock_tree" "${openroad[@]}" flow/checks/clock_tree.tcl
 check utilization env CHECK_START_DB="$start_database" CHECK_DB="$database" "${openroad[@]}" flow/checks/utilization.tcl
-check tm2_spacing "$python" flow/checks/tm2_spacing.py --gds "$gds"
-check clock_slew env CHECK_DB="$database" "${openroad[@]}" flow/checks/clock_slew.tcl
+check tm2_spacing "$python" flow/checks/tm2_spacing.py --gds "$gds" --report "$out/tm2_spacing/tm2_spacing.lyrdb"
+check clock_slew env CHECK_DB="$database" CHECK_WORK="$out/clock_slew" "${openroad[@]}" flow/checks/clock_slew.tcl
 check kit_timing python3 flow/checks/kit_timing.py --timing "${CHECK_TIMING:-build/flow/timing}/kit"
 check correlation python3 flow/checks/correlation.py --flow "${CHECK_TIMING:-build/flow/timing}/platform" \
-    --signoff "${CHECK_SIGNOFF:-build/signoff/beetlehead_lsp/timing}" --out build/checks/correlation.rst
+    --signoff "${CHECK_SIGNOFF:-build/signoff/beetlehead_lsp/timing}" --out "$out/correlation.rst"
 
 if ((failed > 0)); then
     echo "checks: failed: ${failures[*]}"
