@@ -211,8 +211,10 @@ ec1-finish: ## (with FLOW_DIR=build/ec1/flow) write the change's hand-off views 
 ec1-checks: ## run the project's own sign-off scripts on engineering change 1's layout
 	$(EC1_CHECKS) flow/checks/run_all.sh
 
-ec1-layers: ## report the routing that engineering change 1 changed, layer by layer, and its new cells
-	python3 eco/ec1_layers.py --base build/flow/final.def --changed $(EC1_FLOW)/final.def | tee $(EC1)/layers.txt
+ec1-layers: ## report the routing that engineering change 1 changed, layer by layer, and draw its new cells
+	python3 eco/ec1_layers.py --base build/flow/final.def --changed $(EC1_FLOW)/final.def --cells $(EC1)/new_cells.txt \
+	    > $(EC1)/layers.txt; status=$$?; cat $(EC1)/layers.txt; exit $$status
+	klayout -b -r eco/ec1_picture.py -rd gds=$(EC1_FLOW)/final.gds -rd cells=$(EC1)/new_cells.txt -rd out=$(EC1)/ec1.png
 
 ec1-density: ## read each layer's density in engineering change 1's GDS with the kit's density rules
 	rm -rf $(EC1)/density

@@ -401,7 +401,8 @@ about 8 ``pclk`` cycles, and ``apb_paddr[1:0]`` is ignored. The Beetlehead-LSP i
 every field.
 
 1. Wait until the core is out of reset and ``INFO`` answers without ``apb_pslverr`` (see Resets). Bits 4:0 of
-   ``INFO`` give ``NUM_SPOTS``.
+   ``INFO`` give ``NUM_SPOTS``, and bits 31:28 give ``REVISION``: 0 for release 1.3, 1 for engineering change 1
+   (release 1.4), which adds ``SPOT_MASK``.
 2. Keep ``CTRL.ENABLE`` low, as it is after reset. Write ``SINE[a]`` at 0x1000 + 4a for ``a`` from 0 to 255, with
    the entry in bits 15:0 as two's complement. A ``SINE`` access while ``ENABLE`` is high ends with ``apb_pslverr``
    and has no effect.
@@ -413,7 +414,9 @@ every field.
 4. Write ``WINDOW`` (8 to 64, any other value ends with ``apb_pslverr``), ``STEP``, ``PHASE[s]`` at 0x0040 + 4s for
    ``s`` below ``NUM_SPOTS``, ``OFFSET``, ``LOW_LIMIT`` and ``ZREF``.
 5. Clear ``STATUS`` by writing 0x7.
-6. Set ``CTRL.ENABLE``. The first window starts at the next sample tagged 0.
+6. With ``REVISION`` 1, write ``SPOT_MASK`` at 0x0020 with a 1 in bit ``s`` for each spot ``s`` whose results you
+   don't want, for example spots outside the wafer. It is 0 after a core reset, so every spot is delivered.
+7. Set ``CTRL.ENABLE``. The first window starts at the next sample tagged 0.
 
 A read of ``COEF`` returns the committed table and never the staging register, so you can check every entry by
 reading it back. A coefficient entry can be replaced while the block runs, because the calibrator reads either the
@@ -434,6 +437,10 @@ whole old entry or the whole new one. The other registers take a new value as fo
    * - ``SINE``
      - ends with ``apb_pslverr``. Clear ``ENABLE``, which abandons the open window without setting ``SEQ_ERR``, load
        the table and set ``ENABLE`` again
+   * - ``SPOT_MASK``
+     - applies to each result at its write into the result buffer. To change it between windows, write it after the
+       last result of one window is written and before the first result of the next (the Beetlehead-LSP interface,
+       section Spot mask). A masked result takes no buffer space and never sets ``OVERFLOW``
 
 Scan
 ----

@@ -41,17 +41,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", type=Path, required=True, help="the start DEF")
     parser.add_argument("--changed", type=Path, required=True, help="the DEF after the change")
+    parser.add_argument("--cells", type=Path, help="write each new cell's place here, in um, for the picture")
     args = parser.parse_args()
 
     for path in (args.base, args.changed):
         if not path.is_file():
-            say(f"FAIL {path} is missing")
+            say(f"error: {path} is missing")
             return 1
     try:
         units, base_cells, base_nets = read_nets(args.base)
         _, changed_cells, changed_nets = read_nets(args.changed)
     except (ValueError, AttributeError) as error:
-        say(f"FAIL {error}")
+        say(f"error: {error}")
         return 1
     say(f"{len(base_nets)} nets in {args.base}, {len(changed_nets)} in {args.changed}")
 
@@ -82,7 +83,10 @@ def main():
         xs = [int(place[0]) / units for _, _, place in new_cells]
         ys = [int(place[1]) / units for _, _, place in new_cells]
         say(f"new cells lie in x {min(xs):.1f} to {max(xs):.1f} um, y {min(ys):.1f} to {max(ys):.1f} um")
-    say("PASS")
+    if args.cells:
+        args.cells.write_text("".join(f"{x:.3f} {y:.3f}\n" for x, y in zip(xs, ys)))
+        say(f"wrote {len(xs)} places to {args.cells}")
+    say("done")
     return 0
 
 

@@ -140,7 +140,7 @@ module xprop_tb;
     end
     apb(1'b1, 14'h1000, 32'h0000_4000, read_data);
     apb(1'b1, 14'h0004, WINDOW_LENGTH, read_data);
-    apb(1'b1, 14'h0020, 32'h0, read_data);
+    apb(1'b1, 14'h0028, 32'h0, read_data);
     apb(1'b1, 14'h0000, 32'h1, read_data);
 
     fork
