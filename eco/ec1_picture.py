@@ -24,8 +24,8 @@ view.add_missing_layers()
 view.max_hier()
 layers = view.begin_layers()
 while not layers.at_end():
+    index = layers.current().layer_index()
     properties = layers.current().dup()
-    index = properties.layer_index()
     number = layout.get_info(index).layer if index >= 0 else None
     properties.visible = number in (1, 134, 250)
     if number == 1:
