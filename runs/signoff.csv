@@ -16,3 +16,20 @@ beetlehead_lsp,setup_slack_ns,0
 beetlehead_lsp,synth_cells,31847
 beetlehead_lsp,timed_endpoints,25022
 beetlehead_lsp,wire_length_um,2.04418e+06
+beetlehead_lsp_eco1,bench_cycles,37370
+beetlehead_lsp_eco1,bench_cycles_per_16_results,128
+beetlehead_lsp_eco1,bench_first_result_latency_cycles,28
+beetlehead_lsp_eco1,bench_result_spacing_cycles,4
+beetlehead_lsp_eco1,cell_area_um2,779611
+beetlehead_lsp_eco1,core_area_um2,2.024e+06
+beetlehead_lsp_eco1,die_area_um2,2.08693e+06
+beetlehead_lsp_eco1,excepted_endpoints,1648
+beetlehead_lsp_eco1,exceptions,13
+beetlehead_lsp_eco1,hold_slack_ns,0.062115
+beetlehead_lsp_eco1,max_delays_ns,67.5
+beetlehead_lsp_eco1,period_ns,7.5
+beetlehead_lsp_eco1,power_mw,20.4475
+beetlehead_lsp_eco1,setup_slack_ns,0
+beetlehead_lsp_eco1,synth_cells,31971
+beetlehead_lsp_eco1,timed_endpoints,25094
+beetlehead_lsp_eco1,wire_length_um,2.06643e+06
