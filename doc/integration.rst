@@ -6,11 +6,14 @@ the photodiode samples of each measurement spot from the ADC front end and the s
 receiver, and delivers one 96-bit height result for each spot and measurement window. It is configured over APB. The
 block is delivered as GDS, a LEF abstract, Liberty views at the slow, typical and fast corners, netlists, SPEF and the
 SDC of each mode (see Views). This guide tells you what the chip around it must provide. The ports and registers are
-described in the Beetlehead-LSP interface, and the figures that are read from the layout are those of the release
-1.3 build. The block is closed on both revisions of the kit's cell Liberty that are installed: the kit's own copy of
-``sg13g2_stdcell`` (revision 0.1.4), which the flow optimizes against and from which the Liberty views are written,
-and the installed flow platform's copy (revision 0.1.3), which sign-off times with (see Timing on both cell Liberty
-revisions).
+described in the Beetlehead-LSP interface. Release 1.4 is release 1.3's layout with engineering change 1 (the register
+``SPOT_MASK``), made as an ECO: take its views from ``build/ec1/flow/views`` (see Views). The figures that are read
+from the layout are those of the release 1.3 build unless a section names release 1.4. The run record *Engineering
+change 1* gives release 1.4's, which differ from them by at most 0.12 mW of power and by at most 5 ps in the worst
+functional setup and hold slacks and in the clock insertion and skew. The block is closed on both revisions of the
+kit's cell Liberty that are installed: the kit's own copy of ``sg13g2_stdcell`` (revision 0.1.4), which the flow
+optimizes against and from which the Liberty views are written, and the installed flow platform's copy (revision
+0.1.3), which sign-off times with (see Timing on both cell Liberty revisions).
 
 Outline and pins
 ----------------
@@ -624,47 +627,60 @@ check layer density on the block, and no density check was part of its sign-off.
 The kit's density rules hold on the whole chip, so the chip must fill over the block's area as over its own: Activ
 and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, with the kit's fill generator or your own, and then run the
 kit's density rules on the chip. Keep fill out of the block's cells and macros, as for any placed layout, and leave the
-SRAMs to their own keep-out rules. Read without fill on the release 1.2 GDS with the kit's density rules
-(``make density``, which runs the kit's ``run_drc.py --density_only``), the block is under the kit's minimum global
-density on every layer but GatPoly:
+SRAMs to their own keep-out rules. Read without fill on the release 1.4 GDS (engineering change 1) with the kit's
+density rules (``make ec1-density``, which runs the kit's ``run_drc.py --density_only``, on the release build), the
+block is under the kit's minimum global density on every layer but GatPoly. Release 1.2's reading, the last one
+before, is beside it:
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - density over the block
+     - release 1.4
+     - release 1.2
      - kit's global limits
    * - Activ
+     - 33.05%
      - 33.27%
      - 35% to 55%
    * - GatPoly
+     - 20.35%
      - 20.14%
      - at least 15%
    * - Metal1
+     - 28.45%
      - 28.77%
      - 35% to 60%
    * - Metal2
+     - 14.92%
      - 15.06%
      - 35% to 60%
    * - Metal3
+     - 18.39%
      - 18.33%
      - 35% to 60%
    * - Metal4
+     - 14.56%
      - 14.42%
      - 35% to 60%
    * - Metal5
+     - 7.76%
      - 7.89%
      - 35% to 60%
    * - TopMetal1
      - 10.47%
+     - 10.47%
      - 25% to 70%
    * - TopMetal2
+     - 12.95%
      - 12.95%
      - 25% to 70%
 
 The same run also fails the kit's window rules for Activ and Metal2 to Metal5 fill (``AFil.g``, ``M2Fil.h`` to
 ``M5Fil.h``). These figures are a reading of the block alone, not a check that it passes; what counts is the density
-of the filled chip. The reading is release 1.2's, and release 1.3's GDS was not read.
+of the filled chip. Against release 1.2's reading no layer moved by more than 0.35 points. Release 1.3's GDS was
+not read, so the share of engineering change 1 alone (99 cells and 19 antenna diodes where fill stood, 270 nets
+rerouted) is not known.
 
 Known limits and open items
 ---------------------------
@@ -685,7 +701,8 @@ Views
 -----
 
 ``make views`` writes the views to ``views/`` in the flow's build folder (``build/flow`` unless ``FLOW_DIR`` names
-another) and checks them. None of them is kept in the repository.
+another) and checks them. ``make ec1`` writes release 1.4's to ``build/ec1/flow/views`` and checks them the same way.
+None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1

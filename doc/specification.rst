@@ -637,10 +637,11 @@ The block has no spare cells, so the change is made with new cells and new wirin
 layers change only where new cells sit. ``eco/ec1.tcl`` works on release 1.3's final database:
 
 #. It removes the fill cells, so that their sites are free, and locks every other cell.
-#. It synthesizes the change's logic alone and adds its cells and the 12 mask flops (``sg13g2_sdfrbp_2``, named as
-   synthesis names the patched RTL's flops). It ties the logic to the nets of the base: the access and address
-   registers, the write data, the register block's idle state, ``result_valid``, ``result_spot``, and the next values of
-   the answer registers. ``kept`` takes over every functional load of ``result_valid``.
+#. It adds the cells of the change's logic, which ``eco/ec1_logic.ys`` synthesizes alone, and the 12 mask flops
+   (``sg13g2_sdfrbp_2``, named as synthesis names the patched RTL's flops). It ties the logic to the nets of the base:
+   the access and address registers, the write data, the register block's idle state (held inverted, since that flop
+   resets to 1 and the scan cell to 0), ``result_valid``, ``result_spot``, and the next values of the answer
+   registers. ``kept`` takes over every functional load of ``result_valid``.
 #. It places each new cell at the mean of the pins that it joins. Where the new loads take a net over the Liberty's
    fanout of 8 (antenna diodes aside), a ``buf_4`` beside them drives them, with as many old loads as the net must
    shed, scan inputs and hold buffers first. It then legalizes the new cells into free sites, with the start cells

@@ -252,6 +252,26 @@ sign-off runs' deck results are in their records. Area is the standard-cell area
      - 0
      - 39,809
      - 0.778
+   * - engineering change 1 on release 1.3's final database (first build, failed sign-off: answer logic, fanout)
+     - working tree before 99a319a
+     - change routed and filled, timing stage with 0.1.4
+     - +0.354
+     - 0
+     - +0.038 fast
+     - 0
+     - 0
+     - 39,910
+     - 0.779
+   * - engineering change 1, idle state inverted, fanout within 8 (release 1.4 build)
+     - b3e1442
+     - change routed and filled, timing stage with 0.1.4
+     - +0.355
+     - 0
+     - +0.038 fast
+     - 0
+     - 0
+     - 39,927
+     - 0.780
 
 From release 1.1 the flow's timing after routing is the ``timing`` stage, which times with the Liberty that sign-off
 reads, one corner to a session, and equals sign-off's timing on every endpoint that was compared (the *Release 1.1*
@@ -261,5 +281,7 @@ revisions; the rows of release 1.2 give the 0.1.4 reading, and the *Release 1.2*
 which equals sign-off's.
 
 From release 1.3 the rows also run the ``timing`` stage with both revisions and give the 0.1.4 reading. The records
-beside this page give the cause and the fix of each run that decided something. The release 1.3 build is the last
-whole sign-off run, and its figures stand in ``signoff.csv``.
+beside this page give the cause and the fix of each run that decided something. The release 1.4 build is the last
+whole sign-off run, of both levels, and its figures stand in ``signoff.csv``: release 1.3's layout, rebuilt with its
+figures unchanged (``beetlehead_lsp``), and engineering change 1 on it (``beetlehead_lsp_eco1``). The rows of the
+change give the cells of the whole layout, and the *Engineering change 1* record gives the frozen figures.

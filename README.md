@@ -7,15 +7,18 @@ position interpolated at the centroid of its measurement window. It is one flat 
 SG13G2 at 133 MHz, built from hand-written SystemVerilog with seven SRAM macros on a restricted cell set, by its own
 Yosys and OpenROAD flow.
 
-![Release layout](runs/release_1_3.png)
+![Release layout](runs/engineering_change_1.png)
 
-The picture is the release layout after fill: the macro column on the east edge, the sine table on the south edge,
-and the logic to the west.
+The picture is the release 1.4 layout, engineering change 1 on release 1.3's, with the change's new cells in red:
+the macro column on the east edge, the sine table on the south edge, and the logic to the west.
 
 ## Targets and results
 
-Every figure comes from the release 1.3 build and its runs (the run record *Release 1.3*): commit 48edabc, built from
-a fresh clone and signed off at 72d299e. Two revisions of the kit's cell Liberty are installed: the kit's own copy
+The rows down to review R6 give release 1.3's figures, from the release 1.3 build and its runs (the run record
+*Release 1.3*): commit 48edabc, built from a fresh clone and signed off at 72d299e. The release 1.4 build rebuilt that
+layout from the same RTL and scripts, and its sign-off at that level found them within the record of `runs/signoff.csv`, which kept its release 1.3 rows
+unchanged.
+The rows of engineering change 1 come from the release 1.4 build (the run record *Engineering change 1*). Two revisions of the kit's cell Liberty are installed: the kit's own copy
 (0.1.4), which the flow optimizes against and writes the views from, and the flow platform's copy (0.1.3), which
 sign-off times with. Timing rows give both.
 
@@ -42,8 +45,42 @@ sign-off times with. Timing rows give both.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the one left, a clock gate's enable stuck at 1, can't be told from the design by any input (specification, Mutants) |
 | review R5 | hold at the macro inputs without hold buffers | at least 2.579 ns slow and 3.209 ns fast (`make review`) |
 | review R6 | output register at the result channel's east end | 66.8 um from the pins on average, 89.9 um at most, within 100 um; channels 30.8%, 52.9% and 36.3% full (`make review`) |
+| engineering change 1, frozen layout (level `beetlehead_lsp_eco1`) | no start cell moved or removed, at most 151 cells added (specification, Engineering change 1) | 99 cells added, 0 moved, 0 removed, 0 resized, 270 nets rerouted (sign-off `frozen`, release 1.4 build); 19 antenna diodes besides, which `frozen` leaves out |
+| engineering change 1, timing and clock | as release 1.3's targets | setup +0.355 ns with 0.1.4 and +0.496 ns with 0.1.3, hold +0.038 and +0.062 ns; `clk_core` at slow 2.191 / 0.521 ns (0.1.4) and 2.175 / 0.519 ns (0.1.3); clock slew 107.6 ps; power 20.45 mW, clock network 8.18 mW (release 1.4 build) |
+| engineering change 1, scan | 8 balanced chains | 704, 704 and six of 703 flops, each shifts its pattern through (`make ec1-checks`, `scan_shift`) |
 
-## Release 1.3
+## Release 1.4 (engineering change 1)
+
+Release 1.4 is commit d618958. It is release 1.3's layout with engineering change 1, the register `SPOT_MASK`
+(0x0020), which drops the results of the spots whose bits are set before they take space in the result buffer, and
+`INFO.REVISION` = 1. The change was made as an ECO on release 1.3's final database, not by a new build: release 1.3's
+RTL, scripts and layout stay as they are, and `eco/` holds the RTL and bench patches, the change's logic and the ECO
+script. The run record *Engineering change 1* gives the frozen figures, the layers changed, the timing and clock
+before and after, and what went unchecked.
+
+Take the GDS and views of the change, which `make ec1` (or `make signoff`) writes to `build/ec1/flow/views/`:
+`beetlehead_lsp.gds`, `beetlehead_lsp.lef`, `beetlehead_lsp.v`, `beetlehead_lsp_powered.v`, Liberty and SPEF at
+`slow`, `typ` and `fast`, and the SDC of each mode. The ports, pins, outline and abstract are release 1.3's. Release
+1.3's own views stay in `build/flow/views/`.
+
+Its build came from a fresh clone of b3e1442 beside the checkout, so that sign-off compared both locked limits files
+and the locked bench, with an empty build folder. `make views timing` rebuilt release 1.3's layout in 48 minutes, and
+`make ec1` applied the change in 13 minutes (the ECO stage 10). After `signoff run --record` on both levels had
+written `runs/signoff.csv` (d618958), the clone was brought to it; the commits after it change no input of either
+layout.
+
+- `make signoff`: `SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen, rebuilt, levels, faults` with the
+  project's scripts 8 of 8, and `SIGNOFF PASS beetlehead_lsp_eco1: 31 passed; not applicable: rebuilt, levels,
+  faults`, with the same scripts 8 of 8 on the change's layout (DRC 862 rules at each level). It took 61 minutes
+  with both levels already built.
+- `signoff run --release`: `SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+  and `SIGNOFF PASS beetlehead_lsp_eco1: 31 passed; not applicable: rebuilt, levels, faults`, with `frozen` passing
+  (7 of 7, the 12 mask flops the listed clock-tree exception), `record` 19 of 19 and DRC 590 rules at both levels.
+- The change added 99 cells against its target of 151 and moved, removed and resized none. Setup with the kit's
+  0.1.4 went from +0.356 to +0.355 ns and hold stayed +0.038 ns; with 0.1.3, +0.493 to +0.496 ns and +0.062 ns.
+  `clk_core` at slow reads 2.191 ns of insertion and 0.521 ns of skew with 0.1.4 (release 1.3: 2.196 and 0.524).
+
+## Release 1.3 (history)
 
 Release 1.3 is commit 72d299e. It keeps the outline, the locked limits and bench, the pin sides and the eight scan
 chains of release 1.2, and changes the RTL at commit 7cc4221 for power. Its build came from a fresh clone of 48edabc
@@ -163,7 +200,9 @@ The test command of CI is:
 It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through
 placement with its own checks (approved cells after every stage, floorplan, outline and scan settings, unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies), each of those checks on a bad input, and
-`signoff run --early` on the placed database. `make help` lists every target.
+`signoff run --early` on the placed database. For engineering change 1 it applies the patches to a copy, runs
+`signoff run signoff/beetlehead_lsp_eco1.toml --only lock,design,bench,coverage,mutants` on it, and runs `--early` on
+the change's synthesized netlist. `make help` lists every target.
 
 The project's own scripts cover what `signoff` does not measure: scan shift through every chain, a four-state
 simulation in which no control output is unknown after reset, clock insertion and skew from the `clk_core` port at
@@ -181,6 +220,11 @@ and `make test-backend`.
     make review                        # the review findings R5 and R6 on the layout
     make power-estimate                # workload power by group, cell, unit and clock level, with sign-off's activity
     make bench                         # the bench on the RTL, through signoff
+    make ec1                           # engineering change 1 alone, on release 1.3's final database, with its views
+    make ec1-checks                    # the project's own sign-off scripts on engineering change 1's layout
+    make ec1-layers                    # the routing that the change altered, layer by layer, and a picture of it
+    make ec1-density                   # each layer's density in engineering change 1's GDS
+    make ec1-bench                     # the patched bench on the patched RTL, through signoff
     python3 model/make_vectors.py      # regenerate the vector sets in tests/cases
 
 ## Contents
@@ -193,6 +237,7 @@ and `make test-backend`.
 | `tests/` | model tests, vector sets and bad inputs for the project's checks (`tests/cases/`) |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | cell filter, approved-cell check, one Tcl script per flow stage, flow and view checks |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `signoff/` | sign-off configuration of release 1.3 and of engineering change 1, locked limits and pending items |
+| `eco/` | engineering change 1: RTL and bench patches, the change's logic, the ECO script and its reports |
 | `doc/` | specification, interface, integration guide, design review |
 | `runs/` | the run table and run records |
