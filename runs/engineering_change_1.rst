@@ -26,8 +26,10 @@ starts at the mean of the pins that it joins. Nine ``buf_4`` keep the nets that 
 8 within it, among them ``access_valid``, ``access_write`` and the mask's two 12-load select nets. Detailed placement
 then puts the new cells into free sites around the locked start cells. The flops are clocked from five leaves of the
 ungated register tree that had a spare load (``clknet_leaf_115``, ``_27``, ``_28``, ``_29`` and ``_55`` of
-``clk_core_regs``) and stitched into all eight chains between two rising-edge ``clk_core`` flops. The changed nets are
-routed incrementally, antennas repaired with diodes, and the rows filled again.
+``clk_core_regs``) and stitched into all eight chains between two rising-edge ``clk_core`` flops. Chains 6 and 7
+pass far from the register block, so their links add 894 and 1,134 um of wire; sign-off's slew, capacitance and
+``shift`` timing pass on them. The changed nets are routed incrementally, antennas repaired with diodes, and the rows
+filled again.
 
 Frozen figures
 --------------

@@ -60,8 +60,8 @@ before and after, and what went unchecked.
 
 Take the GDS and views of the change, which `make ec1` (or `make signoff`) writes to `build/ec1/flow/views/`:
 `beetlehead_lsp.gds`, `beetlehead_lsp.lef`, `beetlehead_lsp.v`, `beetlehead_lsp_powered.v`, Liberty and SPEF at
-`slow`, `typ` and `fast`, and the SDC of each mode. The ports, pins, outline and abstract are release 1.3's. Release
-1.3's own views stay in `build/flow/views/`.
+`slow`, `typ` and `fast`, and the SDC of each mode. The ports, pins and outline are release 1.3's (sign-off
+`frozen`). Release 1.3's own views stay in `build/flow/views/`.
 
 Its build came from a fresh clone of b3e1442 beside the checkout, so that sign-off compared both locked limits files
 and the locked bench, with an empty build folder. `make views timing` rebuilt release 1.3's layout in 48 minutes, and
