@@ -14,8 +14,9 @@ release 1.3's database from them, and the change comes from ``eco/``:
 
 ``make ec1`` builds the change alone from the base database. The release build came from a fresh clone beside the
 checkout, with an empty build folder: ``make signoff`` there rebuilt release 1.3, applied the change, and signed off
-both levels. The clone was made from b3e1442 and brought to d618958, the commit that records the sign-off figures.
-Release 1.3's layout took 48 minutes to rebuild and the change 13 (the ECO stage 10, on 8 threads).
+both levels. The clone was made from 99a319a, where release 1.3's layout was rebuilt in 48 minutes, and brought to
+b3e1442, which changes no input of that layout, before the change was built in 13 minutes (the ECO stage 10, on 8
+threads). It was then brought to d618958, the commit that records the sign-off figures.
 
 What the ECO does
 -----------------

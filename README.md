@@ -63,9 +63,10 @@ Take the GDS and views of the change, which `make ec1` (or `make signoff`) write
 `slow`, `typ` and `fast`, and the SDC of each mode. The ports, pins and outline are release 1.3's (sign-off
 `frozen`). Release 1.3's own views stay in `build/flow/views/`.
 
-Its build came from a fresh clone of b3e1442 beside the checkout, so that sign-off compared both locked limits files
-and the locked bench, with an empty build folder. `make views timing` rebuilt release 1.3's layout in 48 minutes, and
-`make ec1` applied the change in 13 minutes (the ECO stage 10). After `signoff run --record` on both levels had
+Its build came from a fresh clone of 99a319a beside the checkout, so that sign-off compared both locked limits files
+and the locked bench, with an empty build folder. `make views timing` rebuilt release 1.3's layout there in 48
+minutes. The clone was then brought to b3e1442, which changes no input of that layout, and `make ec1` applied the
+change in 13 minutes (the ECO stage 10). After `signoff run --record` on both levels had
 written `runs/signoff.csv` (d618958), the clone was brought to it; the commits after it change no input of either
 layout.
 
