@@ -208,8 +208,7 @@ The project's scripts on the change's layout: ``scan_shift`` (8 chains shift 562
 ``xprop_rtl`` on the patched RTL, ``clock_tree``, ``utilization`` (start 51.57%, end 63.12%), ``tm2_spacing``,
 ``clock_slew``, ``kit_timing`` and ``correlation`` (the flow's 0.1.3 timing equals sign-off's; excerpt in
 ``runs/engineering_change_1_correlation.rst``). ``make signoff`` ran the kit's main deck and extra rules (862 rules)
-at each level, and ``--release`` the main deck
-(590 rules). At the change's level ``frozen`` passed 7 of 7 (``clock_tree: frozen.except allows 12 changes``),
+at each level, and ``--release`` the main deck (590 rules). At the change's level ``frozen`` passed 7 of 7 (``clock_tree: frozen.except allows 12 changes``),
 ``equiv`` proved every register of the final netlist against the patched RTL's synthesis, and ``rtl`` against the
 patched RTL, but for two compare points (``sine_address[6]`` and ``[7]``) that rest on 20,000 random cycles, as at
 release 1.3. ``gatesim`` passed the twelve runs on both netlists, and the patched bench's mutants caught 29 of 30 and
