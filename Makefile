@@ -6,6 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 export DESIGN_JSON ?= design.json
+export FLOW_SETTINGS ?=
 
 export FLOW_DIR ?= build/flow
 FLOW := $(FLOW_DIR)
@@ -14,7 +15,9 @@ STAMPS := $(FLOW)/stamps
 STAGE := flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 CHECK_CELLS := python3 flow/check_cells.py --kit $(KIT)
-COMMON := flow/common.tcl flow/settings.tcl
+# A speed grade's own settings and constraints, empty for releases 1.3 and 1.4
+GRADE_INPUTS ?=
+COMMON := flow/common.tcl flow/settings.tcl $(GRADE_INPUTS)
 BACKEND := flow/backend.tcl $(COMMON) constraints/func.sdc
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 # Cell Liberty: the kit's own copy, which the stages read, and the installed flow platform's, which sign-off times with
@@ -224,3 +227,22 @@ ec1-density: ## read each layer's density in engineering change 1's GDS with the
 
 ec1-bench: ec1-copy ## run the patched bench on the patched RTL through signoff
 	signoff run signoff/beetlehead_lsp_eco1.toml --only lock,design,bench --out build/signoff/ec1_bench
+
+# 150 MHz speed grade: release 1.4's function, a new layout in release 1.3's outline and pinout
+S150 := build/s150
+S150_FLOW := $(S150)/flow
+S150_PATCHES ?= $(EC1_PATCHES) speed150/rtl.patch
+S150_VARS := FLOW_DIR=$(S150_FLOW) DESIGN_JSON=speed150/design.json FLOW_SETTINGS=speed150/settings.tcl \
+    GRADE_INPUTS="speed150/settings.tcl speed150/func.sdc"
+
+.PHONY: s150 s150-copy s150-checks s150-bench
+
+s150-copy: ## copy the RTL and bench to build/s150 and apply engineering change 1's patches, then the speed grade's
+	@rm -rf $(S150)/rtl $(S150)/tb
+	@mkdir -p $(S150)
+	@cp -r rtl tb $(S150)/
+	@for patch in $(S150_PATCHES); do patch -s -d $(S150) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@echo "s150-copy: $(S150_PATCHES) applied to $(S150)"
+
+s150: s150-copy ## build the 150 MHz speed grade alone, with its views and timing
+	@$(MAKE) --no-print-directory $(S150_VARS) views timing

@@ -1,7 +1,11 @@
 # Beetlehead-LSP functional mode
 
 # Clocks
-create_clock -name clk_core -period 7.5 [get_ports clk_core]
+# clk_core's period is 7.5 ns unless a speed grade's constraints set core_period before they read this file.
+if {![info exists core_period]} {
+    set core_period 7.5
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name pclk -period 20 [get_ports pclk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -65,8 +69,8 @@ set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$apb -max 3.75 [get_ports presetn]
 set_input_delay {*}$apb -min 0.0 [get_ports presetn]
 # Bound the asynchronous reset ports from the pin, whatever the clock latency: each goes only into lsp_reset_sync,
-# and the bound of one period leaves the same 3.75 ns inside as the clocked inputs get.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_core_n]
+# and the bound of one core period leaves the same inside as the clocked inputs get.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn]
 # Skip hold on the reset ports: the synchronizers' first stages take them at any time.
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
@@ -75,8 +79,8 @@ set_false_path -hold -from [get_ports {rst_core_n presetn}]
 # Bound every path between the asynchronous clocks to one core period. Request, acknowledge and the core reset
 # state pass two-stage synchronizers, and the held address and data words are only read while the handshake
 # holds them stable, so the bound keeps their skew well inside the two synchronizer cycles.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 # Skip hold between the asynchronous clocks: their edges have no fixed relation.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]

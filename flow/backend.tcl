@@ -266,10 +266,28 @@ proc worst_register_slack {corner} {
 # Repair hold, and once more where setup blocked it
 # The scan_in paths into the head lockup latches borrow time, so their setup slack reads zero and the first pass
 # leaves their hold misses alone. The second pass may trade setup slack, which the reports then show.
+# With hold_port_nets_untouched set (the speed grade), the nets from the data input ports to their port buffers are
+# held untouched during hold repair, so that its buffers go behind the port buffer, beside the register. Placed at
+# the pin, a drive-1 hold buffer drove the port buffer's wire across the core and put up to 1.1 ns on an encoder
+# input at 6.667 ns.
 proc repair_hold {margin buffer_percent} {
+    global hold_port_nets_untouched
+    set port_nets {}
+    if {$hold_port_nets_untouched} {
+        foreach port [get_ports -filter "direction == input"] {
+            if {[get_name $port] ni {clk_core pclk}} {
+                lappend port_nets {*}[get_nets -of_objects $port]
+            }
+        }
+        set_dont_touch $port_nets
+    }
     repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
     if {[sta::worst_slack -min] < 0} {
         repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -allow_setup_violations
+    }
+    if {[llength $port_nets]} {
+        unset_dont_touch $port_nets
+        puts "metrics: hold repair left [llength $port_nets] input port nets untouched"
     }
 }
 

@@ -146,10 +146,81 @@ proc clone_clock_drivers {limit} {
 }
 clone_clock_drivers 8
 
+# Clock the SRAMs ahead of their delay buffers (setting advance_macro_clocks)
+# The tree builder balances each SRAM's clock pin to the registers' insertion with a string of delay buffers. With
+# the setting, each SRAM's clock pin moves up its string one buffer at a time while its arrival stays within the skew
+# limit, less 50 ps, of the latest register; the buffers left without loads then go. The read path gains what the
+# pin moves, and the SRAM inputs, which the falling-edge registers launch half a cycle ahead, keep their hold margin
+# and give up setup that they have to spare (Speed grade section of the specification).
+proc macro_clock_arrival {inst} {
+    return [get_property [sta::find_pin "[string map {\\ {}} [$inst getName]]/A_CLK"] arrival_max_rise]
+}
+proc advance_macro_clocks {} {
+    global clock_targets
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set latest [tcl::mathfunc::max {*}[dict get [clock_arrivals] clk_core]]
+    set floor [expr {$latest - [lindex [dict get $clock_targets clk_core] 1] + 0.05}]
+    nominal_delays
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set iterm [$inst findITerm A_CLK]
+        set before [macro_clock_arrival $inst]
+        while 1 {
+            set net [$iterm getNet]
+            if {[llength [$net getBTerms]]} {
+                break
+            }
+            set driver [driver_of $net]
+            if {![string match delaybuf_* [$driver getName]]} {
+                break
+            }
+            $iterm disconnect
+            $iterm connect [[$driver findITerm A] getNet]
+            estimate_parasitics -placement
+            if {[macro_clock_arrival $inst] < $floor} {
+                $iterm disconnect
+                $iterm connect $net
+                estimate_parasitics -placement
+                break
+            }
+            incr moved
+        }
+        puts [format "metrics: %s clock %.3f -> %.3f ns, floor %.3f ns" [$inst getName] $before [macro_clock_arrival $inst] $floor]
+    }
+    set deleted 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![string match delaybuf_* [$inst getName]]} {
+                continue
+            }
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL" || [llength [net_loads $output]] == 0} {
+                odb::dbInst_destroy $inst
+                if {$output ne "NULL"} {
+                    odb::dbNet_destroy $output
+                }
+                incr deleted
+                set again 1
+            }
+        }
+    }
+    constraint_derates
+    puts "metrics: SRAM clock pins moved up $moved delay buffers, $deleted delay buffers removed"
+}
+
 # Time the propagated clocks
 set ::clock_tree_built 1
 read_functional_constraints
 estimate_parasitics -placement
+if {$advance_macro_clocks} {
+    advance_macro_clocks
+}
 
 # Delay pclk to the mean insertion of clk_core
 set core_mean [mean [dict get [clock_arrivals] clk_core]]

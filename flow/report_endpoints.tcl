@@ -20,7 +20,8 @@ if {$revision ni $liberty_revisions} {
 set timing_dir $build_dir/timing/$revision
 file mkdir $timing_dir
 set spef $build_dir/final_$corner.spef
-foreach file [list $build_dir/final.odb $spef constraints/$mode.sdc] {
+set mode_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+foreach file [list $build_dir/final.odb $spef $mode_sdc] {
     if {![file readable $file]} {
         fail "report_endpoints: $file is missing"
     }
@@ -33,7 +34,7 @@ foreach master $sram_masters {
 read_db $build_dir/final.odb
 read_spef $spef
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
+read_constraints $mode_sdc
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }

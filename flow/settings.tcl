@@ -69,6 +69,11 @@ set via_resistance 2.0E-02
 set clock_root_buffer sg13g2_buf_16
 set clock_tree_buffer sg13g2_buf_16
 set clock_leaf_buffer sg13g2_buf_8
+# Clock the SRAMs from the tree buffer ahead of the delay buffers that balance them (flow/cts.tcl): 0 keeps the tree
+# as built
+set advance_macro_clocks 0
+# Hold the input port nets untouched in hold repair (flow/backend.tcl): 0 lets hold repair buffer them
+set hold_port_nets_untouched 0
 
 # Floorplan
 set utilization 0.52
@@ -146,3 +151,9 @@ set tie_group_size 8
 set tie_group_rows 4
 set tie_group_span_um 60
 set setup_margin 0.1
+
+# A speed grade's own settings, read last over these defaults when FLOW_SETTINGS names them. Without it, every
+# setting above stands, and releases 1.3 and 1.4 build as before.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -78,11 +78,17 @@ close $handle
 # netlist, with the kit's cell Liberty at the slow corner and ideal clocks, the worst slack into the loop went from
 # 1.37 to 3.43 ns, into the calibrator from 1.63 to 2.09 ns and into the divider from 1.76 to 2.79 ns, for 15,500 um2
 # more cells (0.8 points of starting utilization).
+# A group's delay target is abc_delay_ps. With abc_group_delay_ps set to 0 (the speed grade), the mapper takes the
+# group's own least delay, relaxed by the group's ratio, as its target: ABC relaxes a group only up to a target that
+# is given, so a group whose least delay lies well under abc_delay_ps recovers area up to it, and its adders become
+# carry chains again.
+set group_delay [expr {[info exists abc_group_delay_ps] ? $abc_group_delay_ps : $abc_delay_ps}]
+set group_target [expr {$group_delay > 0 ? ",-D,$group_delay" : ""}]
 foreach {name registers relaxation} $abc_groups {
     select -set group {*}$registers %ci1:+\[D\] %cie*
     select -assert-min 100 @group
     tee -q -o $build_dir/synth_group_$name.txt stat @group
-    abc -script "+strash;&get,-n;&dch,-f;&nf,-D,$abc_delay_ps,-R,$relaxation;&put;buffer;upsize,-D,$abc_delay_ps;dnsize,-D,$abc_delay_ps;stime,-p" \
+    abc -script "+strash;&get,-n;&dch,-f;&nf$group_target,-R,$relaxation;&put;buffer;upsize$group_target;dnsize$group_target;stime,-p" \
         -liberty $liberty -constr $constraints @group
     select -clear
 }

@@ -24,7 +24,7 @@ if {$view eq "sdc"} {
     # the extracted clock arrivals. Without them the pick can lie tens of picoseconds from the mean.
     read_spef $build_dir/final_slow.spef
     set ::clock_tree_built 1
-    read_constraints constraints/$mode.sdc
+    read_constraints [dict get [list func $func_sdc shift $shift_sdc] $mode]
     write_sdc -no_timestamp $views_dir/${top}_$mode.sdc
     puts "views: wrote $views_dir/${top}_$mode.sdc"
     exit

@@ -20,7 +20,7 @@ CELL_LIBERTY = PDK / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.li
 
 BENCH = r"""`timescale 1ns/1ps
 module xprop_tb;
-  localparam real CORE_PERIOD = 7.5;
+  localparam real CORE_PERIOD = CORE_PERIOD_NS;
   localparam real APB_PERIOD = 20.0;
   localparam int RESET_CORE_CYCLES = 16;
   localparam int WINDOWS = 3;
@@ -280,7 +280,12 @@ def main():
 
     # Build and run the testbench
     bench = args.work / "xprop_tb.sv"
-    bench.write_text(BENCH.replace("TOP dut", f"{top} dut"))
+    # clk_core's period is the design file's (7.5 ns for releases 1.3 and 1.4, 6.667 ns for the speed grade)
+    periods = [clock["period_ns"] for clock in design.get("clocks", []) if clock.get("port") == "clk_core"]
+    if len(periods) != 1:
+        fail(f"{args.design} gives {len(periods)} periods for clk_core, not one")
+    say(f"clk_core period {periods[0]} ns")
+    bench.write_text(BENCH.replace("TOP dut", f"{top} dut").replace("CORE_PERIOD_NS", str(periods[0])))
     image = args.work / "xprop.vvp"
     image.unlink(missing_ok=True)
     run(["iverilog", "-g2012", "-DFUNCTIONAL", "-o", str(image), "-s", "xprop_tb", str(bench),

@@ -1,0 +1,30 @@
+# Beetlehead-LSP 150 MHz speed grade: settings read over flow/settings.tcl (FLOW_SETTINGS)
+# Each setting here is one that the speed grade needs; flow/settings.tcl keeps the defaults of releases 1.3 and 1.4.
+# The Speed grade section of the specification gives the reasons.
+
+# clk_core at 6.667 ns
+set func_sdc speed150/func.sdc
+
+# Map the rest of the logic for 4.4 ns: release 1.3's 5.0 ns target scaled by 6.667 / 7.5, for the same allowance
+# for wires, the scan mux and the derates.
+set abc_delay_ps 4400
+
+# Map each datapath group for its own least delay, relaxed by 20 percent, so that its adders keep their trees. With
+# the common 4.4 ns target the normalizer's sum, the calibrator's final add and the result buffer's height add became
+# carry chains. The normalizer's other registers, the result buffer's height add and the position unit's weighing
+# join the groups.
+set abc_group_delay_ps 0
+set abc_groups {
+    loop       {c:u_demodulator.g_word* c:u_demodulator.sum_a* %u c:u_demodulator.sum_b* %u}   20
+    calibrator {c:u_calibrator.*}                                                             20
+    divider    {c:u_normalizer.chain_remainder* c:u_normalizer.chain_quotient* %u}            20
+    normalizer {c:u_normalizer.*}                                                             20
+    height     {c:result_memory_write_data*}                                                  20
+    weigh      {c:u_position.weighted*}                                                       20
+}
+
+# Clock the SRAMs ahead of their balancing delay buffers, within the skew limit, for the read paths
+set advance_macro_clocks 1
+
+# Keep hold buffers off the input port nets, behind the port buffers
+set hold_port_nets_untouched 1
