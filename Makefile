@@ -66,9 +66,11 @@ help: ## list the targets
 ci: ## the test command of CI: model, bench, coverage, mutants, flow through placement, early sign-off
 	tests/run_ci.sh
 
-signoff: views timing ec1 ## rebuild release 1.3 and engineering change 1, run the whole sign-off and the project's own scripts on both
+signoff: views timing ec1 s150 ## rebuild release 1.3, engineering change 1 and the speed grade, sign off all three, run the project's scripts
 	signoff run signoff/beetlehead_lsp.toml; status=$$?; flow/checks/run_all.sh || status=1; \
-	    signoff run signoff/beetlehead_lsp_eco1.toml || status=1; $(EC1_CHECKS) flow/checks/run_all.sh || status=1; exit $$status
+	    signoff run signoff/beetlehead_lsp_eco1.toml || status=1; $(EC1_CHECKS) flow/checks/run_all.sh || status=1; \
+	    signoff run signoff/beetlehead_lsp_150.toml || status=1; $(MAKE) --no-print-directory s150-checks || status=1; \
+	    exit $$status
 
 bench: ## run the bench on the RTL through signoff
 	signoff run signoff/beetlehead_lsp.toml --only lock,design,bench --out build/signoff/bench
@@ -235,7 +237,7 @@ S150_PATCHES ?= $(EC1_PATCHES) speed150/rtl.patch
 S150_VARS := FLOW_DIR=$(S150_FLOW) DESIGN_JSON=speed150/design.json FLOW_SETTINGS=speed150/settings.tcl \
     GRADE_INPUTS="speed150/settings.tcl speed150/func.sdc"
 
-.PHONY: s150 s150-copy s150-checks s150-bench
+.PHONY: s150 s150-copy s150-synth s150-proofs test-s150-proofs s150-checks s150-bench
 
 s150-copy: ## copy the RTL and bench to build/s150 and apply engineering change 1's patches, then the speed grade's
 	@rm -rf $(S150)/rtl $(S150)/tb
@@ -246,3 +248,32 @@ s150-copy: ## copy the RTL and bench to build/s150 and apply engineering change 
 
 s150: s150-copy ## build the 150 MHz speed grade alone, with its views and timing
 	@$(MAKE) --no-print-directory $(S150_VARS) views timing
+
+S150_CHECKS := CHECK_DB=$(S150_FLOW)/final.odb CHECK_START_DB=$(S150_FLOW)/floorplan.odb CHECK_GDS=$(S150_FLOW)/final.gds \
+    CHECK_CHAINS=$(S150_FLOW)/scan_chains.txt CHECK_DESIGN=speed150/design.json CHECK_TIMING=$(S150_FLOW)/timing \
+    CHECK_SIGNOFF=build/signoff/beetlehead_lsp_150/timing CHECK_OUT=$(S150)/checks CHECK_SDC="speed150/func.sdc constraints/shift.sdc"
+
+s150-synth: s150-copy ## synthesize the speed grade's RTL to build/s150/flow/synth.v
+	@$(MAKE) --no-print-directory $(S150_VARS) synth
+
+s150-proofs: s150-copy ## prove that the speed grade's register copies equal what they copy
+	python3 speed150/prove_copies.py --rtl $(S150)/rtl --work $(S150)/proofs
+
+test-s150-proofs: s150-copy ## show the copy proofs failing on a demodulator whose copy differs
+	@if python3 speed150/prove_copies.py --rtl $(S150)/rtl --work $(S150)/proofs_bad \
+	    --unit lsp_demodulator=tests/cases/prove_copies_bad_demodulator.sv; then \
+	    echo "test-s150-proofs: FAIL the bad demodulator was proved"; exit 1; \
+	else echo "test-s150-proofs: PASS the bad demodulator was not proved"; fi
+
+s150-checks: s150-proofs ## run the project's scripts on the speed grade's layout: sign-off scripts, floorplan and scan, review figures, power
+	@status=0; $(S150_VARS) $(S150_CHECKS) flow/checks/run_all.sh || status=1; \
+	    $(S150_VARS) $(OPENROAD) flow/check_floorplan.tcl || status=1; \
+	    $(S150_VARS) REVIEW_STEP=channels $(OPENROAD) flow/report_review.tcl || status=1; \
+	    $(S150_VARS) REVIEW_STEP=hold $(OPENROAD) flow/report_review.tcl || status=1; \
+	    $(S150_VARS) POWER_DB=$(S150_FLOW)/final.odb POWER_SPEF=$(S150_FLOW)/final_typ.spef \
+	        POWER_ACTIVITY=build/signoff/beetlehead_lsp_150/activity/activity.tcl POWER_OUT=$(S150)/power \
+	        $(OPENROAD) flow/power_estimate.tcl || status=1; \
+	    exit $$status
+
+s150-bench: s150-copy ## run the speed grade's bench on its RTL through signoff
+	signoff run signoff/beetlehead_lsp_150.toml --only lock,design,bench --out build/signoff/s150_bench

@@ -274,9 +274,13 @@ proc repair_hold {margin buffer_percent} {
     global hold_port_nets_untouched
     set port_nets {}
     if {$hold_port_nets_untouched} {
-        foreach port [get_ports -filter "direction == input"] {
-            if {[get_name $port] ni {clk_core pclk}} {
-                lappend port_nets {*}[get_nets -of_objects $port]
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk_core pclk}} {
+                set net [sta::find_net [[$bterm getNet] getName]]
+                if {$net eq "NULL" || $net eq ""} {
+                    fail "repair_hold: no net on input port [$bterm getName]"
+                }
+                lappend port_nets $net
             }
         }
         set_dont_touch $port_nets

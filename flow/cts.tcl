@@ -149,9 +149,10 @@ clone_clock_drivers 8
 # Clock the SRAMs ahead of their delay buffers (setting advance_macro_clocks)
 # The tree builder balances each SRAM's clock pin to the registers' insertion with a string of delay buffers. With
 # the setting, each SRAM's clock pin moves up its string one buffer at a time while its arrival stays within the skew
-# limit, less 50 ps, of the latest register; the buffers left without loads then go. The read path gains what the
-# pin moves, and the SRAM inputs, which the falling-edge registers launch half a cycle ahead, keep their hold margin
-# and give up setup that they have to spare (Speed grade section of the specification).
+# limit, less 0.2 ns, of the latest sink; the buffers left without loads then go. The margin covers the skew's growth
+# from this estimate to the extracted tree: with 50 ps the SRAMs became the earliest sinks and the skew read 0.618 ns
+# at global route. The read path gains what the pin moves, and the SRAM inputs, which the falling-edge registers
+# launch half a cycle ahead, give up setup that they have to spare.
 proc macro_clock_arrival {inst} {
     return [get_property [sta::find_pin "[string map {\\ {}} [$inst getName]]/A_CLK"] arrival_max_rise]
 }
@@ -160,7 +161,7 @@ proc advance_macro_clocks {} {
     set block [ord::get_db_block]
     estimate_parasitics -placement
     set latest [tcl::mathfunc::max {*}[dict get [clock_arrivals] clk_core]]
-    set floor [expr {$latest - [lindex [dict get $clock_targets clk_core] 1] + 0.05}]
+    set floor [expr {$latest - [lindex [dict get $clock_targets clk_core] 1] + 0.2}]
     nominal_delays
     set moved 0
     foreach inst [$block getInsts] {

@@ -11,13 +11,16 @@ set abc_delay_ps 4400
 
 # Map each datapath group for its own least delay, relaxed by 20 percent, so that its adders keep their trees. With
 # the common 4.4 ns target the normalizer's sum, the calibrator's final add and the result buffer's height add became
-# carry chains. The normalizer's other registers, the result buffer's height add and the position unit's weighing
-# join the groups.
+# carry chains. The normalizer's sum and difference, its other registers, the result buffer's height add and the
+# position unit's weighing join the groups. A group's target is set by its longest path, so the sum and difference
+# adds are a group of their own: inside the normalizer's group, the leading-zero count set the target, and the sum
+# became a carry chain again.
 set abc_group_delay_ps 0
 set abc_groups {
     loop       {c:u_demodulator.g_word* c:u_demodulator.sum_a* %u c:u_demodulator.sum_b* %u}   20
     calibrator {c:u_calibrator.*}                                                             20
     divider    {c:u_normalizer.chain_remainder* c:u_normalizer.chain_quotient* %u}            20
+    sum        {c:u_normalizer.total* c:u_normalizer.difference_negative* %u c:u_normalizer.magnitude* %u} 20
     normalizer {c:u_normalizer.*}                                                             20
     height     {c:result_memory_write_data*}                                                  20
     weigh      {c:u_position.weighted*}                                                       20

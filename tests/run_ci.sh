@@ -46,6 +46,17 @@ step ec1-function bash -c 'make ec1-copy && signoff run signoff/beetlehead_lsp_e
 step ec1-early bash -c 'make ec1-synth && signoff run signoff/beetlehead_lsp_eco1.toml --early build/ec1/flow/synth.v \
     --out build/signoff/ci-ec1-early'
 
+# Make the speed grade's copy, and check its bench, coverage and mutants on the speed grade's RTL
+step s150-function bash -c 'make s150-copy && signoff run signoff/beetlehead_lsp_150.toml \
+    --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-s150-function'
+
+# Prove the speed grade's register copies, and show the proof failing on a bad copy
+step s150-proofs make s150-proofs test-s150-proofs
+
+# Hold the speed grade's synthesized netlist to its constraints
+step s150-early bash -c 'make s150-synth && signoff run signoff/beetlehead_lsp_150.toml --early build/s150/flow/synth.v \
+    --out build/signoff/ci-s150-early'
+
 if ((failed > 0)); then
     echo "ci: failed steps: ${failures[*]}"
 fi
