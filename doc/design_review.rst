@@ -291,3 +291,77 @@ same way, by a reviewer who had only the requirements and the changed specificat
 The reviewer found these sound: a mask write during a window, spots 0 and 11 and every spot masked, a full buffer with
 drops and masked results, each reset alone, an access to 0x0020 while the core is in reset, the chain balance of 703
 and 704 flops without lockup latches, the setup and hold margins on the new paths, and the power of 12 ungated flops.
+
+The speed grade (``beetlehead_lsp_150``) was planned in the specification first and reviewed the same way, by a
+reviewer who had only the requirements, the speed grade's targets and the specification with its Speed grade
+section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The original registers of the changed units keep their meaning, so their equivalence with release 1.4's units
+       needs a proof. The bench only reaches some states, and the RTL assertions are absent from netlist runs.
+     - serious
+     - Each copy's equality with its original, and ``read_pointer_next`` = ``read_pointer`` + 1 from reset, is
+       proved by induction unit by unit. No EQY run is made: each unit gains registers that have no partner in
+       release 1.4. Sign-off's netlist-to-RTL equivalence covers the mapping changes.
+     - ``make s150-proofs`` (4 of 4), ``make test-s150-proofs``, sign-off ``equiv``, the bench at 6.667 ns
+   * - G2
+     - The scan flops reset to 0. A ``read_pointer_next`` that resets to 0 would read entry 0 twice after a core
+       reset, and one set by a clock edge would keep its old value through the test-mode reset.
+     - serious
+     - ``read_pointer_next`` resets asynchronously to 1 with the core reset. Synthesis stores that bit inverted.
+       Each copy takes its original's clock, reset and enable.
+     - the proof from reset, ``reset_core`` and ``reset_both``, and sign-off's bench on the netlist (``gatesim``)
+   * - G3
+     - The SRAM clock pins were moved to within 50 ps of the skew limit on the tree as built. Routing and
+       extraction widen the skew, and at global route it read 0.618 ns.
+     - moderate
+     - The pins keep 0.2 ns inside the limit.
+     - ``make s150-checks`` (``clock_tree``) at every corner with both revisions on the final database
+   * - G4
+     - The worst SRAM read path missed by 0.267 ns. A pin that moves only 0.2 ns leaves it short, and repair can't
+       shorten a path from ``A_DOUT`` into a register.
+     - moderate
+     - The read paths are timed on the speed grade's own layout, with its own tree and capture placement.
+     - sign-off setup, and the macro group in the run record *Speed grade*
+   * - G5
+     - ``coef_data`` leaves its capture register with 0.2 pF, and no fix names it. The specification said the
+       calibrator and the divider were mapped for least delay, so the mapping change would gain nothing there.
+     - moderate
+     - With ABC's delay target given, a group was relaxed up to it, not mapped for its least delay, and the
+       specification now says so. Timing repair buffers ``coef_data``.
+     - the groups' delays in the synthesis log, sign-off setup
+   * - G6
+     - Moving the hold buffers behind the port buffer doesn't reduce the delay that the late encoder clock needs at
+       fast, and repair may leave a hold miss where that delay costs setup at slow.
+     - moderate
+     - Hold repair runs at the clock tree, at global route and in the ECO rounds. Any miss fails sign-off.
+     - sign-off hold at fast, the encoder group in the run record
+   * - G7
+     - Synthesis could merge copies with their originals, which share their inputs.
+     - minor
+     - Every ``opt`` runs with ``-keepdc``, which keeps registers with the same inputs apart. The netlist holds all
+       57 added flops by name.
+     - the synthesized netlist, ``make s150-proofs`` on the RTL
+   * - G8
+     - The cell and area figures didn't follow from release 1.4's.
+     - minor
+     - The figures are taken from the speed grade's build.
+     - the floorplan check's starting utilization
+   * - G9
+     - A reset check at slow was listed among the setup failures while hold passed everywhere.
+     - minor
+     - It is a recovery check, on the setup side, and the table says so.
+     - sign-off recovery and removal
+
+The reviewer found these sound: the failing counts, the 57 added flops and the lanes' coverage of 76 and 64 bits, the
+4.4 ns target, the power budgets, the copies' cycle behaviour with G2 met, the SRAM input and output hold with an
+earlier SRAM clock, and the ``res_ready`` gate enable's margin.

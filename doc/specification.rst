@@ -18,6 +18,9 @@ Engineering change 1 adds the register ``SPOT_MASK`` and ``INFO.REVISION`` (see 
 as an ECO on release 1.3's final database, with its RTL and testbench changes as patches, so release 1.3's RTL and
 scripts stay as they are and still rebuild release 1.3's layout.
 
+The speed grade ``beetlehead_lsp_150`` runs ``clk_core`` at 150 MHz with release 1.4's function in release 1.3's
+outline and pinout (see Speed grade). It is a new layout from release 1.4's RTL with a patch of its own.
+
 Operation
 ---------
 
@@ -583,7 +586,9 @@ input cone of the words and the sums), the calibrator, and the divider chain. Ma
 target by the netlist's longest path and recovered area up to it, and turned their prefix adders into carry chains:
 release 1.1's layout then missed setup by 0.101 ns on the loop with revision 0.1.4. Mapped alone, the loop's worst
 slack in the mapped netlist with revision 0.1.4 rose from 1.37 to 3.43 ns (``flow/synth.tcl``, setting
-``abc_groups``).
+``abc_groups``). ABC relaxes a group up to the delay target that it is given (5.0 ns), so a group is mapped for its
+least delay only where that lies above the target. The speed grade maps each group for its own least delay (see
+Speed grade).
 
 Full scan uses 8 chains of 701 or 702 flops, ordered by placement, with a lockup latch (``sg13g2_dllrq_1``) wherever a
 chain passes between ``pclk`` and ``clk_core`` registers. On the release 1.2 build the 92 ``pclk`` flops lie in two
@@ -664,6 +669,148 @@ hold at fast on the mask register's load and on the new scan connections. Where 
 it off, applies the change and signs that off with ``signoff/beetlehead_lsp_eco1.toml``, whose ``[frozen]`` table
 holds the ports, pins, pin order, outline, placement and clock tree to the base, and runs the project's scripts on
 both layouts.
+
+Speed grade
+-----------
+
+The speed grade ``beetlehead_lsp_150`` runs ``clk_core`` at 6.667 ns (150 MHz) with release 1.4's function, cycle
+for cycle, in release 1.3's die, with its ports, pin places and pin order. It is a new layout, not an ECO. Its RTL is
+release 1.4's, made by engineering change 1's patch on a copy, with the speed grade's own patch
+(``speed150/rtl.patch``) applied after it. ``make s150`` builds it in ``build/s150`` with the stage scripts of
+release 1.3, driven by ``speed150/design.json`` and ``speed150/settings.tcl``. Each setting that the speed grade needs
+is a variable of ``flow/settings.tcl`` whose default keeps releases 1.3 and 1.4 as they were. The port budgets stay
+in ns: ADC 3.0, encoder 4.1, results 3.75 in and out, APB 9.0. The setup uncertainty stays at 0.22 ns and the hold
+uncertainty at 50 ps, and the bounds of one core period on the reset port and between the clocks follow the period
+(``speed150/func.sdc``).
+
+Failing groups at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's final database, timed with ``clk_core`` at 6.667 ns in both modes at every corner and with both cell
+Liberty revisions, fails setup only in ``func`` at slow: 527 endpoints, worst -0.479 ns, with revision 0.1.4, and 227,
+worst -0.337 ns, with 0.1.3. Hold and the shift mode pass everywhere (worst hold +0.038 ns at fast with 0.1.4). The
+groups, with revision 0.1.4 (``speed150/failing_groups.py``; the run record *Speed grade* has both revisions):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 8 62
+
+   * - group
+     - worst
+     - failing
+     - cause
+   * - ``res_ready`` port
+     - -0.479 ns
+     - 4
+     - Eight gates from the pin into ``read_pointer``: the read request, the increment and the enable. The pointer's
+       clock arrives 0.28 ns before the mean arrival that the budget counts from.
+   * - encoder ports
+     - -0.190 ns
+     - 2
+     - Five drive-1 hold buffers, three of them between the pin and its port buffer, one driving the wire across the
+       core. The encoder registers sit behind a clock gate, 0.24 ns after the mean at fast, so hold repair adds delay,
+       and placed at the pin a drive-1 buffer is slow at the slow corner.
+   * - accumulator loop
+     - -0.454 ns
+     - 308
+     - Each ``read_select`` line drives 76 AND gates, and repair built that fanout as a string of five drive-1 and
+       drive-2 buffers (2.3 ns) ahead of the AND-OR tree and the adder.
+   * - calibrator
+     - -0.374 ns
+     - 71
+     - ``fresh`` selects about 150 operand bits through a string of weak buffers ahead of the carry-save multiply, and
+       ``coef_data`` leaves its far capture register with 0.2 pF on it.
+   * - divider
+     - -0.367 ns
+     - 54
+     - A stage's two adders, mapped with the area recovery of the 7.5 ns target.
+   * - macro paths
+     - -0.267 ns
+     - 37
+     - SRAM read data into the capture registers. The SRAM's clock-to-output is 5.57 ns at slow, and the tree clocks
+       ``u_result0`` 0.66 ns after its capture registers, through seven delay buffers that balance it.
+   * - result buffer
+     - -0.315 ns
+     - 24
+     - The 24-bit height add, mapped as a carry chain, behind two hold buffers.
+   * - position unit
+     - -0.215 ns
+     - 17
+     - ``axis_select`` selects 64 bits through a string of weak buffers ahead of the weighing multiply.
+   * - other
+     - -0.108 ns
+     - 9
+     - a demodulator product add, an APB answer and one recovery check of the core reset, each under 0.11 ns
+   * - clock-gate enables
+     - -0.003 ns
+     - 1
+     - the position unit's window-close gate
+   * - half cycle into the falling-edge memory registers
+     - +0.625 ns
+     - 0
+     - passes; the SRAM inputs, which those registers launch, pass with 1.41 ns
+   * - ADC ports
+     - +2.298 ns
+     - 0
+     - passes
+
+Fixes
+~~~~~
+
+Each fix acts at the group's cause. None changes a port's cycle behaviour or a register's value in any cycle.
+
+#. **``res_ready``** (RTL). ``read_pointer_next`` holds ``read_pointer`` + 1 in a register of its own, so no
+   increment lies behind the pin. The next values of both pointers are formed for each outcome of ``res_ready`` and
+   held apart from the final select by kept nets, so that synthesis leaves ``res_ready`` the select and nothing more.
+   The read request is still the one of release 1.4: both of its outcomes are formed ahead, and ``res_ready`` picks.
+#. **Accumulator loop** (RTL). Three copies of ``read_select`` (``read_select_a_high``, ``read_select_b_low``,
+   ``read_select_b_high``) and the original each select 19 bits of one word, so a select line drives 19 gates.
+#. **Calibrator** (RTL and mapping). Four copies of ``fresh`` (``fresh_copy``) select the two halves of the
+   multiplicand and of the quotient. Synthesis maps the calibrator for its own least delay (below).
+#. **Position unit** (RTL and mapping). Four copies of ``axis_select[2:1]`` (``axis_lane``) each select 16 bits of
+   one sample, and the weighing multiply is mapped alone.
+#. **Divider, normalizer and result buffer** (mapping). ABC relaxes a group only up to a delay target that it is
+   given, so under the common 4.4 ns target a group whose least delay lies below it recovers area up to it, and its
+   adders become carry chains. The speed grade maps each group for its own least delay relaxed by 20%
+   (``abc_group_delay_ps`` = 0), and adds four groups: the normalizer's sum and difference, the rest of the
+   normalizer, the result buffer's height add and the position unit's weighing. The sum and difference are a group
+   of their own, since a group's longest path sets its target: inside the normalizer's group the sum became a carry
+   chain again, the one path that still failed at global route (-0.182 ns).
+#. **Macro paths** (clock tree, useful skew). After the tree is built, each SRAM's clock pin moves up its string of
+   balancing delay buffers, one buffer at a time, while its arrival stays within the skew limit, less 50 ps, of the
+   latest register (``advance_macro_clocks``). The read path gains what the pin moves, about 0.2 to 0.35 ns. The
+   SRAM inputs are launched half a cycle ahead by the falling-edge registers: their setup had 1.41 ns to spare and
+   gives up the same amount, and their hold margin (review R5) grows by it. The pins keep 0.2 ns inside the skew
+   limit, since routing and extraction widen the skew: with 50 ps the SRAMs became the earliest sinks and the skew
+   read 0.618 ns at global route. Hold at the SRAM outputs loses what the pin moves against the SRAM's
+   clock-to-output of over 1 ns at fast, and sign-off checks it at fast with the rest.
+#. **Encoder ports** (repair setting). Hold repair leaves the nets from the input pins to their port buffers
+   untouched (``hold_port_nets_untouched``), so its buffers go behind the port buffer, beside the register.
+#. **Other groups.** The synthesis target of the rest of the logic is 4.4 ns, release 1.3's 5.0 ns scaled by
+   6.667 / 7.5. The clock-gate enable and the small misses are left to the flow's timing repair.
+
+The pins, die, macro places, halos and the floorplan are release 1.3's. No placement region was needed.
+
+Each new register has an assertion in the RTL that it equals what it copies, or ``read_pointer`` + 1 for
+``read_pointer_next``, which resets to 1 with the core. ``make s150-proofs`` proves the four by induction on each unit
+alone (``speed150/prove_copies.py``), with the clock gates passed through, since these registers all sit on the
+ungated clock, and with the core reset at the first step for the result buffer. Every unit that the patch changes
+gains registers that have no partner in release 1.4's unit, so no EQY run is made. The bench stands for the units
+(the locked bench with the change's bench patch, at 6.667 ns), with the proofs, and sign-off's equivalence check
+holds the netlist to the RTL.
+
+Cell estimate, utilization and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade's RTL synthesizes to 32,668 cells with 5,683 flip-flops, against release 1.4's 31,978 cells and
+5,626 flip-flops in the same flow. The 57 new flip-flops are 36 select copies, 4 copies of ``fresh``, 8 lane bits and
+the 9 bits of ``read_pointer_next``. The cells and macros take 1,059,998 um\ :sup:`2`, 52.4% of release 1.3's core
+at the start (release 1.3 51.6%), within the floorplan check's one point. The estimate is 33,000 cells after
+synthesis and about 41,000 placed before fill, well under the locked ceiling of 70,000.
+
+The power budgets are release 1.3's scaled by 150 / 133.3: 42.5 mW of workload power at typ and 16.0 mW in the clock
+network. Release 1.4 reads 20.45 and 8.18 mW at 7.5 ns. Scaled by the clock, that gives about 23.0 and 9.2 mW, and
+the copies, the faster mapping and the larger repairs add a few percent.
 
 Verification
 ------------

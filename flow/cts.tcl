@@ -238,9 +238,9 @@ report_clock_insertion $build_dir/reports/cts_clock_sinks.txt
 report_corner_timing cts_built
 
 # Repair setup at the slow corner and hold at both
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_buffer_percent 10
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_buffer_percent 10
 remove_buffer_strings
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_buffer_percent 10 -skip_buffering
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_buffer_percent 10 -skip_buffering
 repair_hold 0.08 10
 detailed_placement
 optimize_mirroring

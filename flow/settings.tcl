@@ -72,6 +72,8 @@ set clock_leaf_buffer sg13g2_buf_8
 # Clock the SRAMs from the tree buffer ahead of the delay buffers that balance them (flow/cts.tcl): 0 keeps the tree
 # as built
 set advance_macro_clocks 0
+# Setup margin of the repair after the clock tree, the last one that may add buffers (flow/cts.tcl)
+set cts_setup_margin 0.0
 # Hold the input port nets untouched in hold repair (flow/backend.tcl): 0 lets hold repair buffer them
 set hold_port_nets_untouched 0
 

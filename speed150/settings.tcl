@@ -31,3 +31,8 @@ set advance_macro_clocks 1
 
 # Keep hold buffers off the input port nets, behind the port buffers
 set hold_port_nets_untouched 1
+
+# Repair setup after the clock tree to 0.3 ns, since the later repairs add no buffers. Without it the calibrator's long
+# operand nets (0.26 pF from coef_data, 0.2 pF from added_height) stayed unbuffered, and routing left -0.267 ns on the
+# multiply.
+set cts_setup_margin 0.3
