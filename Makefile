@@ -57,7 +57,7 @@ define time_layout
 	        grep -h "^metrics" $(FLOW)/logs/timing_*.log | sort; exit $$status'
 endef
 
-.PHONY: help ci signoff review bench kit synth floorplan scan pdn place place_detail stitch cts global_route route eco finish views ir \
+.PHONY: help ci signoff signoff-base signoff-eco1 signoff-150 review bench kit synth floorplan scan pdn place place_detail stitch cts global_route route eco finish views ir \
     check-floorplan check-clock power-estimate timing ci-flow test-flow test-backend clean-flow
 
 help: ## list the targets
@@ -66,11 +66,16 @@ help: ## list the targets
 ci: ## the test command of CI: model, bench, coverage, mutants, flow through placement, early sign-off
 	tests/run_ci.sh
 
-signoff: views timing ec1 s150 ## rebuild release 1.3, engineering change 1 and the speed grade, sign off all three, run the project's scripts
-	signoff run signoff/beetlehead_lsp.toml; status=$$?; flow/checks/run_all.sh || status=1; \
-	    signoff run signoff/beetlehead_lsp_eco1.toml || status=1; $(EC1_CHECKS) flow/checks/run_all.sh || status=1; \
-	    signoff run signoff/beetlehead_lsp_150.toml || status=1; $(MAKE) --no-print-directory s150-checks || status=1; \
-	    exit $$status
+signoff: signoff-base signoff-eco1 signoff-150 ## rebuild and sign off release 1.3, engineering change 1 and the speed grade, with the project's scripts
+
+signoff-base: views timing ## rebuild release 1.3, sign it off and run the project's scripts on it
+	signoff run signoff/beetlehead_lsp.toml; status=$$?; flow/checks/run_all.sh || status=1; exit $$status
+
+signoff-eco1: views timing ec1 ## apply engineering change 1, sign it off and run the project's scripts on it
+	signoff run signoff/beetlehead_lsp_eco1.toml; status=$$?; $(EC1_CHECKS) flow/checks/run_all.sh || status=1; exit $$status
+
+signoff-150: s150 ## build the speed grade, sign it off and run the project's scripts on it
+	signoff run signoff/beetlehead_lsp_150.toml; status=$$?; $(MAKE) --no-print-directory s150-checks || status=1; exit $$status
 
 bench: ## run the bench on the RTL through signoff
 	signoff run signoff/beetlehead_lsp.toml --only lock,design,bench --out build/signoff/bench
@@ -237,7 +242,7 @@ S150_PATCHES ?= $(EC1_PATCHES) speed150/rtl.patch
 S150_VARS := FLOW_DIR=$(S150_FLOW) DESIGN_JSON=speed150/design.json FLOW_SETTINGS=speed150/settings.tcl \
     GRADE_INPUTS="speed150/settings.tcl speed150/func.sdc"
 
-.PHONY: s150 s150-copy s150-synth s150-proofs test-s150-proofs s150-checks s150-bench
+.PHONY: s150 s150-copy s150-synth s150-proofs test-s150-proofs s150-checks s150-density s150-bench
 
 s150-copy: ## copy the RTL and bench to build/s150 and apply engineering change 1's patches, then the speed grade's
 	@rm -rf $(S150)/rtl $(S150)/tb
@@ -274,6 +279,12 @@ s150-checks: s150-proofs ## run the project's scripts on the speed grade's layou
 	        POWER_ACTIVITY=build/signoff/beetlehead_lsp_150/activity/activity.tcl POWER_OUT=$(S150)/power \
 	        $(OPENROAD) flow/power_estimate.tcl || status=1; \
 	    exit $$status
+
+s150-density: ## read each layer's density in the speed grade's GDS with the kit's density rules
+	rm -rf $(S150)/density
+	$${PYTHON_EXE:-python3} $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(S150_FLOW)/final.gds \
+	    --topcell=beetlehead_lsp --density_only --density_thr=4 --run_dir=$(S150)/density > $(S150)/density.log 2>&1; \
+	    grep -E "Density % =|Violated rules" $(S150)/density.log && test -s $(S150)/density/final_beetlehead_lsp_density.lyrdb
 
 s150-bench: s150-copy ## run the speed grade's bench on its RTL through signoff
 	signoff run signoff/beetlehead_lsp_150.toml --only lock,design,bench --out build/signoff/s150_bench

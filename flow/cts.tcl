@@ -152,24 +152,58 @@ clone_clock_drivers 8
 # limit, less 0.2 ns, of the latest sink; the buffers left without loads then go. The margin covers the skew's growth
 # from this estimate to the extracted tree: with 50 ps the SRAMs became the earliest sinks and the skew read 0.618 ns
 # at global route. The read path gains what the pin moves, and the SRAM inputs, which the falling-edge registers
-# launch half a cycle ahead, give up setup that they have to spare.
-proc macro_clock_arrival {inst} {
-    return [get_property [sta::find_pin "[string map {\\ {}} [$inst getName]]/A_CLK"] arrival_max_rise]
+# launch half a cycle ahead, give up setup that they have to spare. The clock gates named in advance_clock_gates move
+# up their strings the same way, and the registers behind them with them.
+proc clock_pin_arrival {iterm} {
+    set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    return [get_property [sta::find_pin $name] arrival_max_rise]
+}
+
+# Earliest arrival at the registers that a clock pin feeds: the pin itself for an SRAM, the registers behind it
+# through the gate and the buffers of its branch for a clock gate
+proc sink_arrival {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        return [clock_pin_arrival $iterm]
+    }
+    set earliest {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach load [net_loads $net] {
+            set cell [$load getInst]
+            if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+                lappend nets [[$cell findITerm X] getNet]
+            } else {
+                lappend earliest [clock_pin_arrival $load]
+            }
+        }
+    }
+    return [tcl::mathfunc::min {*}$earliest]
 }
 proc advance_macro_clocks {} {
-    global clock_targets
+    global clock_targets advance_clock_gates
     set block [ord::get_db_block]
     estimate_parasitics -placement
     set latest [tcl::mathfunc::max {*}[dict get [clock_arrivals] clk_core]]
     set floor [expr {$latest - [lindex [dict get $clock_targets clk_core] 1] + 0.2}]
     nominal_delays
-    set moved 0
+    set pins {}
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins [$inst findITerm A_CLK]
         }
-        set iterm [$inst findITerm A_CLK]
-        set before [macro_clock_arrival $inst]
+    }
+    foreach gate $advance_clock_gates {
+        set inst [$block findInst $gate.u_cell]
+        if {$inst eq "NULL"} {
+            fail "advance_clock_gates: no clock gate $gate"
+        }
+        lappend pins [$inst findITerm CLK]
+    }
+    set moved 0
+    foreach iterm $pins {
+        set before [sink_arrival $iterm]
         while 1 {
             set net [$iterm getNet]
             if {[llength [$net getBTerms]]} {
@@ -182,7 +216,7 @@ proc advance_macro_clocks {} {
             $iterm disconnect
             $iterm connect [[$driver findITerm A] getNet]
             estimate_parasitics -placement
-            if {[macro_clock_arrival $inst] < $floor} {
+            if {[sink_arrival $iterm] < $floor} {
                 $iterm disconnect
                 $iterm connect $net
                 estimate_parasitics -placement
@@ -190,7 +224,8 @@ proc advance_macro_clocks {} {
             }
             incr moved
         }
-        puts [format "metrics: %s clock %.3f -> %.3f ns, floor %.3f ns" [$inst getName] $before [macro_clock_arrival $inst] $floor]
+        puts [format "metrics: %s/%s clock %.3f -> %.3f ns, floor %.3f ns" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] $before [sink_arrival $iterm] $floor]
     }
     set deleted 0
     set again 1
@@ -212,15 +247,52 @@ proc advance_macro_clocks {} {
         }
     }
     constraint_derates
-    puts "metrics: SRAM clock pins moved up $moved delay buffers, $deleted delay buffers removed"
+    puts "metrics: clock pins moved up $moved delay buffers, $deleted delay buffers removed"
 }
 
 # Time the propagated clocks
 set ::clock_tree_built 1
 read_functional_constraints
 estimate_parasitics -placement
+if {![info exists advance_clock_gates]} {
+    set advance_clock_gates {}
+}
 if {$advance_macro_clocks} {
     advance_macro_clocks
+}
+
+# Delay the branches of the clock gates named in delay_clock_gates (the speed grade's useful skew)
+# Each named gate drives its branch through the given number of clock buffers at its own place, so that its
+# registers capture later. The Speed grade section of the specification gives each branch's reason.
+if {![info exists delay_clock_gates]} {
+    set delay_clock_gates {}
+}
+dict for {gate stages} $delay_clock_gates {
+    set block [ord::get_db_block]
+    set cell [$block findInst $gate.u_cell]
+    if {$cell eq "NULL"} {
+        fail "delay_clock_gates: no clock gate $gate"
+    }
+    lassign [$cell getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set output [[$cell findITerm GCLK] getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_tree_buffer] ${gate}_skew_$stage]
+        set net [odb::dbNet_create $block ${gate}_skew_$stage]
+        $net setSigType CLOCK
+        foreach load [net_loads $output] {
+            $load disconnect
+            $load connect $net
+        }
+        [$buffer findITerm A] connect $output
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    puts "metrics: $gate branch delayed by $stages clock buffers"
+}
+if {[dict size $delay_clock_gates]} {
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 # Delay pclk to the mean insertion of clk_core

@@ -36,3 +36,11 @@ set hold_port_nets_untouched 1
 # operand nets (0.26 pF from coef_data, 0.2 pF from added_height) stayed unbuffered, and routing left -0.267 ns on the
 # multiply.
 set cts_setup_margin 0.3
+
+# Let the ECO rounds' first setup repair buffer, for long nets that the earlier repairs left unbuffered
+set eco_setup_buffering 1
+
+# Clock the calibrator's multiply stage two buffers later. Its inputs come from the coefficient capture registers
+# across the core, whose branch arrives 0.48 ns after its own, and missed by 0.26 ns after routing; its outputs into
+# the add stage had 0.49 ns to spare.
+set delay_clock_gates {u_calibrator.u_gate_multiply 2}
