@@ -196,8 +196,6 @@ puts "metrics: $name, $clones buffers cloned for a fanout of at most 8"
 # the resizer changes loses its parasitics until the next extraction, so its view is optimistic: setup is repaired
 # to 0.3 ns, and each later round starts from a new extraction. Fanout repair leaves out buf_1, which it otherwise
 # takes for a string of drive-1 buffers that each drive 0.26 pF.
-# With eco_setup_buffering set (the speed grade's settings), a first pass may also buffer, for long nets that no
-# earlier repair buffered.
 # Setup is repaired only where the extraction misses it: on a start with positive slack, a repair to 0.3 ns took
 # the accumulator loop from +0.132 ns to +0.042 ns once extracted again, since the resizer's view of the nets that it
 # changes is the optimistic one.
@@ -205,13 +203,7 @@ set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design -slew_margin 15 -cap_margin 15
 unset_dont_use [get_lib_cells */sg13g2_buf_1]
 remove_buffer_strings
-if {![info exists eco_setup_buffering]} {
-    set eco_setup_buffering 0
-}
 if {$start_setup < 0} {
-    if {$eco_setup_buffering} {
-        repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_buffer_percent 2
-    }
     repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_buffer_percent 2 -skip_buffering
 } else {
     puts [format "metrics: %s, setup repair skipped, start setup %.3f ns" $name [expr {1e9 * $start_setup}]]

@@ -37,9 +37,6 @@ set hold_port_nets_untouched 1
 # multiply.
 set cts_setup_margin 0.3
 
-# Let the ECO rounds' first setup repair buffer, for long nets that the earlier repairs left unbuffered
-set eco_setup_buffering 1
-
 # Clock the calibrator's multiply stage two buffers later. Its inputs come from the coefficient capture registers
 # across the core, whose branch arrives 0.48 ns after its own, and missed by 0.26 ns after routing; its outputs into
 # the add stage had 0.49 ns to spare.
