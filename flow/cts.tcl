@@ -277,7 +277,7 @@ dict for {gate stages} $delay_clock_gates {
     for {set stage 0} {$stage < $stages} {incr stage} {
         set output [[$cell findITerm GCLK] getNet]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_tree_buffer] ${gate}_skew_$stage]
-        set net [odb::dbNet_create $block ${gate}_skew_$stage]
+        set net [odb::dbNet_create $block ${gate}_skew_clock_$stage]
         $net setSigType CLOCK
         foreach load [net_loads $output] {
             $load disconnect
