@@ -240,7 +240,7 @@ S150 := build/s150
 S150_FLOW := $(S150)/flow
 S150_PATCHES ?= $(EC1_PATCHES) speed150/rtl.patch
 S150_VARS := FLOW_DIR=$(S150_FLOW) DESIGN_JSON=speed150/design.json FLOW_SETTINGS=speed150/settings.tcl \
-    GRADE_INPUTS="speed150/settings.tcl speed150/func.sdc"
+    GRADE_INPUTS="speed150/settings.tcl speed150/func.sdc build/flow/final.odb"
 
 .PHONY: s150 s150-copy s150-synth s150-proofs test-s150-proofs s150-checks s150-density s150-bench
 
@@ -251,7 +251,7 @@ s150-copy: ## copy the RTL and bench to build/s150 and apply engineering change 
 	@for patch in $(S150_PATCHES); do patch -s -d $(S150) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	@echo "s150-copy: $(S150_PATCHES) applied to $(S150)"
 
-s150: s150-copy ## build the 150 MHz speed grade alone, with its views and timing
+s150: finish s150-copy ## build the 150 MHz speed grade, with release 1.3's pins, and its views and timing
 	@$(MAKE) --no-print-directory $(S150_VARS) views timing
 
 S150_CHECKS := CHECK_DB=$(S150_FLOW)/final.odb CHECK_START_DB=$(S150_FLOW)/floorplan.odb CHECK_GDS=$(S150_FLOW)/final.gds \

@@ -19,14 +19,57 @@ check_supply_connections
 # Place without the pins
 global_placement -skip_io -density $place_density
 
+if {![info exists pin_source_db]} {
+    set pin_source_db ""
+}
+
 # Give every tied pin its own tie cell beside it
 # Synthesis leaves one tie cell per constant, and nothing repairs the slew of a tie net with thousands of loads.
 repair_tie_fanout -separation $tie_separation [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
 repair_tie_fanout -separation $tie_separation [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
 
+# Take every signal pin's layer, place and size from another layout (setting pin_source_db)
+# The speed grade takes release 1.3's slot on the chip, so its pins are release 1.3's, read from that layout's final
+# database.
+proc copy_pins {path} {
+    if {![file readable $path]} {
+        fail "copy_pins: $path is missing"
+    }
+    set source [odb::dbDatabase_create]
+    odb::read_db $source $path
+    set block [ord::get_db_block]
+    set count 0
+    foreach bterm [[[$source getChip] getBlock] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        if {[$block findBTerm $name] eq "NULL"} {
+            fail "copy_pins: $path has a port $name that the design lacks"
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set width [microns [expr {[$box xMax] - [$box xMin]}]]
+                set height [microns [expr {[$box yMax] - [$box yMin]}]]
+                set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
+                set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2.0}]
+                place_pin -pin_name $name -layer [[$box getTechLayer] getName] -location [list $x $y] \
+                    -pin_size [list $width $height]
+            }
+        }
+        incr count
+    }
+    odb::dbDatabase_destroy $source
+    puts "metrics: $count pins copied from $path"
+}
+
 # Place the pins against the cells
 constrain_pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+if {$pin_source_db eq ""} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+} else {
+    copy_pins $pin_source_db
+}
 
 # Place with the pins
 set mode {}
@@ -162,6 +205,9 @@ proc place_output_registers {} {
     }
 }
 place_output_registers
+if {$pin_source_db ne ""} {
+    copy_pins $pin_source_db
+}
 
 # Share each tie cell among up to 8 loads in a band of rows
 # Loads are taken band by band from left to right, and a group ends at the fanout limit or where it would span more

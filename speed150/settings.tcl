@@ -41,3 +41,6 @@ set cts_setup_margin 0.3
 # across the core, whose branch arrives 0.48 ns after its own, and missed by 0.26 ns after routing; its outputs into
 # the add stage had 0.49 ns to spare.
 set delay_clock_gates {u_calibrator.u_gate_multiply 2}
+
+# Take release 1.3's pins, layer, place and size, from its final database, which make builds first
+set pin_source_db build/flow/final.odb
