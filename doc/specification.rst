@@ -765,8 +765,14 @@ Each fix acts at the group's cause. None changes a port's cycle behaviour or a r
    The read request is still the one of release 1.4: both of its outcomes are formed ahead, and ``res_ready`` picks.
 #. **Accumulator loop** (RTL). Three copies of ``read_select`` (``read_select_a_high``, ``read_select_b_low``,
    ``read_select_b_high``) and the original each select 19 bits of one word, so a select line drives 19 gates.
-#. **Calibrator** (RTL and mapping). Four copies of ``fresh`` (``fresh_copy``) select the two halves of the
-   multiplicand and of the quotient. Synthesis maps the calibrator for its own least delay (below).
+#. **Calibrator** (RTL, mapping, repair and useful skew). Four copies of ``fresh`` (``fresh_copy``) select the two
+   halves of the multiplicand and of the quotient, and synthesis maps the calibrator for its own least delay (below).
+   The multiplicand's high bits come from the capture registers of ``u_coef1``, whose pins lie up to 800 um east of
+   the calibrator, so ``coef_data`` drives up to 0.27 pF, and their gated branch arrives 0.48 ns after the multiply
+   stage's. Only the repair after the clock tree adds buffers, so it repairs setup to 0.3 ns
+   (``cts_setup_margin``), and the multiply stage's clock gate drives its branch through two ``buf_16``
+   (``delay_clock_gates``), which clocks it about 0.25 ns later. The add stage behind it had 0.49 ns to spare, and
+   hold repair pads the few short paths into the multiply stage.
 #. **Position unit** (RTL and mapping). Four copies of ``axis_select[2:1]`` (``axis_lane``) each select 16 bits of
    one sample, and the weighing multiply is mapped alone.
 #. **Divider, normalizer and result buffer** (mapping). ABC relaxes a group only up to a delay target that it is
@@ -789,7 +795,9 @@ Each fix acts at the group's cause. None changes a port's cycle behaviour or a r
 #. **Other groups.** The synthesis target of the rest of the logic is 4.4 ns, release 1.3's 5.0 ns scaled by
    6.667 / 7.5. The clock-gate enable and the small misses are left to the flow's timing repair.
 
-The pins, die, macro places, halos and the floorplan are release 1.3's. No placement region was needed.
+The pins, die, macro places, halos and the floorplan are release 1.3's. No placement region was needed. The speed
+grade uses useful skew in two places, each with its hold checked at fast by the flow's repairs and by sign-off: the
+SRAM clocks ahead of their balancing buffers, and the calibrator's multiply stage behind two buffers.
 
 Each new register has an assertion in the RTL that it equals what it copies, or ``read_pointer`` + 1 for
 ``read_pointer_next``, which resets to 1 with the core. ``make s150-proofs`` proves the four by induction on each unit

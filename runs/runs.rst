@@ -272,6 +272,96 @@ sign-off runs' deck results are in their records. Area is the standard-cell area
      - 0
      - 39,927
      - 0.780
+   * - speed grade run 1: constraints at 6.667 ns, synthesis target 4.4 ns, release 1.4's RTL
+     - working tree before 606e812
+     - global route, stopped
+     - -0.540
+     - -1.061
+     - +0.054 fast
+     - 0
+     - not routed
+     - 40,396
+     - 0.784
+   * - speed grade run 2: RTL patch, two more groups, SRAM clocks moved up their strings (skew 1.097 ns)
+     - working tree before 606e812
+     - ECO after detailed route
+     - -0.013
+     - -0.023
+     - +0.038 fast
+     - 0
+     - 0
+     - 39,790
+     - 0.782
+   * - speed grade run 3: groups for their own least delay, SRAM moves 50 ps inside the skew limit
+     - working tree before 606e812
+     - global route repair, stopped by an error
+     - -0.041
+     - -0.1
+     - not read
+     - 0
+     - not routed
+     - 40,831
+     - 0.794
+   * - speed grade run 4: res_ready's select kept apart, port nets untouched by hold repair
+     - working tree before 606e812
+     - global route, stopped
+     - -0.182
+     - -0.446
+     - +0.050 fast
+     - 0
+     - not routed
+     - 41,122
+     - 0.799
+   * - speed grade run 5: the normalizer's sum a group of its own (skew 0.610 ns)
+     - 606e812
+     - detailed route, stopped
+     - -0.267
+     - -2.829
+     - -0.009 fast
+     - 0
+     - 0
+     - 40,909
+     - 0.797
+   * - speed grade run 6: SRAM moves 0.2 ns inside the skew limit
+     - 95b36aa
+     - one ECO round (trial)
+     - -0.260
+     - -2.654
+     - +0.035 fast
+     - 0
+     - 0
+     - 41,076
+     - 0.799
+   * - speed grade run 7: setup repaired to 0.3 ns after the clock tree
+     - 9a93649
+     - detailed route, stopped
+     - -0.254
+     - -1.832
+     - -0.025 fast
+     - 0
+     - 0
+     - 40,957
+     - 0.798
+   * - speed grade run 8: the calibrator's multiply stage two clock buffers later
+     - a2505b0
+     - global route (CTS and global route by hand)
+     - -0.002
+     - -0.002
+     - +0.052 fast
+     - 0
+     - not routed
+     - 41,139
+     - 0.799
+   * - speed grade run 8, first release build (failed sign-off: pins not release 1.3's)
+     - c1662ec
+     - ECO after detailed route, timing stage with 0.1.4
+     - +0.023
+     - 0
+     - +0.011 fast
+     - 0
+     - 0
+     - 41,193
+     - 0.800
 
 From release 1.1 the flow's timing after routing is the ``timing`` stage, which times with the Liberty that sign-off
 reads, one corner to a session, and equals sign-off's timing on every endpoint that was compared (the *Release 1.1*
@@ -284,4 +374,6 @@ From release 1.3 the rows also run the ``timing`` stage with both revisions and 
 beside this page give the cause and the fix of each run that decided something. The release 1.4 build is the last
 whole sign-off run, of both levels, and its figures stand in ``signoff.csv``: release 1.3's layout, rebuilt with its
 figures unchanged (``beetlehead_lsp``), and engineering change 1 on it (``beetlehead_lsp_eco1``). The rows of the
-change give the cells of the whole layout, and the *Engineering change 1* record gives the frozen figures.
+change give the cells of the whole layout, and the *Engineering change 1* record gives the frozen figures. The speed
+grade's rows come from build folders of their own, each started from synthesis, and the *Speed grade* record gives
+their changes. The speed grade has no sign-off row yet.

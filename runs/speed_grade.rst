@@ -1,0 +1,352 @@
+Speed grade
+===========
+
+The speed grade ``beetlehead_lsp_150`` runs ``clk_core`` at 6.667 ns with release 1.4's function in release 1.3's
+outline and pinout. This record gives the failing groups of release 1.4's layout at the new
+period, each attempt on the way to closure, failed ones too, and the release build. The specification's Speed grade
+section gives the fixes and their reasons.
+
+Release 1.4's layout at 6.667 ns
+--------------------------------
+
+Release 1.4's final database from the release 1.4 build was timed with ``flow/report_endpoints.tcl`` and
+``speed150/func.sdc``, each mode at each corner with each cell Liberty revision in a session of its own, and its
+setup endpoints grouped with ``speed150/failing_groups.py``. Only ``func`` at slow fails: 527 endpoints with revision
+0.1.4 (worst -0.479 ns, TNS -84.9 ns) and 227 with 0.1.3 (worst -0.337 ns, TNS -16.6 ns). ``func`` at typ and fast and every corner of
+``shift`` pass setup (worst +0.728 ns, ``func`` at typ with 0.1.4), and hold passes everywhere (worst +0.038 ns at fast
+with 0.1.4 and +0.062 ns with 0.1.3, as at 7.5 ns). Setup at slow by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 0.1.4 worst (ns)
+     - 0.1.4 failing
+     - 0.1.3 worst (ns)
+     - 0.1.3 failing
+   * - port res_ready
+     - -0.479
+     - 4
+     - -0.337
+     - 3
+   * - port encoder
+     - -0.190
+     - 2
+     - -0.120
+     - 1
+   * - port ADC
+     - +2.298
+     - 0
+     - +2.352
+     - 0
+   * - port other
+     - +0.000
+     - 0
+     - +0.000
+     - 0
+   * - clock-gate enables
+     - -0.003
+     - 1
+     - +0.163
+     - 0
+   * - half cycle into falling-edge memory registers
+     - +0.625
+     - 0
+     - +0.663
+     - 0
+   * - macro paths
+     - -0.267
+     - 37
+     - -0.244
+     - 29
+   * - accumulator loop
+     - -0.454
+     - 308
+     - -0.270
+     - 137
+   * - demodulator multipliers
+     - -0.108
+     - 1
+     - +0.187
+     - 0
+   * - divider
+     - -0.367
+     - 54
+     - -0.155
+     - 14
+   * - calibrator
+     - -0.374
+     - 71
+     - -0.180
+     - 22
+   * - position unit
+     - -0.215
+     - 17
+     - +0.031
+     - 0
+   * - result buffer
+     - -0.315
+     - 24
+     - -0.083
+     - 21
+   * - other
+     - -0.073
+     - 8
+     - +0.076
+     - 0
+
+
+The worst paths, from the timer's reports (0.1.4, slow):
+
+- ``res_ready``: 2.5 ns of logic from the pin through the read request, the increment and the enable, into a
+  register clocked 0.28 ns before the mean arrival that the budget counts from.
+- Accumulator loop: ``read_select[7]`` reaches its 76 loads through ``fanout11371`` and ``place10526`` to
+  ``place10520`` (``buf_1`` and ``buf_2``, 2.3 ns) before the AND-OR tree and the adder.
+- Encoder: ``enc_x[3]`` passes five ``buf_1`` hold buffers (1.7 ns at slow), three of them ahead of the port buffer.
+  At fast the path keeps +0.456 ns of hold.
+- Macro paths: ``u_result0.u_macro/A_CLK`` arrives at 2.301 ns through seven ``delaybuf`` stages, its capture
+  registers at 1.639 ns, and the SRAM's clock-to-output is 5.572 ns.
+- Result buffer, divider: the height add and the normalizer's sum came out of ABC as ``nand2`` carry chains.
+
+Attempts
+--------
+
+Each run built the speed grade from synthesis in a build folder of its own. A run was judged at global route and
+stopped there unless setup was nearly met. Figures are the flow's stage figures at slow with revision 0.1.4
+(``metrics: stage`` lines): after the clock tree's repair, after global route's repair, and after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 10 10 26
+
+   * - run
+     - change
+     - tree
+     - global route
+     - routed
+     - result
+   * - 1
+     - constraints at 6.667 ns, synthesis target 4.4 ns, release 1.4's RTL
+     - -0.115
+     - -0.540
+     - not run
+     - stopped: hold buffers on the encoder inputs, the normalizer's sum a carry chain
+   * - 2
+     - RTL patch (copies, precomputed read pointer), height and weighing groups, SRAM clocks moved up their whole
+       strings
+     - -0.299
+     - -0.248
+     - -0.143, -0.013 after the ECO
+     - rejected: skew 1.097 ns at global route, the SRAMs 0.5 ns ahead of every register
+   * - 3
+     - groups mapped for their own least delay, SRAM moves held 50 ps inside the skew limit
+     - -0.565
+     - -0.041 in repair
+     - not run
+     - stopped by an error in the new port-net step; the encoder's hold buffers cost 0.57 ns after the tree
+   * - 4
+     - ``res_ready``'s final select kept apart, input port nets untouched by hold repair
+     - -0.027
+     - -0.182
+     - not run
+     - stopped: the normalizer's sum still a carry chain inside its group
+   * - 5
+     - the sum and difference a group of their own
+     - -0.100
+     - +0.070
+     - -0.267
+     - rejected: skew 0.618 ns at global route and 0.610 ns after routing, with the SRAMs the earliest sinks
+   * - 6
+     - SRAM moves held 0.2 ns inside the skew limit
+     - -0.100
+     - +0.063
+     - -0.413, -0.260 after one ECO round
+     - the calibrator's multiply alone fails, from ``coef_data`` (0.27 pF) on a branch 0.48 ns late
+   * - 7
+     - setup repaired to 0.3 ns after the tree
+     - -0.100
+     - +0.070
+     - -0.254
+     - the calibrator's multiply alone fails
+   * - 8
+     - the multiply stage's branch two clock buffers later
+     - +0.063
+     - -0.002
+     - release build
+     - +0.023 ns (0.1.4) after the ECO in the first release build, every group met; pins not release 1.3's
+
+In run 6's routed database after one ECO round every group passed but the calibrator: ``res_ready`` +0.385 ns, the
+encoder +0.265 ns, the loop +0.316 ns, the macro paths +0.494 ns, the divider +0.487 ns, the position unit +0.532 ns
+and the result buffer +1.232 ns, against -0.260 ns on 18 multiply endpoints.
+
+Run 6's ECO was also tried with buffering in its setup repair. On read parasitics the resizer refused every driver:
+
+::
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver coef_data\[111\]$_DFF_P_/Q
+   [WARNING RSZ-0075] makeBufferedNet failed for driver _29855_/X
+
+So the ECO rounds repair by resizing only, as in releases 1.3 and 1.4. A move of the coefficient capture registers'
+clock gates up their strings was also tried; in run 7's tree no delay buffer stood in front of them, so nothing
+moved, and the setting was dropped. Run 8's useful skew on the multiply stage took its setup after the tree from
+-0.100 ns to +0.063 ns with no endpoint below zero.
+
+Run 2 went on to its end while the later runs were judged: its ECO reached -0.013 ns, TNS -0.023 ns. Its SRAM clocks
+broke the skew limit, so it shows what the RTL and the groups give, not a layout that could be signed off.
+
+First release build
+-------------------
+
+The first release build came from a fresh clone beside the checkout with an empty build folder, so that ``lock``
+compared the three limits files, the locked bench and the change's locked bench patch. It was made at 9a93649 and
+brought to a2505b0 before the speed grade was built, and to c1662ec for a second build of it. Release 1.3's layout was
+rebuilt beside it from its clock tree on, since ``flow/cts.tcl`` had changed: its final database is byte for byte the
+one of the release 1.4 build (md5 165e8f5f...), and its DEF the same, so the shared scripts' defaults left it as it
+was. ``make s150`` took 52 minutes from synthesis, and 49 from the clock tree in the second build (stage times, 4
+threads, 8 for routing and the ECO), beside release 1.3's rebuild (48 minutes).
+
+In the first build the multiply stage's skew buffer and its net shared a name, which the written netlist can't hold,
+so sign-off's netlist reader stopped (``rtl``, ``structure``, ``crossings``, ``equiv``, ``gatesim``), and
+``parasitics`` found the two nets without parasitics. The nets were renamed (c1662ec). ``signoff run --record`` on the
+second build then failed one check, ``frozen``:
+
+::
+
+   FAIL  frozen       2 of 4 items passed, 525 s
+           fail pins: 299 changes: adc_sample_a[0] (was Metal4 45.98 0.0 46.18 0.72, is Metal4 143.9 0.0 144.1 0.72), ...
+           fail pin_order: 290 changes: ...
+
+The placement stage places the pins against the cells (``place_pins`` after the first global placement), so the
+speed grade's own placement gave its own pins. With ``pin_source_db`` set, the stage now copies every signal pin's
+layer, place and size from release 1.3's final database, which make builds first, before the placement with pins and
+again after the output registers are placed (ab11b08). On a speed grade build from synthesis with that change, all
+337 signal pins at placement equal release 1.3's. Every other check of the ``--record`` run passed, among them
+``lock``, ``bench``, ``coverage``, ``mutants``, ``equiv``, ``gatesim``, ``crossings``, ``slack`` (39 of 39),
+``clocks``, ``electrical``, ``parasitics``, ``routing``, ``antenna`` and ``lvs``; it was stopped before ``drc``,
+``power`` and ``ir`` ended, since its layout had the wrong pins. The first build's DRC had passed.
+
+Setup at slow by group on the second build, before and after (``speed150/failing_groups.py`` on the timing stage's
+files; the figure in parentheses is the count of endpoints below zero):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.4 at 6.667 ns, 0.1.4
+     - speed grade, 0.1.4
+     - speed grade, 0.1.3
+   * - port res_ready
+     - -0.479 (4)
+     - +0.506 (0)
+     - +0.577 (0)
+   * - port encoder
+     - -0.190 (2)
+     - +0.286 (0)
+     - +0.352 (0)
+   * - port ADC
+     - +2.298 (0)
+     - +2.065 (0)
+     - +2.110 (0)
+   * - port other
+     - +0.000 (0)
+     - +0.000 (0)
+     - +0.000 (0)
+   * - clock-gate enables
+     - -0.003 (1)
+     - +0.399 (0)
+     - +0.542 (0)
+   * - half cycle into falling-edge memory registers
+     - +0.625 (0)
+     - +0.335 (0)
+     - +0.368 (0)
+   * - macro paths
+     - -0.267 (37)
+     - +0.504 (0)
+     - +0.523 (0)
+   * - accumulator loop
+     - -0.454 (308)
+     - +0.404 (0)
+     - +0.590 (0)
+   * - demodulator multipliers
+     - -0.108 (1)
+     - +0.791 (0)
+     - +0.982 (0)
+   * - divider
+     - -0.367 (54)
+     - +0.452 (0)
+     - +0.634 (0)
+   * - calibrator
+     - -0.374 (71)
+     - +0.023 (0)
+     - +0.244 (0)
+   * - position unit
+     - -0.215 (17)
+     - +0.522 (0)
+     - +0.738 (0)
+   * - result buffer
+     - -0.315 (24)
+     - +1.221 (0)
+     - +1.399 (0)
+   * - other
+     - -0.073 (8)
+     - +0.178 (0)
+     - +0.345 (0)
+
+
+Timing of that layout, the ``timing`` stage, each mode at each corner with each revision in a session of its own
+(worst setup / worst hold, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - kit 0.1.4
+     - platform 0.1.3
+   * - ``func``, slow
+     - +0.023 / +0.164
+     - +0.244 / +0.213
+   * - ``func``, typ
+     - +1.109 / +0.067
+     - +1.163 / +0.104
+   * - ``func``, fast
+     - +1.565 / +0.011
+     - +1.607 / +0.042
+   * - ``shift``, slow
+     - +17.001 / +0.164
+     - +17.034 / +0.213
+   * - ``shift``, typ
+     - +18.182 / +0.067
+     - +18.208 / +0.104
+   * - ``shift``, fast
+     - +18.838 / +0.011
+     - +18.858 / +0.042
+
+``clk_core`` on that layout, measured by ``clock_tree`` with 0.1.4: insertion and skew 2.244 / 0.508 ns at slow,
+1.446 / 0.358 ns at typ and 0.999 / 0.266 ns at fast. The flow's stage lines:
+
+::
+
+   metrics: stage, cts, slow_setup_wns_ns, 0.063, slow_setup_tns_ns, 0.000, slow_hold_wns_ns, 0.203, ...
+   metrics: stage, route, slow_setup_wns_ns, -0.110, slow_setup_tns_ns, -0.350, slow_hold_wns_ns, 0.184, ...
+   metrics: stage, eco1, slow_setup_wns_ns, 0.023, slow_setup_tns_ns, 0.000, slow_hold_wns_ns, 0.164, ...
+   metrics: eco2, nothing to repair
+
+The speed grade is not signed off. Its release build, with release 1.3's pins, is the next run: ``make signoff``
+from a fresh clone, ``signoff run --record`` on ``beetlehead_lsp_150`` and ``--release`` on the three levels. Copying
+the pins changes the placement, so that build's figures will differ from those above.
+
+What went unchecked
+-------------------
+
+- No EQY run compares the changed units with release 1.4's: each gains registers without a partner there. The
+  copies are proved equal to their originals by induction, unit by unit, with the clock gates passed through
+  (``make s150-proofs``), and sign-off's ``equiv`` holds the netlist to the patched RTL.
+- The useful skew rests on the flow's estimate after the tree; the extracted tree is measured by ``clock_tree`` and
+  sign-off, not by the step that moves the pins.
+- The speed grade's sign-off with release 1.3's pins has not run.
+- The ECO's buffering move was tried once and failed on read parasitics (RSZ-0075); the speed grade closes without
+  it.
+- The bench's gaps of release 1.4 stay: no run masks spots with both resets together, and the results inside a mask
+  write are not checked to switch once.
+- The layer density reading is a reading, not a check; the block carries no fill.
+

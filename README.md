@@ -81,6 +81,27 @@ layout.
   0.1.4 went from +0.356 to +0.355 ns and hold stayed +0.038 ns; with 0.1.3, +0.493 to +0.496 ns and +0.062 ns.
   `clk_core` at slow reads 2.191 ns of insertion and 0.521 ns of skew with 0.1.4 (release 1.3: 2.196 and 0.524).
 
+## Speed grade (150 MHz, not yet signed off)
+
+The speed grade `beetlehead_lsp_150` runs `clk_core` at 6.667 ns with release 1.4's function, cycle for cycle, as a
+new layout in release 1.3's die with its ports, pin places and pin order. Its RTL is release 1.4's with a patch of its
+own (`speed150/rtl.patch`): the next read pointer is precomputed so that `res_ready` only selects, and the select
+registers of the accumulator file, the calibrator and the position unit have copies, each proved equal to its
+original (`make s150-proofs`). The flow is the same stage scripts with the speed grade's settings
+(`speed150/settings.tcl`), each off by default so that releases 1.3 and 1.4 build as before: datapath groups mapped
+for their own least delay, SRAM clocks ahead of their balancing buffers within the skew limit, the calibrator's
+multiply stage two clock buffers later, hold buffers kept off the input port nets, setup repaired to 0.3 ns after the
+tree, and release 1.3's pins copied from its final database. `make s150` builds it in `build/s150`, and
+`make signoff` signs off all three levels. The specification's Speed grade section gives the failing groups of
+release 1.4's layout at 6.667 ns and the fixes, and the run record *Speed grade* the attempts.
+
+It is not signed off. Its first release build met setup and hold in both modes at every corner with both revisions
+(+0.023 ns setup with 0.1.4, +0.244 ns with 0.1.3, hold +0.011 and +0.042 ns at fast), and sign-off passed every check
+that ran but `frozen`, since its pins were placed against its own cells and not taken from release 1.3. The flow now
+copies release 1.3's pins; the release build with them has not run. The picture is that first build's layout.
+
+![Speed grade, first release build](runs/speed_grade.png)
+
 ## Release 1.3 (history)
 
 Release 1.3 is commit 72d299e. It keeps the outline, the locked limits and bench, the pin sides and the eight scan
@@ -203,7 +224,9 @@ placement with its own checks (approved cells after every stage, floorplan, outl
 endpoints, unmatched constraints, illegal macros, unconnected supplies), each of those checks on a bad input, and
 `signoff run --early` on the placed database. For engineering change 1 it applies the patches to a copy, runs
 `signoff run signoff/beetlehead_lsp_eco1.toml --only lock,design,bench,coverage,mutants` on it, and runs `--early` on
-the change's synthesized netlist. `make help` lists every target.
+the change's synthesized netlist. For the speed grade it does the same with `signoff/beetlehead_lsp_150.toml` on
+the speed grade's patched copy, proves its register copies (`make s150-proofs`) and shows that proof failing on a
+bad copy, and runs `--early` on its synthesized netlist. `make help` lists every target.
 
 The project's own scripts cover what `signoff` does not measure: scan shift through every chain, a four-state
 simulation in which no control output is unknown after reset, clock insertion and skew from the `clk_core` port at
@@ -213,7 +236,7 @@ targets (sign-off times with 0.1.3 only), the flow's final timing with 0.1.3 aga
 completeness of the hand-off views. Each is shown failing on a bad input by `make test-checks`
 and `make test-backend`.
 
-    make signoff                       # rebuild to GDS and views, run signoff and the project's own scripts
+    make signoff                       # rebuild all three levels to GDS and views, sign each off, run the project's scripts
     make views                         # the flow through the ECO stage, GDS and the hand-off views
     make timing                        # the final timing, each mode at each corner with each Liberty revision
     make density                       # each layer's density in the final GDS (a reading; the block has no fill)
@@ -226,6 +249,11 @@ and `make test-backend`.
     make ec1-layers                    # the routing that the change altered, layer by layer, and a picture of it
     make ec1-density                   # each layer's density in engineering change 1's GDS
     make ec1-bench                     # the patched bench on the patched RTL, through signoff
+    make s150                          # the 150 MHz speed grade alone, a new layout in build/s150, with its views
+    make s150-checks                   # the project's scripts on the speed grade's layout, with its proofs and power
+    make s150-proofs                   # prove the speed grade's register copies by induction
+    make s150-density                  # each layer's density in the speed grade's GDS
+    make s150-bench                    # the speed grade's bench on its RTL, through signoff
     python3 model/make_vectors.py      # regenerate the vector sets in tests/cases
 
 ## Contents
@@ -236,9 +264,10 @@ and `make test-backend`.
 | `tb/` | the self-checking testbench, twelve runs |
 | `model/` | the Python reference model and the vector generator |
 | `tests/` | model tests, vector sets and bad inputs for the project's checks (`tests/cases/`) |
-| `constraints/` | SDC of the `func` and `shift` modes |
+| `constraints/` | SDC of the `func` and `shift` modes (the speed grade's `func` sets the period and reads this one) |
 | `flow/` | cell filter, approved-cell check, one Tcl script per flow stage, flow and view checks |
-| `signoff/` | sign-off configuration of release 1.3 and of engineering change 1, locked limits and pending items |
+| `signoff/` | sign-off configuration of release 1.3, engineering change 1 and the speed grade, locked limits and pending items |
+| `speed150/` | the 150 MHz speed grade: design file, constraints, flow settings, RTL patch, copy proofs, group report |
 | `eco/` | engineering change 1: RTL and bench patches, the change's logic, the ECO script and its reports |
 | `doc/` | specification, interface, integration guide, design review |
 | `runs/` | the run table and run records |
