@@ -331,6 +331,11 @@ Timing of that layout, the ``timing`` stage, each mode at each corner with each 
    metrics: stage, eco1, slow_setup_wns_ns, 0.023, slow_setup_tns_ns, 0.000, slow_hold_wns_ns, 0.164, ...
    metrics: eco2, nothing to repair
 
+In the same clone at c1662ec, ``signoff run --release`` ended ``SIGNOFF PASS beetlehead_lsp: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`` and ``SIGNOFF PASS beetlehead_lsp_eco1: 31 passed; not applicable:
+rebuilt, levels, faults``, each with ``record`` 19 of 19 against the release 1.4 rows of ``runs/signoff.csv`` and DRC
+passing: the shared scripts' defaults left releases 1.3 and 1.4 as they were.
+
 The speed grade is not signed off. Its release build, with release 1.3's pins, is the next run: ``make signoff``
 from a fresh clone, ``signoff run --record`` on ``beetlehead_lsp_150`` and ``--release`` on the three levels. Copying
 the pins changes the placement, so that build's figures will differ from those above.
