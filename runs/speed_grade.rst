@@ -336,6 +336,14 @@ applicable: frozen, rebuilt, levels, faults`` and ``SIGNOFF PASS beetlehead_lsp_
 rebuilt, levels, faults``, each with ``record`` 19 of 19 against the release 1.4 rows of ``runs/signoff.csv`` and DRC
 passing: the shared scripts' defaults left releases 1.3 and 1.4 as they were.
 
+``make signoff-base`` there ended ``SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`` with the project's scripts 8 of 8.
+
+A speed grade build from synthesis with release 1.3's pins, in the checkout's own build folder at ab11b08, read
++0.104 ns after the tree and +0.287 ns after global route's repair (0.1.4, slow; -0.243 ns before it), against +0.063
+and -0.002 ns with its own pins, and ``clk_core``'s skew 0.464 ns at global route. It had not finished routing when
+this record was written.
+
 The speed grade is not signed off. Its release build, with release 1.3's pins, is the next run: ``make signoff``
 from a fresh clone, ``signoff run --record`` on ``beetlehead_lsp_150`` and ``--release`` on the three levels. Copying
 the pins changes the placement, so that build's figures will differ from those above.
