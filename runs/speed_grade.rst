@@ -341,8 +341,9 @@ levels, faults`` with the project's scripts 8 of 8.
 
 A speed grade build from synthesis with release 1.3's pins, in the checkout's own build folder at ab11b08, read
 +0.104 ns after the tree and +0.287 ns after global route's repair (0.1.4, slow; -0.243 ns before it), against +0.063
-and -0.002 ns with its own pins, and ``clk_core``'s skew 0.464 ns at global route. It had not finished routing when
-this record was written.
+and -0.002 ns with its own pins, and ``clk_core``'s skew 0.464 ns at global route. After detailed routing it read
+-0.181 ns, TNS -1.228 ns, again on the calibrator's multiply (``product_sum[20]``), against -0.110 ns with its own
+pins, whose ECO reached +0.023 ns. Its ECO had not ended when this record was written.
 
 The speed grade is not signed off. Its release build, with release 1.3's pins, is the next run: ``make signoff``
 from a fresh clone, ``signoff run --record`` on ``beetlehead_lsp_150`` and ``--release`` on the three levels. Copying
