@@ -362,6 +362,26 @@ sign-off runs' deck results are in their records. Area is the standard-cell area
      - 0
      - 41,193
      - 0.800
+   * - speed grade run 9: release 1.3's pins copied from its final database
+     - ab11b08
+     - ECO after detailed route, timing stage with 0.1.4
+     - +0.009
+     - 0
+     - +0.045 fast
+     - 0
+     - 0
+     - 41,169
+     - 0.799
+   * - speed grade run 10: run 9 with the multiply stage three clock buffers later (skew 0.626 ns)
+     - working tree at f2769dc
+     - clock tree, stopped
+     - +0.089
+     - 0
+     - +0.043 fast
+     - not routed
+     - not routed
+     - 40,820
+     - 0.796
 
 From release 1.1 the flow's timing after routing is the ``timing`` stage, which times with the Liberty that sign-off
 reads, one corner to a session, and equals sign-off's timing on every endpoint that was compared (the *Release 1.1*

@@ -174,6 +174,18 @@ stopped there unless setup was nearly met. Figures are the flow's stage figures 
      - -0.002
      - release build
      - +0.023 ns (0.1.4) after the ECO in the first release build, every group met; pins not release 1.3's
+   * - 9
+     - release 1.3's pins copied from its final database
+     - +0.104
+     - +0.287
+     - -0.181, +0.009 after the ECO
+     - every group met; taken to the release build
+   * - 10
+     - run 9 with the multiply stage three clock buffers later
+     - +0.089
+     - not run
+     - not run
+     - stopped: skew 0.612 ns after the tree, over the limit
 
 In run 6's routed database after one ECO round every group passed but the calibrator: ``res_ready`` +0.385 ns, the
 encoder +0.265 ns, the loop +0.316 ns, the macro paths +0.494 ns, the divider +0.487 ns, the position unit +0.532 ns
@@ -339,15 +351,49 @@ passing: the shared scripts' defaults left releases 1.3 and 1.4 as they were.
 ``make signoff-base`` there ended ``SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen, rebuilt,
 levels, faults`` with the project's scripts 8 of 8.
 
-A speed grade build from synthesis with release 1.3's pins, in the checkout's own build folder at ab11b08, read
-+0.104 ns after the tree and +0.287 ns after global route's repair (0.1.4, slow; -0.243 ns before it), against +0.063
-and -0.002 ns with its own pins, and ``clk_core``'s skew 0.464 ns at global route. After detailed routing it read
--0.181 ns, TNS -1.228 ns, again on the calibrator's multiply (``product_sum[20]``), against -0.110 ns with its own
-pins, whose ECO reached +0.023 ns. Its ECO had not ended when this record was written.
+Run 9: release 1.3's pins
+-------------------------
 
-The speed grade is not signed off. Its release build, with release 1.3's pins, is the next run: ``make signoff``
-from a fresh clone, ``signoff run --record`` on ``beetlehead_lsp_150`` and ``--release`` on the three levels. Copying
-the pins changes the placement, so that build's figures will differ from those above.
+Run 9 built the speed grade from synthesis with release 1.3's pins (``pin_source_db``), in the checkout's own build
+folder at ab11b08. It read +0.104 ns after the tree and +0.287 ns after global route's repair (0.1.4, slow; -0.243 ns
+before it), against +0.063 and -0.002 ns with its own pins, and ``clk_core``'s skew 0.464 ns at global route. After
+detailed routing it read -0.181 ns, TNS -1.228 ns, again on the calibrator's multiply, against -0.110 ns with its own
+pins. The worst path after routing:
+
+::
+
+   Startpoint: coef_data[112]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_calibrator.product_sum[20]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+                               1.957    1.957   clock network delay (propagated)
+        3    0.259    0.824    0.906    2.863 ^ coef_data[112]$_DFF_P_/Q (sg13g2_sdfrbp_2)
+        7    0.130    0.428    0.848    3.711 ^ _29863_/X (sg13g2_mux2_2)
+   ...
+                               1.844    8.511   clock network delay (propagated)
+                                       -0.181   slack (VIOLATED)
+
+The coefficient capture registers stand at x = 1,490 to 1,550 um, east of the coefficient SRAMs, where release 1.3
+spread them from 840 to 1,430 um; the calibrator's multiply stage stands near x = 940 um. Routing moved the tree as
+well: ``clk_core``'s skew went from 0.464 ns at global route to 0.545 ns, and the multiply stage's registers, two
+buffers late, were clocked 0.11 ns before the capture register that launches the path. The ECO's first round
+resized the path to +0.009 ns (0.1.4) and the second had nothing to repair:
+
+::
+
+   metrics: stage, route, slow_setup_wns_ns, -0.181, slow_setup_tns_ns, -1.228, slow_hold_wns_ns, 0.175, ...
+   metrics: stage, eco1, slow_setup_wns_ns, 0.009, slow_setup_tns_ns, 0.000, slow_hold_wns_ns, 0.174, ...
+   metrics: eco2, nothing to repair
+
+Every group then passed with both revisions, the calibrator last (+0.009 ns with 0.1.4, +0.209 ns with 0.1.3).
+
+Run 10 took run 9's stitched database and clocked the multiply stage three buffers later, for more margin on that
+path. After the tree, before repair, ``clock_tree``'s measure read:
+
+::
+
+   metrics: clock clk_core, 5607 sinks, insertion 2.468 ns (limit 2.7), mean 2.209 ns, skew 0.612 ns (limit 0.6), MISSED
+
+The third buffer made the multiply stage the latest branch and broke the skew limit, so the run was stopped after
+the tree, and run 9's settings, which the checkout holds, went to the release build.
 
 What went unchecked
 -------------------
