@@ -7,7 +7,9 @@ receiver, and delivers one 96-bit height result for each spot and measurement wi
 block is delivered as GDS, a LEF abstract, Liberty views at the slow, typical and fast corners, netlists, SPEF and the
 SDC of each mode (see Views). This guide tells you what the chip around it must provide. The ports and registers are
 described in the Beetlehead-LSP interface. Release 1.4 is release 1.3's layout with engineering change 1 (the register
-``SPOT_MASK``), made as an ECO: take its views from ``build/ec1/flow/views`` (see Views). The figures that are read
+``SPOT_MASK``), made as an ECO: take its views from ``build/ec1/flow/views`` (see Views). Release 1.5 adds the speed
+grade ``beetlehead_lsp_150``, release 1.4's function at 150 MHz in a new layout with release 1.3's die and pins: take
+its views from ``build/s150/flow/views`` (see Speed grade (release 1.5)). The figures that are read
 from the layout are those of the release 1.3 build unless a section names release 1.4. The run record *Engineering
 change 1* gives release 1.4's, which differ from them by at most 0.12 mW of power and by at most 5 ps in the worst
 functional setup and hold slacks and in the clock insertion and skew. The block is closed on both revisions of the
@@ -682,6 +684,157 @@ of the filled chip. Against release 1.2's reading no layer moved by more than 0.
 not read, so the share of engineering change 1 alone (99 cells and 19 antenna diodes where fill stood, 270 nets
 rerouted) is not known.
 
+Speed grade (release 1.5)
+-------------------------
+
+Release 1.5 adds the speed grade ``beetlehead_lsp_150``, which runs ``clk_core`` at 150 MHz (6.667 ns) with release
+1.4's function. It is a new layout, not an ECO, and it drops into release 1.4's slot:
+
+- **Die and pins.** The outline (1709.28 x 1220.94 um), the ports, and each pin's layer, place and size are release
+  1.3's, and so release 1.4's, and so is the order of the pins along each edge. Sign-off ``frozen`` held the speed
+  grade's final database to release 1.3's, with ``ports``, ``pins``, ``pin_order`` and ``outline`` kept. The LEF
+  abstracts of the release 1.5 build have the same 339 pins, each with the same shapes, the ``VDD`` and ``VSS``
+  TopMetal2 pins too.
+- **Cycles.** Every port behaves as in release 1.4, cycle for cycle: a result written at edge w+28+4k is at the pins
+  at w+32+4k, 16 results take 128 cycles, the first comes 28 cycles after the window's last sample and the next ones 4
+  apart. Sign-off's bench ran the bench with engineering change 1's bench patch at 6.667 ns on the speed grade's
+  RTL and measured these figures.
+- **Registers.** The register map is release 1.4's, with ``SPOT_MASK`` at 0x0020 and ``INFO.REVISION`` = 1 (see
+  Loading the tables). Software can't tell the two apart.
+- **Port budgets.** The budgets stay in ns: ADC 3.0, encoder 4.1, results 3.75 in and out, APB 9.0, with the same
+  input driver (``sg13g2_buf_4``) and output load (20 fF). Each port is timed as in Port timing, with ``clk_core``
+  at 6.667 ns, so your side of each ``clk_core`` path is 0.833 ns shorter than at 7.5 ns.
+- **Scan.** Eight balanced chains, shifted at 25 MHz, with the same scan ports. The cells are placed anew, so the
+  order and the lengths of the chains are the speed grade's own: take them from ``scan_chains.txt`` in
+  ``build/s150/flow``.
+
+Take the speed grade's views from ``build/s150/flow/views`` (``make s150`` or ``make signoff``): the same files as
+in Views. Its ``func`` SDC view has ``clk_core`` at 6.667 ns, and its Liberty views are written from its own trees.
+
+The speed grade's ``clk_core`` tree, as ``make s150-checks`` measured it on the release 1.5 build, from the port with
+the extracted parasitics of each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` insertion, kit 0.1.4 / platform 0.1.3
+     - ``clk_core`` skew, kit 0.1.4 / platform 0.1.3
+   * - slow
+     - 2.279 / 2.251 ns
+     - 0.544 / 0.529 ns
+   * - typ
+     - 1.434 / 1.413 ns
+     - 0.359 / 0.348 ns
+   * - fast
+     - 0.990 / 0.969 ns
+     - 0.275 / 0.262 ns
+
+The insertion is 0.08 ns later than release 1.3's at slow, so balance your tree to these figures, not release 1.4's.
+The ``pclk`` tree is level with the mean of ``clk_core`` as before: the final stage log of the release 1.5 build
+reads a ``pclk`` mean of 1.979 ns at slow with the kit's revision, against a ``clk_core`` mean of 1.978 ns.
+
+The worst register setup and hold slacks of the speed grade on the release 1.5 build (ns, ``make s150``'s ``timing``
+stage, each mode at each corner with each revision in a session of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, 0.1.4
+     - setup, 0.1.3
+     - hold, 0.1.4
+     - hold, 0.1.3
+   * - func, slow
+     - +0.009
+     - +0.209
+     - +0.174
+     - +0.215
+   * - func, typ
+     - +1.144
+     - +1.195
+     - +0.105
+     - +0.137
+   * - func, fast
+     - +1.578
+     - +1.622
+     - +0.045
+     - +0.071
+   * - shift, slow
+     - +16.975
+     - +17.019
+     - +0.174
+     - +0.215
+   * - shift, typ
+     - +18.120
+     - +18.153
+     - +0.105
+     - +0.137
+   * - shift, fast
+     - +18.782
+     - +18.809
+     - +0.045
+     - +0.071
+
+TNS is zero in every row. The worst setup at slow is the calibrator's multiply, from a coefficient register into
+``product_sum``: +0.009 ns with 0.1.4 is the thinnest margin of any release. The next are ``res_ready`` into the
+result buffer (+0.414 ns) and the accumulator loop (+0.308 ns). Sign-off (0.1.3) passed every slack item in both modes
+at every corner, 39 of 39, and its register setup and hold equal the 0.1.3 column (``make s150-checks``,
+``correlation``: 240 endpoints, largest difference 0.0 ps).
+
+The speed grade draws 23.06 mW on the bench's workload at typ at 6.667 ns, 9.09 mW of it in its clock network
+(sign-off ``power_mw`` and ``clock_power_mw``), against budgets of 42.5 and 16.0 mW. Sign-off's static drop at typ on
+that workload is 0.094% (1.13 mV) on ``VDD`` and 0.072% (0.86 mV) on ``VSS``, with ideal supplies at the pins.
+
+Read without fill on the speed grade's GDS with the kit's density rules (``make s150-density``, on the release 1.5
+build), the block is again under the kit's minimum global density on every layer but GatPoly, and fails the same
+window rules (``AFil.g``, ``M2Fil.h`` to ``M5Fil.h``). These are a reading, not a check; fill the chip over the block
+as Metal fill and density says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - speed grade
+     - release 1.4
+     - kit's global limits
+   * - Activ
+     - 33.20%
+     - 33.05%
+     - 35% to 55%
+   * - GatPoly
+     - 20.16%
+     - 20.35%
+     - at least 15%
+   * - Metal1
+     - 28.71%
+     - 28.45%
+     - 35% to 60%
+   * - Metal2
+     - 15.01%
+     - 14.92%
+     - 35% to 60%
+   * - Metal3
+     - 18.18%
+     - 18.39%
+     - 35% to 60%
+   * - Metal4
+     - 14.49%
+     - 14.56%
+     - 35% to 60%
+   * - Metal5
+     - 7.83%
+     - 7.76%
+     - 35% to 60%
+   * - TopMetal1
+     - 10.47%
+     - 10.47%
+     - 25% to 70%
+   * - TopMetal2
+     - 12.95%
+     - 12.95%
+     - 25% to 70%
+
 Known limits and open items
 ---------------------------
 
@@ -694,6 +847,9 @@ Known limits and open items
   the macro at the next rising edge, since those registers take a synchronous reset only (design review P2).
 - Macro inputs tied to a constant have no antenna diode of their own. See the release record for the stricter antenna
   reading.
+- The speed grade's setup margin at slow is 9 ps with the kit's revision 0.1.4 (+0.209 ns with 0.1.3, which sign-off
+  uses), on the calibrator's multiply inside the block. It needs nothing from your side, but leaves no room for a
+  slower supply or temperature than the slow corner's.
 - The Liberty views are written with the kit's cell Liberty revision 0.1.4. No views are delivered for revision 0.1.3,
   with which the block's arcs are slightly faster (Timing on both cell Liberty revisions).
 
@@ -701,7 +857,8 @@ Views
 -----
 
 ``make views`` writes the views to ``views/`` in the flow's build folder (``build/flow`` unless ``FLOW_DIR`` names
-another) and checks them. ``make ec1`` writes release 1.4's to ``build/ec1/flow/views`` and checks them the same way.
+another) and checks them. ``make ec1`` writes release 1.4's to ``build/ec1/flow/views``, and ``make s150`` the speed
+grade's (release 1.5) to ``build/s150/flow/views``, and each checks them the same way.
 None of them is kept in the repository.
 
 .. list-table::

@@ -820,10 +820,11 @@ The power budgets are release 1.3's scaled by 150 / 133.3: 42.5 mW of workload p
 network. Release 1.4 reads 20.45 and 8.18 mW at 7.5 ns. Scaled by the clock, that gives about 23.0 and 9.2 mW, and
 the copies, the faster mapping and the larger repairs add a few percent.
 
-The release 1.5 build came out at these figures: 32,668 cells after synthesis (31,835 by sign-off's count, without
-buffers and ties), 41,169 placed before fill, a start of 52.37% and an end of 64.06% of the core (``make
-s150-checks``, ``utilization``), and 23.06 mW of workload power at typ with 9.09 mW in the clock network (sign-off
-``power_mw`` and ``clock_power_mw``). The run record *Speed grade* gives the run.
+The release 1.5 build came out at these figures: 32,668 instances after synthesis with the seven SRAMs (sign-off
+``synth_cells`` 32,661 without them, and ``size`` 31,835 without buffers and ties), 41,169 placed before fill, a start
+of 52.37% and an end of 64.06% of the core (``make s150-checks``, ``utilization``), and 23.06 mW of workload power at
+typ with 9.09 mW in the clock network (sign-off ``power_mw`` and ``clock_power_mw``). The run record *Speed grade*
+gives the run.
 
 Verification
 ------------

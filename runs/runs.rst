@@ -382,6 +382,16 @@ sign-off runs' deck results are in their records. Area is the standard-cell area
      - not routed
      - 40,820
      - 0.796
+   * - speed grade run 9, release 1.5 build (signed off)
+     - f2769dc
+     - ECO after detailed route, timing stage with 0.1.4
+     - +0.009
+     - 0
+     - +0.045 fast
+     - 0
+     - 0
+     - 41,169
+     - 0.799
 
 From release 1.1 the flow's timing after routing is the ``timing`` stage, which times with the Liberty that sign-off
 reads, one corner to a session, and equals sign-off's timing on every endpoint that was compared (the *Release 1.1*
@@ -396,4 +406,5 @@ whole sign-off run, of both levels, and its figures stand in ``signoff.csv``: re
 figures unchanged (``beetlehead_lsp``), and engineering change 1 on it (``beetlehead_lsp_eco1``). The rows of the
 change give the cells of the whole layout, and the *Engineering change 1* record gives the frozen figures. The speed
 grade's rows come from build folders of their own, each started from synthesis, and the *Speed grade* record gives
-their changes. The speed grade has no sign-off row yet.
+their changes. The release 1.5 build is the last whole sign-off run of the speed grade (``beetlehead_lsp_150``), and
+its figures stand in ``signoff.csv`` beside release 1.4's rows, which it did not record again.

@@ -395,6 +395,190 @@ path. After the tree, before repair, ``clock_tree``'s measure read:
 The third buffer made the multiply stage the latest branch and broke the skew limit, so the run was stopped after
 the tree, and run 9's settings, which the checkout holds, went to the release build.
 
+Release 1.5 build
+-----------------
+
+The release 1.5 build came from a fresh clone of f2769dc beside the checkout, with an empty build folder, so that
+``lock`` compared the three locked limits files, the locked bench and engineering change 1's locked bench patch. The
+clone holds run 9's settings. Its stage times, with up to three builds or sign-off runs sharing the machine:
+
+- ``make views timing`` rebuilt release 1.3's layout in 43 minutes; its final database has the same content as the
+  release 1.4 build's (MD5 165e8f5f...).
+- ``make ec1`` applied engineering change 1 to it in 12 minutes (the ECO stage 650 s).
+- ``make s150`` built the speed grade in 52 minutes: synthesis 31 s, placement 146 s, the tree 365 s, global route
+  372 s, detailed route 1,349 s, the two ECO rounds 645 s, finish, views and timing 160 s.
+
+Every stage figure of ``make s150`` equals run 9's: +0.104 ns after the tree, -0.243 and +0.287 ns at global route
+before and after repair, -0.181 ns (TNS -1.228 ns) after detailed routing, and after the ECO:
+
+::
+
+   metrics: stage, eco2_start, slow_setup_wns_ns, 0.009, slow_setup_tns_ns, 0.000, slow_hold_wns_ns, 0.174, fast_setup_wns_ns, 1.560, ...
+   metrics: eco2, nothing to repair
+   metrics: final kit func slow, worst max_setup 0.009 ns
+   metrics: final platform func slow, worst max_setup 0.209 ns
+   metrics: final kit func fast, worst min_hold 0.045 ns
+   metrics: final platform func fast, worst min_hold 0.071 ns
+
+The tree stage's own estimate, after its repairs and before routing, read ``clk_core``'s skew 3 ps over the limit
+(``skew 0.603 ns (limit 0.6), MISSED``); the stage reports this and goes on, as it did in run 9. Global route read
+0.464 ns, and the final layout 0.544 ns (below).
+
+The timing stage's worst register slacks (ns), each mode at each corner with each revision in a session of its own;
+TNS is zero in every row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, 0.1.4
+     - setup, 0.1.3
+     - hold, 0.1.4
+     - hold, 0.1.3
+   * - func, slow
+     - +0.009
+     - +0.209
+     - +0.174
+     - +0.215
+   * - func, typ
+     - +1.144
+     - +1.195
+     - +0.105
+     - +0.137
+   * - func, fast
+     - +1.578
+     - +1.622
+     - +0.045
+     - +0.071
+   * - shift, slow
+     - +16.975
+     - +17.019
+     - +0.174
+     - +0.215
+   * - shift, typ
+     - +18.120
+     - +18.153
+     - +0.105
+     - +0.137
+   * - shift, fast
+     - +18.782
+     - +18.809
+     - +0.045
+     - +0.071
+
+Setup at slow by group at the end (``speed150/failing_groups.py`` on the timing stage's ``func_slow.tsv`` of each
+revision), beside release 1.4's layout at 6.667 ns (the first section); no endpoint of the speed grade is below zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.4 at 6.667 ns, 0.1.4 (failing)
+     - release 1.5, 0.1.4
+     - release 1.5, 0.1.3
+   * - port res_ready
+     - -0.479 (4)
+     - +0.414
+     - +0.485
+   * - port encoder
+     - -0.190 (2)
+     - +0.343
+     - +0.412
+   * - port ADC
+     - +2.298
+     - +2.240
+     - +2.290
+   * - clock-gate enables
+     - -0.003 (1)
+     - +0.647
+     - +0.794
+   * - half cycle into falling-edge memory registers
+     - +0.625
+     - +0.309
+     - +0.352
+   * - macro paths
+     - -0.267 (37)
+     - +0.343
+     - +0.369
+   * - accumulator loop
+     - -0.454 (308)
+     - +0.308
+     - +0.491
+   * - demodulator multipliers
+     - -0.108 (1)
+     - +0.884
+     - +1.051
+   * - divider
+     - -0.367 (54)
+     - +0.320
+     - +0.555
+   * - calibrator
+     - -0.374 (71)
+     - +0.009
+     - +0.209
+   * - position unit
+     - -0.215 (17)
+     - +0.601
+     - +0.868
+   * - result buffer
+     - -0.315 (24)
+     - +1.221
+     - +1.376
+   * - other
+     - -0.073 (8)
+     - +0.310
+     - +0.447
+
+Sign-off of the release 1.5 build, each run in the clone with its own output folder:
+
+- ``signoff run signoff/beetlehead_lsp_150.toml --record`` (at f2769dc, 31 minutes): ``SIGNOFF PASS
+  beetlehead_lsp_150: 30 passed; not applicable: rebuilt, levels, faults, record``, 17 figures written to
+  ``runs/signoff.csv``, committed as 8d49f1e; the clone was brought to it.
+- ``make signoff-150`` (at 8d49f1e, 37 minutes): ``SIGNOFF PASS beetlehead_lsp_150: 31 passed; not applicable:
+  rebuilt, levels, faults``, then ``make s150-checks``: the copy proofs 4 of 4, the project's sign-off scripts 8 of 8
+  (``correlation``: 240 endpoints, largest difference 0.0 ps), the floorplan and scan check, the R5 and R6 figures
+  and the power estimate, all passing.
+- ``signoff run --release``: ``SIGNOFF PASS beetlehead_lsp_150: 31 passed; not applicable: rebuilt, levels, faults``
+  at 8d49f1e (12 minutes), and at f2769dc ``SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen, rebuilt,
+  levels, faults`` (9 minutes) and ``SIGNOFF PASS beetlehead_lsp_eco1: 31 passed; not applicable: rebuilt, levels,
+  faults`` (14 minutes), each with ``record`` 19 of 19 and DRC 590 rules.
+- ``make signoff-base`` and ``make signoff-eco1`` (at f2769dc): ``SIGNOFF PASS beetlehead_lsp: 30 passed; not
+  applicable: frozen, rebuilt, levels, faults`` (29 minutes) and ``SIGNOFF PASS beetlehead_lsp_eco1: 31 passed; not
+  applicable: rebuilt, levels, faults`` (30 minutes), ``record`` 19 of 19 at each, so the shared scripts' defaults
+  left releases 1.3 and 1.4 as they were, and the project's scripts 8 of 8 on each layout.
+
+Between f2769dc and 8d49f1e only the run records and the speed grade's rows of ``runs/signoff.csv`` changed, so the
+runs of the first two levels were not repeated.
+
+The speed grade's figures from these runs:
+
+- ``frozen`` against release 1.3's final database: ports, pins, pin order and outline 0 changes each. Its other
+  figures count a new layout against the old one and bind nothing: 4,229 cells added, 2,860 removed, 20,093 resized,
+  36,313 moved, 42,889 nets rerouted. The LEF abstracts of ``build/flow/views`` and ``build/s150/flow/views`` have
+  the same 339 pins with the same shapes, ``VDD`` and ``VSS`` too (a comparison of the two files by script).
+- ``clock_tree`` (``make s150-checks``), ``clk_core`` from the port: kit slow 2.279 ns insertion and 0.544 ns skew,
+  typ 1.434 / 0.359, fast 0.990 / 0.275; platform slow 2.251 / 0.529, typ 1.413 / 0.348, fast 0.969 / 0.262. The final
+  stage log reads a ``pclk`` mean of 1.979 ns against a ``clk_core`` mean of 1.978 ns. Sign-off ``clocks``: clock
+  slew 112.7 ps, ``clock_skew_ns`` 0.543 ns, port skew 0.240 ns (limit 0.5).
+- ``power``: 23.06 mW on ``workload`` at typ at 6.667 ns, 9.09 mW in the clock network, 11.69 mW in registers,
+  2.20 mW in logic and 0.08 mW in the memories. ``make s150-checks``'s estimate gives 23.03 mW, 9.08 mW of it clock.
+- ``ir``: 0.094% (1.13 mV) on ``VDD`` and 0.072% (0.86 mV) on ``VSS``, with ideal supplies at the 16 TopMetal2 pin
+  shapes of each rail.
+- ``size``: 31,835 cells of the 70,000 planned; ``synth_cells`` 32,661. ``utilization``: 52.37% at the floorplan and
+  64.06% at the end.
+- ``coverage``: 100% of lines (874 of 874), 99.7% of branches (318 of 319, the ``else`` at ``lsp_apb_bridge.sv``
+  line 121). ``mutants``: 29 of 30 and 20 of 20 in control; the survivor is ``u_coef0.read_pending`` stuck at 1, the
+  same one as release 1.3's draw, which no input can show (specification, Mutants).
+- ``drc`` 862 rules and ``lvs`` pass; ``routing`` 0 violations with nothing above Metal5; every stage's cell-set check
+  passed from synthesis to the final database.
+- Review R5: hold at 756 macro inputs at least 2.392 ns at slow and 2.862 ns at fast, with 69 buffers from slew and
+  pin-margin repair. R6: the result output registers 66.8 um from the pins on average, 89.9 um at most; the channels
+  33.3%, 53.5% and 37.5% full. Scan: 8 chains of 710 and 711 flops, 5,683 in all, each shifts its pattern through.
+
+The speed grade's layout, from the final stage's picture:
+
+.. image:: speed_grade.png
+
 What went unchecked
 -------------------
 
@@ -403,7 +587,19 @@ What went unchecked
   (``make s150-proofs``), and sign-off's ``equiv`` holds the netlist to the patched RTL.
 - The useful skew rests on the flow's estimate after the tree; the extracted tree is measured by ``clock_tree`` and
   sign-off, not by the step that moves the pins.
-- The speed grade's sign-off with release 1.3's pins has not run.
+- The project's ``clock_slew`` script passes on all three layouts without measuring anything: no SDC sets a
+  clock-path transition limit, so it has none to hold the tree to. The specification's 150 ps at the clock pins is
+  judged by sign-off's ``clocks``, at typ only (112.7 ps). A one-off run of the script on the speed grade's final
+  database, with SDC copies that add ``set_max_transition 0.150 -clock_path [all_clocks]``, read the register, latch
+  and macro clock pins at 163 ps at slow (16 pins over 150 ps), 113 ps at typ and 81 ps at fast (0.1.3), and the
+  clock gates' clock pins up to 267 ps at slow and 193 ps at typ (``u_delay0.u_gate_read``). Release 1.4's final database read alike with 0.1.4 (165 ps at slow at 8 register pins,
+  its gates up to 277 ps). No limit at slow was set, and none is met there; the script and the SDCs were left as
+  they are.
+- The tree stage's estimate read ``clk_core``'s skew 0.603 ns, 3 ps over the limit, and the stage went on; the
+  limit is held on the final layout only, by ``clock_tree`` and sign-off.
+- The setup margin with the kit's 0.1.4 is 9 ps on the calibrator's multiply, the thinnest of any release; sign-off's
+  0.1.3 reads +0.209 ns.
+- Base and engineering change 1 were signed off at f2769dc and not again at 8d49f1e, which changes no flow input.
 - The ECO's buffering move was tried once and failed on read parasitics (RSZ-0075); the speed grade closes without
   it.
 - The bench's gaps of release 1.4 stay: no run masks spots with both resets together, and the results inside a mask

@@ -18,7 +18,7 @@ The rows down to review R6 give release 1.3's figures, from the release 1.3 buil
 *Release 1.3*): commit 48edabc, built from a fresh clone and signed off at 72d299e. The release 1.4 build rebuilt that
 layout from the same RTL and scripts, and its sign-off at that level found them within the record of `runs/signoff.csv`, which kept its release 1.3 rows
 unchanged.
-The rows of engineering change 1 come from the release 1.4 build (the run record *Engineering change 1*). Two revisions of the kit's cell Liberty are installed: the kit's own copy
+The rows of engineering change 1 come from the release 1.4 build (the run record *Engineering change 1*). The rows of the speed grade come from the release 1.5 build (the run record *Speed grade*). Two revisions of the kit's cell Liberty are installed: the kit's own copy
 (0.1.4), which the flow optimizes against and writes the views from, and the flow platform's copy (0.1.3), which
 sign-off times with. Timing rows give both.
 
@@ -48,6 +48,69 @@ sign-off times with. Timing rows give both.
 | engineering change 1, frozen layout (level `beetlehead_lsp_eco1`) | no start cell moved or removed, at most 151 cells added (specification, Engineering change 1) | 99 cells added, 0 moved, 0 removed, 0 resized, 270 nets rerouted (sign-off `frozen`, release 1.4 build); 19 antenna diodes besides, which `frozen` leaves out |
 | engineering change 1, timing and clock | as release 1.3's targets | setup +0.355 ns with 0.1.4 and +0.496 ns with 0.1.3, hold +0.038 and +0.062 ns; `clk_core` at slow 2.191 / 0.521 ns (0.1.4) and 2.175 / 0.519 ns (0.1.3); clock slew 107.6 ps; power 20.45 mW, clock network 8.18 mW (release 1.4 build) |
 | engineering change 1, scan | 8 balanced chains | 704, 704 and six of 703 flops, each shifts its pattern through (`make ec1-checks`, `scan_shift`) |
+| speed grade, timing (level `beetlehead_lsp_150`) | `clk_core` 6.667 ns at slow with 5% OCV, 0.22 ns setup uncertainty; hold at fast, 50 ps | sign-off (0.1.3): every slack item passes in both modes at every corner (39 of 39), worst register setup +0.209 ns (func, slow, the calibrator's multiply), hold +0.071 ns (fast). Flow with 0.1.4: setup +0.009 ns on the same path, hold +0.045 ns, TNS 0 in both modes at every corner (`make s150`, `timing`) |
+| speed grade, clock | insertion at most 2.7 ns and skew at most 0.6 ns from the port; clock slew at most 150 ps | `clk_core` at slow 2.279 and 0.544 ns with 0.1.4, 2.251 and 0.529 ns with 0.1.3; at typ 1.434 / 0.359 and 1.413 / 0.348; at fast 0.990 / 0.275 and 0.969 / 0.262 (`make s150-checks`, `clock_tree`); sign-off's `clock_skew_ns` 0.543 ns. Clock slew 112.7 ps at typ, where sign-off measures it; the project's `clock_slew` script has no SDC limit to measure against, and a one-off reading at slow gave 163 ps at 16 register clock pins (run record *Speed grade*, What went unchecked) |
+| speed grade, cycles | release 1.4's at every port | 128 cycles per 16 results, first result 28 cycles, spacing 4 (bench `workload` at 6.667 ns, sign-off `bench` 16 of 16) |
+| speed grade, die and pins | release 1.3's die, pins and pin order | 0 changes of ports, pins, pin order and outline against release 1.3's final database (sign-off `frozen`); utilization 52.37% at the start and 64.06% at the end (`make s150-checks`) |
+| speed grade, power | at most 42.5 mW at typ, clock network at most 16.0 mW | 23.06 mW, clock network 9.09 mW, on the bench's `workload` run at 6.667 ns (sign-off) |
+| speed grade, cells | ceiling 70,000; the specification's estimate 33,000 after synthesis | 31,835 without buffers and ties (sign-off count), 32,661 synthesized, 41,169 in all after the ECO |
+| speed grade, IR, routing, DRC and LVS | 3% per rail; Metal1 to Metal5; clean with no waiver; no removed cell | 0.094% VDD (1.13 mV), 0.072% VSS (0.86 mV); 0 violations, nothing above Metal5; DRC (862 rules) and LVS pass; no removed cell after any stage |
+| speed grade, coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% of lines, 99.7% of branches; 29 of 30 and 20 of 20, the one left the same unobservable clock-gate enable as release 1.3's (specification, Mutants) |
+
+## Release 1.5 (150 MHz speed grade)
+
+Release 1.5 is commit 8d49f1e. It adds the speed grade `beetlehead_lsp_150`, which runs `clk_core` at 6.667 ns
+(150 MHz) with release 1.4's function, cycle for cycle, as a new layout in release 1.3's die with its ports, pin
+places and pin order. Releases 1.3 and 1.4 stay as they were: `make signoff` rebuilds and signs off all three
+levels, and their rows of `runs/signoff.csv` were not recorded again.
+
+The speed grade's RTL is release 1.4's with a patch of its own (`speed150/rtl.patch`), applied after engineering
+change 1's patches on a copy: the result buffer's next read pointer is precomputed so that `res_ready` only selects,
+and the select registers of the accumulator file, the calibrator and the position unit have copies, each proved
+equal to its original (`make s150-proofs`). The flow is the same stage scripts with the speed grade's settings
+(`speed150/settings.tcl`, `speed150/design.json`, `speed150/func.sdc`), each off by default so that releases 1.3
+and 1.4 build as before: datapath groups mapped for their own least delay, SRAM clocks ahead of their balancing
+buffers within the skew limit, the calibrator's multiply stage two clock buffers later, hold buffers kept off the
+input port nets, setup repaired to 0.3 ns after the tree, and release 1.3's pins copied from its final database.
+The specification's Speed grade section gives the failing groups of release 1.4's layout at 6.667 ns and their
+fixes, and the run record *Speed grade* the attempts, the release build and what went unchecked.
+
+Take the speed grade's GDS and views, which `make s150` (or `make signoff`) writes to `build/s150/flow/views/`:
+`beetlehead_lsp.gds`, `beetlehead_lsp.lef`, `beetlehead_lsp.v`, `beetlehead_lsp_powered.v`, Liberty and SPEF at
+`slow`, `typ` and `fast`, and `beetlehead_lsp_func.sdc` and `beetlehead_lsp_shift.sdc`. The integration guide's
+*Speed grade (release 1.5)* section says how it replaces release 1.4.
+
+Its build came from a fresh clone of f2769dc beside the checkout, with an empty build folder, so that `lock`
+compared the three locked limits files, the locked bench and engineering change 1's locked bench patch. `make views
+timing` rebuilt release 1.3's layout there in 43 minutes, with the same final database as the release 1.4 build;
+`make ec1` applied engineering change 1 in 12 minutes, and `make s150` built the speed grade in 52 minutes, with up
+to three builds or sign-off runs sharing the machine. `signoff run --record` on the speed grade alone wrote its
+figures to `runs/signoff.csv` (8d49f1e), and the clone was then brought to that commit, which changes no flow input.
+
+- `make signoff-base` and `make signoff-eco1` (at f2769dc): `SIGNOFF PASS beetlehead_lsp: 30 passed; not
+  applicable: frozen, rebuilt, levels, faults` in 29 minutes and `SIGNOFF PASS beetlehead_lsp_eco1: 31 passed; not
+  applicable: rebuilt, levels, faults` in 30 minutes, `record` 19 of 19 at each, with the project's scripts 8 of 8
+  on each layout.
+- `make signoff-150` (at 8d49f1e): `SIGNOFF PASS beetlehead_lsp_150: 31 passed; not applicable: rebuilt, levels,
+  faults`, with `frozen` 4 of 4, `record` comparing the recorded figures and DRC 862 rules, then the project's
+  scripts 8 of 8, the copy proofs 4 of 4, the floorplan and scan check, the R5 and R6 figures and the power estimate
+  on the speed grade's layout, all passing, in 37 minutes.
+- `signoff run --release` on the three levels: `SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen,
+  rebuilt, levels, faults` and `SIGNOFF PASS beetlehead_lsp_eco1: 31 passed; not applicable: rebuilt, levels, faults`
+  at f2769dc, and `SIGNOFF PASS beetlehead_lsp_150: 31 passed; not applicable: rebuilt, levels, faults` at 8d49f1e,
+  each with DRC 590 rules. Between f2769dc and 8d49f1e only the run records and the speed grade's rows of
+  `runs/signoff.csv` changed, so the first two were not run again.
+- The speed grade meets setup and hold in both modes at every corner with both revisions: setup +0.009 ns with
+  0.1.4 and +0.209 ns with 0.1.3 at slow (the calibrator's multiply), hold +0.045 and +0.071 ns at fast, TNS 0. The
+  failing groups of release 1.4's layout at 6.667 ns (`res_ready` -0.479 ns, the accumulator loop -0.454 ns, the
+  calibrator -0.374 ns, the divider -0.367 ns, 527 endpoints with 0.1.4) all pass. Review R5: hold at the macro
+  inputs at least 2.392 ns at slow and 2.862 ns at fast, with 69 buffers from slew and pin-margin repair; R6: the
+  result output registers 66.8 um from the pins on average, 89.9 um at most (`make s150-checks`).
+
+![Speed grade, release 1.5 build](runs/speed_grade.png)
+
+The picture is the release 1.5 layout of the speed grade: the macro column on the east edge, the sine table on the
+south edge, and the logic to the west.
 
 ## Release 1.4 (engineering change 1)
 
@@ -80,27 +143,6 @@ layout.
 - The change added 99 cells against its target of 151 and moved, removed and resized none. Setup with the kit's
   0.1.4 went from +0.356 to +0.355 ns and hold stayed +0.038 ns; with 0.1.3, +0.493 to +0.496 ns and +0.062 ns.
   `clk_core` at slow reads 2.191 ns of insertion and 0.521 ns of skew with 0.1.4 (release 1.3: 2.196 and 0.524).
-
-## Speed grade (150 MHz, not yet signed off)
-
-The speed grade `beetlehead_lsp_150` runs `clk_core` at 6.667 ns with release 1.4's function, cycle for cycle, as a
-new layout in release 1.3's die with its ports, pin places and pin order. Its RTL is release 1.4's with a patch of its
-own (`speed150/rtl.patch`): the next read pointer is precomputed so that `res_ready` only selects, and the select
-registers of the accumulator file, the calibrator and the position unit have copies, each proved equal to its
-original (`make s150-proofs`). The flow is the same stage scripts with the speed grade's settings
-(`speed150/settings.tcl`), each off by default so that releases 1.3 and 1.4 build as before: datapath groups mapped
-for their own least delay, SRAM clocks ahead of their balancing buffers within the skew limit, the calibrator's
-multiply stage two clock buffers later, hold buffers kept off the input port nets, setup repaired to 0.3 ns after the
-tree, and release 1.3's pins copied from its final database. `make s150` builds it in `build/s150`, and
-`make signoff` signs off all three levels. The specification's Speed grade section gives the failing groups of
-release 1.4's layout at 6.667 ns and the fixes, and the run record *Speed grade* the attempts.
-
-It is not signed off. Its first release build met setup and hold in both modes at every corner with both revisions
-(+0.023 ns setup with 0.1.4, +0.244 ns with 0.1.3, hold +0.011 and +0.042 ns at fast), and sign-off passed every check
-that ran but `frozen`, since its pins were placed against its own cells and not taken from release 1.3. The flow now
-copies release 1.3's pins; the release build with them has not run. The picture is that first build's layout.
-
-![Speed grade, first release build](runs/speed_grade.png)
 
 ## Release 1.3 (history)
 
