@@ -106,7 +106,7 @@ place: pdn ## place globally, buffer the ports and repair the design
 	    -- bash -c '$(OPENROAD) flow/place.tcl && $(CHECK_CELLS) $(FLOW)/place.odb'
 
 place_detail: place ## legalize, report timing and write build/flow/placed.odb
-	@$(STAGE) place_detail $(FLOW)/placed.odb $(STAMPS)/place flow/place_detail.tcl $(COMMON) constraints/func.sdc \
+	@$(STAGE) place_detail $(FLOW)/placed.odb $(STAMPS)/place flow/place_detail.tcl flow/spares.tcl $(COMMON) constraints/func.sdc \
 	    -- bash -c '$(OPENROAD) flow/place_detail.tcl && $(CHECK_CELLS) $(FLOW)/placed.odb'
 
 stitch: place_detail ## stitch the scan chains by placement and write their list
@@ -240,7 +240,7 @@ S150 := build/s150
 S150_FLOW := $(S150)/flow
 S150_PATCHES ?= $(EC1_PATCHES) speed150/rtl.patch
 S150_VARS := FLOW_DIR=$(S150_FLOW) DESIGN_JSON=speed150/design.json FLOW_SETTINGS=speed150/settings.tcl \
-    GRADE_INPUTS="speed150/settings.tcl speed150/func.sdc build/flow/final.odb"
+    GRADE_INPUTS="speed150/settings.tcl speed150/func.sdc speed150/shift.sdc build/flow/final.odb"
 
 .PHONY: s150 s150-copy s150-synth s150-proofs test-s150-proofs s150-checks s150-density s150-bench
 
@@ -256,7 +256,7 @@ s150: finish s150-copy ## build the 150 MHz speed grade, with release 1.3's pins
 
 S150_CHECKS := CHECK_DB=$(S150_FLOW)/final.odb CHECK_START_DB=$(S150_FLOW)/floorplan.odb CHECK_GDS=$(S150_FLOW)/final.gds \
     CHECK_CHAINS=$(S150_FLOW)/scan_chains.txt CHECK_DESIGN=speed150/design.json CHECK_TIMING=$(S150_FLOW)/timing \
-    CHECK_SIGNOFF=build/signoff/beetlehead_lsp_150/timing CHECK_OUT=$(S150)/checks CHECK_SDC="speed150/func.sdc constraints/shift.sdc"
+    CHECK_SIGNOFF=build/signoff/beetlehead_lsp_150/timing CHECK_OUT=$(S150)/checks CHECK_SDC="speed150/func.sdc speed150/shift.sdc"
 
 s150-synth: s150-copy ## synthesize the speed grade's RTL to build/s150/flow/synth.v
 	@$(MAKE) --no-print-directory $(S150_VARS) synth

@@ -296,6 +296,14 @@ The clock enters at the south-west corner. The tree uses only ``sg13g2_buf_4``, 
 leaves ``buf_8``. The limits are an insertion delay of 2.7 ns and a skew of 0.6 ns from the port, macro clock pins
 included, and a clock slew of 150 ps.
 
+The clock slew limit covers every pin of both trees: the inputs of the tree's buffers and inverters, the clock pins
+of the clock gates and scan muxes, and the clock pins of the registers, latches and SRAMs. The speed grade's
+constraints set it in both modes (``set_max_transition 0.150 -clock_path``), so its flow, its hand-off SDC and
+``flow/checks/clock_slew.tcl`` hold it at every corner with both cell Liberty revisions (see Speed grade). The
+constraints of releases 1.3 and 1.4 set no clock-path limit. There only sign-off's ``clocks`` check holds it, at the
+typical corner and at register clock pins, and ``clock_slew`` reports them as not measured. Their slow-corner reading
+is in the README's target table as a known gap.
+
 The limits are held against ``clk_core`` in the functional mode, at every corner, with the slow corner binding. The
 insertion is the latest arrival of the rising port edge at any ``clk_core`` sink, and the skew is the latest minus the
 earliest. The sinks are the clock pins of the registers and latches that ``clk_core`` reaches and of the seven SRAMs;
@@ -825,6 +833,120 @@ The release 1.5 build came out at these figures: 32,668 instances after synthesi
 of 52.37% and an end of 64.06% of the core (``make s150-checks``, ``utilization``), and 23.06 mW of workload power at
 typ with 9.09 mW in the clock network (sign-off ``power_mw`` and ``clock_power_mw``). The run record *Speed grade*
 gives the run.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+Release 1.5's tree met sign-off's 150 ps at register clock pins at typ (112.7 ps), but with a clock-path limit of
+150 ps at every pin, ``flow/checks/clock_slew.tcl`` reads it over at 103 of 8,735 pins at slow with revision 0.1.4
+(96 with 0.1.3), 69 at typ and 21 at fast, in both modes, worst 0.492 ns. ``speed150/clock_pins.py`` sorts the pins
+by kind and driver (the run record *Speed grade revision* has the excerpt). Four causes account for all of them:
+
+#. **Clock gates.** ``sg13g2_slgcp_1``, the only approved clock gate, has the drive of a size-1 cell: at slow its
+   output slews about 6.6 ns per pF. The tree builder gives a gated branch of more than 8 leaves a ``buf_16`` root
+   (16 fF of input), and the flow's copy of that root for the fanout limit hangs on the same gate output, so 25 gate
+   outputs drive 32 fF and a wire of 27 to 324 um. They read 0.26 to 0.49 ns at the two roots' inputs. The worst is
+   ``u_normalizer.g_gate[12]``; ``u_delay0.u_gate_read``'s 267 ps is at its clock input (cause 3).
+#. **The port.** The port's driver, the ``sg13g2_buf_4`` of the constraints, drives the root buffer and one
+   balancing delay buffer across a box of 1,415 um from the pin: 0.405 ns at the pin and 0.454 ns at the root.
+#. **Long tree nets.** Three tree nets span 600 to 880 um: ``clkbuf_5_20_0_clk_core_regs`` (``buf_16``, 5 loads,
+   654 um) to two leaves and two of the SRAM wrappers' inverter copies, 0.27 to 0.29 ns; ``clkbuf_2_2_0_clk_core``
+   (879 um), 0.25 ns; and ``clkbuf_leaf_17_clk_core`` (``buf_8``, 597 um), whose loads are the clock gates and delay
+   strings that ``advance_macro_clocks`` moved up towards the root, 0.20 to 0.27 ns.
+#. **Inverter copies.** 16 register clock pins, all at the macro inputs, are over at slow (0.156 to 0.168 ns): the
+   ``sg13g2_inv_4`` copies of ``u_coef0`` and ``u_delay0`` each drive 8 falling-edge registers over 163 to 360 um.
+
+The tree is built to the limit at slow by its structure, with a backstop after it. Each is a setting of
+``flow/settings.tcl`` whose default keeps releases 1.3 and 1.4:
+
+#. Each clock gate drives one ``sg13g2_buf_8`` beside it (8 fF), and that buffer drives the branch's roots
+   (``clock_gate_driver``). The gate's output then slews under 0.1 ns at slow, and the gate's delay falls by about
+   what the buffer adds.
+#. The tree builder buffers the wire from each clock port to its root (``clock_repair_nets``), so the port drives a
+   short net.
+#. 4 falling-edge registers share an inverter copy, not 8 (``clock_inverter_share``). The copies double, to about
+   110, and each drives 11 fF over a box of about half the size.
+#. A clock pin moves up its delay string (``advance_macro_clocks``) only while the net that it joins stays under the
+   target below.
+#. After the tree, each clock net is held to 0.11 ns on the placement's estimates at slow (``clock_slew_target``):
+   a net over it gets a stronger driver of its kind, or, where the driver is already a ``buf_16``, a copy of the
+   driver from the same input net takes the far half of the loads. No stage is added. The 40 ps below the limit is
+   room for the routed wires, which extraction reads heavier than the estimate.
+
+The cluster size stays at 8, Liberty's fanout limit, and the leaves stay ``buf_8``: no register pin behind a leaf
+was over. The gate drivers add a stage to the gated branches and remove load from the gate, so the skew and insertion
+are judged again at the tree and at global route, against 0.6 and 2.7 ns.
+
+Spare cells
+-----------
+
+The speed grade carries spare cells, so that a fix after tape-out can be a metal-only change. Releases 1.3 and 1.4
+have none.
+
+A small fix adds or changes a few gates and at most a register bit or two near where the logic is. The group mix is
+taken from that:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - cell
+     - count
+     - serves
+   * - ``sg13g2_sdfrbp_2``
+     - 2
+     - a register bit with its reset, the design's own flop, so that it can join the reset tree and a scan chain;
+       two make a 2-bit field or a bit and its synchronizing stage
+   * - ``sg13g2_mux2_2``
+     - 1
+     - the hold multiplexer of a bit with an enable (``D = en ? d : Q``), or a select
+   * - ``sg13g2_nand2_1``
+     - 2
+     - any small function, with the inverters
+   * - ``sg13g2_nor2_1``
+     - 2
+     - the same, one level less where the fix needs an OR of inverted inputs
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity, and with the nand and nor gates any function of two or three inputs
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare or parity bit, which takes four nand gates otherwise
+   * - ``sg13g2_buf_4``
+     - 1
+     - a clock-capable buffer (an approved clock cell): a leaf for a spare flop where the nearest leaf already has 8
+       sinks, or a repeater for a long data net
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1, 3
+     - the ties of the group's 26 inputs, at most 8 loads each (Liberty's fanout limit)
+
+A group is 15 cells and 263.1 um\ :sup:`2`. Every input is tied to its group's tie cells and every output is left
+open: the flops' ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B`` to a tie-low cell, so that a spare flop is held in
+reset, is no sink of the tree and joins no scan chain; the mux, nor and xor inputs low; the nand, inverter and buffer
+inputs high. The names say what a cell is: ``spare_r<row>_c<column>_<cell>``, for example ``spare_r03_c07_flop0``.
+
+The groups stand on a checkerboard of 140 um over the core: one at every other crossing of a 140 um grid, so that
+each point is within 140 um (Manhattan) of a group. The offset of the grid is the one of 16 that needs the fewest
+groups. A crossing that falls on an SRAM or a channel's blockage moves to the nearest point of a row, found by query
+from the floorplan's rows; where the rows near the SRAMs are still out of reach, a group is added at the row point
+that brings the most of them within reach, and a moved or added group that the others make unneeded is dropped
+(``flow/spares.tcl``). The groups are placed after global placement, legalized with the logic, then fixed (``FIRM``)
+and set ``dont_touch`` before the tree is built, once the supplies are connected (a ``dont_touch`` cell gets no
+supply pin). The 140 um leaves 10 um for the legalizer's moves against the limit of 150 um from every placed standard
+cell to a group's centre, the mean of its cells' centres, which ``flow/checks/spare_reach.tcl`` measures on the final
+database.
+
+On this floorplan that takes 71 groups (1,065 cells, 18,679 um\ :sup:`2`), 2.3% of the speed grade's standard-cell
+area at the end of release 1.5 (798,630 um\ :sup:`2`) and 1.2% of the rows' area. The target of 1 to 2% of the
+standard-cell area is therefore missed by the mix and the reach together: a 150 um reach over this core needs about
+70 groups, and 2% allows about 61 of this mix. The mix was kept, since each cell serves a fix that the others can't
+make as cheaply; the run record gives the count on the release build.
+
+The checks count the spares as follows. The cell-set check covers them at every stage. Scan stitching leaves them out
+and the project's scan check (``scan_shift``) confirms that each spare flop's ``CLK``, ``SCE`` and ``SCD`` are on a
+tie-low net before it leaves them out of the chain count. Sign-off's equivalence, structure, gate simulation, LVS and
+power checks read them as they are: cells whose outputs reach nothing. The placed cell count and the utilization
+include them.
 
 Verification
 ------------

@@ -47,6 +47,7 @@ proc check_constraints {} {
     set messages [sta::redirect_string_end]
     set faults {}
     set unstitched 0
+    set spare_clocks 0
     set section ""
     foreach line [split $messages \n] {
         if {[string trim $line] eq ""} {
@@ -54,6 +55,15 @@ proc check_constraints {} {
         }
         if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?} $line]} {
             set section unconstrained
+            continue
+        }
+        # Spare flops have their clock pins tied (flow/spares.tcl)
+        if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?} $line]} {
+            set section unclocked
+            continue
+        }
+        if {$section eq "unclocked" && [regexp {^spare_r\d+_c\d+_flop\d+/CLK$} [string trim $line]]} {
+            incr spare_clocks
             continue
         }
         if {[regexp {^Warning:} $line]} {
@@ -73,7 +83,7 @@ proc check_constraints {} {
         puts [join [lrange $faults 0 200] \n]
         fail "check_setup is not clean ([llength $faults] lines)"
     }
-    puts "check_setup: clean, $unstitched unstitched scan pins left out"
+    puts "check_setup: clean, $unstitched unstitched scan pins and $spare_clocks tied spare flop clock pins left out"
 }
 
 proc set_estimated_rc {} {

@@ -75,16 +75,22 @@ proc share_clock_inverters {limit} {
     detailed_placement
     puts "metrics: $inverters clock inverters, $copies copies, at most $limit falling-edge flops each"
 }
-share_clock_inverters 8
+share_clock_inverters $clock_inverter_share
 
 # Build the trees of clk_core and pclk
 # Approved clock cells only, at most 8 sinks a driver. The leaves are buf_8, which drive their 8 sinks well inside the
 # clock slew limit at half the power of buf_16. With buf_4 leaves, or buf_8 branches, insertion grew by 0.2 ns and
 # the gated branches fell 0.15 ns further behind.
+# With clock_repair_nets, the tree builder also buffers the wire from the clock port to the root buffer
+# (-repair_clock_nets), so that the port drives a short net (the speed grade's clock-path slew limit).
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_options {}
+if {$clock_repair_nets} {
+    lappend cts_options -repair_clock_nets
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer -sink_clustering_buffer $clock_leaf_buffer \
     -buf_list $clock_buffers -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-    -distance_between_buffers 300 -dont_use_dummy_load -apply_ndr none
+    -distance_between_buffers $clock_buffer_distance -dont_use_dummy_load -apply_ndr none {*}$cts_options
 
 # Clone clock drivers over the fanout limit
 # The tree builder gives each gated clock's root buffer 16 leaf buffers, against Liberty's limit of 8. A copy of the
@@ -146,6 +152,42 @@ proc clone_clock_drivers {limit} {
 }
 clone_clock_drivers 8
 
+# Give each clock gate one driver buffer beside it (setting clock_gate_driver)
+# The gate (sg13g2_slgcp_1, the only approved clock gate) has the drive of a size-1 cell: at the slow corner its
+# output slews about 6.6 ns per pF, so a root buffer of 16 (16 fF of input) and its copy, or a wire of 100 um and
+# more, put its output over 150 ps. With the setting, the gate drives only the input of one buffer of the named kind,
+# placed at the gate, and that buffer drives the branch's root buffers.
+proc drive_clock_gates {master} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach gate [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set output [[$gate findITerm GCLK] getNet]
+        if {$output eq "NULL" || [llength [net_loads $output]] == 0} {
+            continue
+        }
+        set name [$gate getName]_driver
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set net [odb::dbNet_create $block ${name}_input]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] disconnect
+        [$gate findITerm GCLK] connect $net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        lassign [$gate getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    puts "metrics: $added clock gates drive one $master each"
+}
+if {$clock_gate_driver ne ""} {
+    drive_clock_gates $clock_gate_driver
+    detailed_placement
+}
+
 # Clock the SRAMs ahead of their delay buffers (setting advance_macro_clocks)
 # The tree builder balances each SRAM's clock pin to the registers' insertion with a string of delay buffers. With
 # the setting, each SRAM's clock pin moves up its string one buffer at a time while its arrival stays within the skew
@@ -181,8 +223,20 @@ proc sink_arrival {iterm} {
     }
     return [tcl::mathfunc::min {*}$earliest]
 }
+# Worst slew at a net's loads, at the corners loaded, on the estimates in force
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [net_loads $net] {
+        set pin [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "" && $pin ne "NULL"} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
 proc advance_macro_clocks {} {
-    global clock_targets advance_clock_gates
+    global clock_targets advance_clock_gates clock_slew_target
     set block [ord::get_db_block]
     estimate_parasitics -placement
     set latest [tcl::mathfunc::max {*}[dict get [clock_arrivals] clk_core]]
@@ -216,7 +270,7 @@ proc advance_macro_clocks {} {
             $iterm disconnect
             $iterm connect [[$driver findITerm A] getNet]
             estimate_parasitics -placement
-            if {[sink_arrival $iterm] < $floor} {
+            if {[sink_arrival $iterm] < $floor || ($clock_slew_target > 0 && [net_slew [$iterm getNet]] > $clock_slew_target)} {
                 $iterm disconnect
                 $iterm connect $net
                 estimate_parasitics -placement
@@ -306,6 +360,135 @@ while {[mean [dict get [clock_arrivals] pclk]] < $core_mean} {
 }
 puts [format "metrics: pclk delayed by %d buffers to a mean of %.3f ns, clk_core mean %.3f ns" \
     [pclk_delay_stages] [mean [dict get [clock_arrivals] pclk]] $core_mean]
+
+# Hold each clock net's slew to clock_slew_target (0 leaves the tree as it is)
+# A backstop after the tree's structure (cluster size, drivers, the gates' driver buffers) has set the slews: a net
+# over the target gets a stronger driver of the same kind, and where its driver is already the strongest, a copy of
+# the driver, from the same input net, takes the half of the loads on the far side, so that no stage is added. The
+# estimates are the placement's, so the target leaves room below the SDC's limit for the routed wires.
+proc clock_network_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set pending {}
+    foreach port {clk_core pclk} {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL"} {
+            lappend pending [$bterm getNet]
+        }
+    }
+    array set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[info exists seen([$net getName])]} {
+            continue
+        }
+        set seen([$net getName]) 1
+        lappend nets $net
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            switch -glob -- "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]" {
+                sg13g2_buf_*/A - sg13g2_inv_*/A - sg13g2_slgcp_*/CLK - sg13g2_mux2_*/A0 - sg13g2_mux2_*/A1 {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend pending [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+proc guard_clock_slew {target} {
+    set block [ord::get_db_block]
+    set upsized 0
+    set split 0
+    set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 \
+        sg13g2_inv_4 sg13g2_inv_8}
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set over {}
+        foreach net [clock_network_nets] {
+            if {[llength [$net getBTerms]] || [llength [net_loads $net]] == 0} {
+                continue
+            }
+            set slew [net_slew $net]
+            if {$slew > $target} {
+                lappend over [list $net $slew]
+            }
+        }
+        puts "metrics: clock slew guard round $round: [llength $over] clock nets over $target ns"
+        if {![llength $over]} {
+            break
+        }
+        foreach entry $over {
+            lassign $entry net slew
+            set driver [driver_of $net]
+            set master [[$driver getMaster] getName]
+            if {[dict exists $stronger $master]} {
+                $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+                incr upsized
+                continue
+            }
+            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+                puts [format "clock slew guard: %s (%.3f ns) is driven by %s (%s), left as it is" [$net getName] $slew \
+                    [$driver getName] $master]
+                continue
+            }
+            set loads [net_loads $net]
+            if {[llength $loads] < 2} {
+                puts [format "clock slew guard: %s (%.3f ns) has one load, left as it is" [$net getName] $slew]
+                continue
+            }
+            # The half of the loads farthest from the driver goes to a copy at their centre
+            lassign [$driver getLocation] dx dy
+            set ordered [lsort -integer -index 0 [lmap iterm $loads {
+                lassign [$iterm getAvgXY] found x y
+                list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y
+            }]]
+            set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
+            set name [$driver getName]_split_$round
+            set copy [odb::dbInst_create $block [$driver getMaster] $name]
+            set copy_net [odb::dbNet_create $block [$net getName]_split_$round]
+            $copy_net setSigType CLOCK
+            set input [[$driver findITerm A] getNet]
+            set output_pin [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
+            [$copy findITerm A] connect $input
+            [$copy findITerm $output_pin] connect $copy_net
+            set gx 0.0
+            set gy 0.0
+            foreach entry $far {
+                lassign $entry distance iterm x y
+                $iterm disconnect
+                $iterm connect $copy_net
+                set gx [expr {$gx + $x}]
+                set gy [expr {$gy + $y}]
+            }
+            $copy setLocation [expr {round($gx / [llength $far])}] [expr {round($gy / [llength $far])}]
+            $copy setPlacementStatus PLACED
+            incr split
+        }
+        detailed_placement
+    }
+    estimate_parasitics -placement
+    set left 0
+    set worst 0.0
+    foreach net [clock_network_nets] {
+        if {[llength [net_loads $net]]} {
+            set slew [net_slew $net]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $target} {
+                incr left
+            }
+        }
+    }
+    puts [format "metrics: clock slew guard: %d drivers upsized, %d split, %d clock nets left over %.3f ns, worst %.3f ns" \
+        $upsized $split $left $target $worst]
+}
+if {$clock_slew_target > 0} {
+    guard_clock_slew $clock_slew_target
+}
+
 report_clock_insertion $build_dir/reports/cts_clock_sinks.txt
 report_corner_timing cts_built
 

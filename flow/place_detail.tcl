@@ -8,14 +8,26 @@ read_constraints $func_sdc
 set_estimated_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Add the spare cell groups after global placement (setting spare_pitch_um), legalize them with the logic, and fix them
+if {$spare_pitch_um > 0} {
+    source flow/spares.tcl
+    add_spare_groups
+}
+
 # Legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {$spare_pitch_um > 0} {
+    fix_spare_groups
+}
 
 # Check the supplies and macros again
 global_connect
 check_supply_connections
+if {$spare_pitch_um > 0} {
+    protect_spare_groups
+}
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }

@@ -69,6 +69,20 @@ set via_resistance 2.0E-02
 set clock_root_buffer sg13g2_buf_16
 set clock_tree_buffer sg13g2_buf_16
 set clock_leaf_buffer sg13g2_buf_8
+# Falling-edge flops that share one copy of their wrapper's clock inverter (flow/cts.tcl)
+set clock_inverter_share 8
+# The tree builder's distance between buffers, um
+set clock_buffer_distance 300
+# Buffer the wire from each clock port to its root buffer (1), or leave it to the port's driver (0)
+set clock_repair_nets 0
+# A buffer kind that each clock gate drives alone, placed beside it (flow/cts.tcl); empty: the gate drives its branch
+set clock_gate_driver ""
+# Slew, ns, to which the clock tree step holds each clock net on placement estimates at the slow corner; 0: no hold
+set clock_slew_target 0
+# Spare cell groups (flow/spares.tcl): the checkerboard pitch in um, 0 for none, and the reach from a group's centre
+# that the placement of the groups aims for
+set spare_pitch_um 0
+set spare_reach_um 135
 # Clock the SRAMs from the tree buffer ahead of the delay buffers that balance them (flow/cts.tcl): 0 keeps the tree
 # as built
 set advance_macro_clocks 0

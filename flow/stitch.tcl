@@ -43,8 +43,14 @@ proc distance {first second} {
 set falling {}
 set rising {}
 set count 0
+set spares 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    # A spare flop (flow/spares.tcl) has its clock and scan pins tied and joins no chain
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
         continue
     }
     lassign [clock_source [$inst findITerm CLK]] port edge
@@ -60,7 +66,7 @@ foreach inst [$block getInsts] {
     }
     incr count
 }
-puts "scan: $count scan flops, [llength $falling] on the falling edge of clk_core"
+puts "scan: $count scan flops, [llength $falling] on the falling edge of clk_core, $spares spare flops left out"
 
 # Order the falling-edge flops from south to north, the others along bands that alternate in direction
 set core_lly [microns [$core yMin]]

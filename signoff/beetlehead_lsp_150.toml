@@ -35,7 +35,7 @@ sdc = ["speed150/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["speed150/shift.sdc"]
 
 # Scan, stitched in the layout
 [[inserted]]

@@ -46,7 +46,10 @@ if {![info exists ::env(CHECK_CORNER)]} {
         }
     }
     if {![llength $modes]} {
-        finish 1 "no SDC sets set_max_transition -clock_path, so there is no clock-path limit to measure"
+        # Nothing to judge: the level's SDC sets no clock-path limit. This is no pass: the summary counts it apart.
+        puts "clock_slew: NOT MEASURED no SDC of this level sets set_max_transition -clock_path, so there is no\
+            clock-path limit to measure ([join $sdc_files {, }])"
+        exit 0
     }
     if {![file readable $database]} {
         finish 0 "database $database is missing"
@@ -217,11 +220,67 @@ foreach entry $clock_limits {
     }
 }
 
-# Compare each pin's slew with its limit
+# Compare each pin's slew with its limit, and give for each pin what drives it: the driving cell, its master, the
+# net's loads, the net's capacitance (pins and wire, from the timer) and the half perimeter of its pins' box
+proc driver_of_pin {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return {- - 0 0 0}
+    }
+    set driver "-"
+    set master "-"
+    if {[llength [$net getBTerms]]} {
+        set driver "port:[[lindex [$net getBTerms] 0] getName]"
+        set master port
+    }
+    set loads 0
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [[$other getInst] getName]
+            set master [[[$other getInst] getMaster] getName]
+        } else {
+            incr loads
+        }
+    }
+    # Half perimeter of the pins' box: the routed length is at least this
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+        lassign [$other getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set length 0
+    if {[llength $xs]} {
+        set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+            [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    }
+    set capacitance 0
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net ne "NULL" && $sta_net ne ""} {
+        sta::with_output_to_variable text { report_net -digits 4 [$net getName] }
+        foreach line [split $text \n] {
+            if {[regexp {Total capacitance:\s*([0-9.eE+-]+)} $line -> value]} {
+                set capacitance $value
+            }
+        }
+    }
+    return [list $driver $master $loads $capacitance $length]
+}
 set worst_margin 1e9
 set worst_pin ""
 set over 0
-set report [open $work/$mode.$corner.slew.txt w]
+set report [open $work/$revision.$mode.$corner.slew.txt w]
+puts $report "# slew_ns limit_ns pin driver driver_master loads net_pF box_um ($revision $mode $corner)"
 foreach name [concat $ports [array names limit]] {
     if {[info exists port_limit($name)]} {
         set pin [sta::find_pin $name]
@@ -234,7 +293,17 @@ foreach name [concat $ports [array names limit]] {
         result 0 "pin $name is not in the timing graph"
     }
     set slew [get_property $pin slew_max]
-    puts $report [format "%.4f %.4f %s" $slew $value $name]
+    set drive {- - 0 0 0}
+    if {[info exists port_limit($name)]} {
+        set bterm [$block findBTerm $name]
+        set drive [list port:$name port 0 0 0]
+    } else {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && ![$iterm isOutputSignal] && $slew > 0.8 * $value} {
+            set drive [driver_of_pin $iterm]
+        }
+    }
+    puts $report [format "%.4f %.4f %s %s %s %d %s %.1f" $slew $value $name {*}$drive]
     if {$slew > $value} {
         incr over
     }

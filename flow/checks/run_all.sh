@@ -16,7 +16,9 @@ logs=$out/logs
 mkdir -p "$logs"
 passed=0
 failed=0
+not_measured=0
 failures=()
+unmeasured=()
 
 # Run one script with a time limit and count it
 check() {
@@ -27,6 +29,10 @@ check() {
     local status=${PIPESTATUS[0]}
     if [[ $status -eq 0 ]] && grep -q "^$name: PASS" "$logs/$name.log"; then
         passed=$((passed + 1))
+    elif [[ $status -eq 0 ]] && grep -q "^$name: NOT MEASURED " "$logs/$name.log"; then
+        # A script that finds nothing to judge on this level says why; it is neither passed nor failed
+        not_measured=$((not_measured + 1))
+        unmeasured+=("$name ($(grep -m1 "^$name: NOT MEASURED " "$logs/$name.log" | sed "s/^$name: NOT MEASURED //"))")
     else
         [[ $status -eq 124 ]] && echo "checks: $name: timed out"
         failed=$((failed + 1))
@@ -44,8 +50,13 @@ check kit_timing python3 flow/checks/kit_timing.py --timing "${CHECK_TIMING:-bui
 check correlation python3 flow/checks/correlation.py --flow "${CHECK_TIMING:-build/flow/timing}/platform" \
     --signoff "${CHECK_SIGNOFF:-build/signoff/beetlehead_lsp/timing}" --out "$out/correlation.rst"
 
+check spare_reach env CHECK_DB="$database" "${openroad[@]}" flow/checks/spare_reach.tcl
+
+for entry in "${unmeasured[@]}"; do
+    echo "checks: not measured: $entry"
+done
 if ((failed > 0)); then
     echo "checks: failed: ${failures[*]}"
 fi
-echo "${passed} passed, ${failed} failed"
+echo "${passed} passed, ${not_measured} not measured, ${failed} failed"
 ((failed == 0))

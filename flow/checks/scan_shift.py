@@ -216,6 +216,21 @@ def main():
     # Check that every scan flop of the netlist is in a chain
     instances = re.findall(r"^\s*(sg13g2_\w+)\s+(\\\S+\s|[\w$]+)\s*\(", text, re.M)
     in_netlist = {plain(name) for master, name in instances if master in scan_masters}
+    # Spare flops (spare_<row>_<column>_flop*) join no chain: each must have its clock and scan pins on a tie-low net
+    spares = sorted(name for name in in_netlist if name.startswith("spare_"))
+    if spares:
+        tied_low = set(re.findall(r"^\s*sg13g2_tielo\s+\S+\s*\(\s*\.L_LO\s*\(\s*(\\\S+\s|[\w$]+)\s*\)", text, re.M))
+        tied_low = {net.strip() for net in tied_low}
+        bodies = {plain(name): body for name, body in
+                  re.findall(r"^\s*sg13g2_\w+\s+(\\\S+\s|[\w$]+)\s*\((.*?)\);", text, re.M | re.S)}
+        for name in spares:
+            pins = dict((pin, net.strip()) for pin, net in
+                        re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[\w$]+)\s*\)", bodies.get(name, "")))
+            loose = [pin for pin in ("CLK", "SCE", "SCD") if pins.get(pin) not in tied_low]
+            if loose:
+                fail(f"spare flop {name}: {' '.join(loose)} not on a tie-low net")
+        say(f"{len(spares)} spare flops left out of the chains, their CLK, SCE and SCD on tie-low nets")
+        in_netlist -= set(spares)
     listed = [name for chain in range(CHAIN_COUNT) for name in chains[chain]]
     missing = sorted(in_netlist - set(listed))
     unknown = sorted(set(listed) - in_netlist)

@@ -75,6 +75,12 @@ expect_failure "clock-path slew over its limit" "check_clock_slew slow: over the
     env CHECK_DB="$database" CHECK_PARASITICS=placement CHECK_WORK=$scratch/clock_slew \
     CHECK_SDC="tests/cases/check_clock_slew.sdc constraints/shift.sdc" "${openroad[@]}" flow/checks/clock_slew.tcl
 
+# Measure spare reach on the speed grade's layout with the group at the north-east corner removed
+if prepare tests/cases/check_spare_missing.tcl CHECK_SPARE_DB="${CHECK_SPARE_DB:-build/s150/flow/final.odb}"; then
+    expect_failure "spare group missing" "placed standard cells are farther than the limit from every spare group" \
+        env CHECK_DB=$scratch/spare_missing.odb CHECK_SPARE_PITCH=140 "${openroad[@]}" flow/checks/spare_reach.tcl
+fi
+
 # Compare a flow timing with sign-off's where one endpoint reads 30 ps apart, at every mode and corner
 correlation=$scratch/correlation
 rm -rf "$correlation"

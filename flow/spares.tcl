@@ -1,0 +1,344 @@
+# Beetlehead-LSP spare cell groups (setting spare_pitch_um), sourced by flow/place_detail.tcl
+# The Spare cells section of the specification gives each group's cells and the reasons. The groups sit on a
+# checkerboard of the given pitch over the core: a group at every other crossing of a square grid, so that every
+# point is within one pitch (Manhattan) of a group's centre. A crossing that falls on no row (an SRAM, the channels'
+# blockages) moves to the nearest point of a row, found by query from the floorplan's rows. Each group is added after
+# global placement, legalized with the logic, then fixed and set dont_touch before the clock tree.
+
+# The cells of a group: name, master, and the tie (hi or lo) of each input pin
+set spare_cells {
+    flop0 sg13g2_sdfrbp_2 {D lo SCD lo SCE lo CLK lo RESET_B lo}
+    flop1 sg13g2_sdfrbp_2 {D lo SCD lo SCE lo CLK lo RESET_B lo}
+    mux   sg13g2_mux2_2   {A0 lo A1 lo S lo}
+    nand0 sg13g2_nand2_1  {A hi B hi}
+    nand1 sg13g2_nand2_1  {A hi B hi}
+    nor0  sg13g2_nor2_1   {A lo B lo}
+    nor1  sg13g2_nor2_1   {A lo B lo}
+    inv0  sg13g2_inv_1    {A hi}
+    inv1  sg13g2_inv_1    {A hi}
+    xor   sg13g2_xor2_1   {A lo B lo}
+    buf   sg13g2_buf_4    {A hi}
+}
+# Loads on one tie cell at most: Liberty's fanout limit
+set spare_tie_loads 8
+
+# The rows' boxes, in DBU
+proc spare_rows {} {
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {![llength $rows]} {
+        fail "spares: the floorplan has no rows"
+    }
+    return $rows
+}
+
+# The point of a row nearest to (x, y), kept margin DBU inside the row's ends
+proc spare_row_point {rows x y margin} {
+    set best {}
+    set best_distance {}
+    foreach row $rows {
+        lassign $row xl yl xh yh
+        if {$xh - $xl < 2 * $margin} {
+            continue
+        }
+        set px [expr {min(max($x, $xl + $margin), $xh - $margin)}]
+        set py [expr {($yl + $yh) / 2}]
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best [list $px $py]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Checkerboard crossings over the core for a pitch and an offset, each moved onto a row: {column row x y}
+proc spare_lattice {rows pitch offset_x offset_y margin} {
+    set core [ord::get_db_core]
+    set points {}
+    set columns [expr {int(ceil(([$core dx] - $offset_x) / double($pitch)))}]
+    set lines [expr {int(ceil(([$core dy] - $offset_y) / double($pitch)))}]
+    for {set line 0} {$line <= $lines} {incr line} {
+        for {set column 0} {$column <= $columns} {incr column} {
+            if {($line + $column) % 2} {
+                continue
+            }
+            set x [expr {min([$core xMin] + $offset_x + $column * $pitch, [$core xMax])}]
+            set y [expr {min([$core yMin] + $offset_y + $line * $pitch, [$core yMax])}]
+            lassign [spare_row_point $rows $x $y $margin] px py
+            set moved [expr {abs($px - $x) + abs($py - $y) > $pitch / 4 ? "moved" : "on"}]
+            lappend points [list $column $line $px $py $moved]
+        }
+    }
+    return $points
+}
+
+# Distance, DBU, from each sample point of the rows to its nearest group
+proc spare_nearest {points samples} {
+    set nearest {}
+    foreach sample $samples {
+        lassign $sample sx sy
+        set best {}
+        foreach point $points {
+            set distance [expr {abs([lindex $point 2] - $sx) + abs([lindex $point 3] - $sy)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+            }
+        }
+        lappend nearest $best
+    }
+    return $nearest
+}
+
+# Complete a set of groups: while a sample lies beyond the reach, add a group at the row point nearest that sample.
+# Then drop, one at a time, each group that was moved off its crossing or added, where the rest still reach every
+# sample. Returns the groups and the farthest sample's distance.
+proc spare_complete {points samples rows reach margin prune} {
+    set nearest [spare_nearest $points $samples]
+    set added 0
+    while 1 {
+        set worst [tcl::mathfunc::max {*}$nearest]
+        if {$worst <= $reach || $added >= 40} {
+            break
+        }
+        # Of the samples out of reach, put the group at the row point that brings the most of them within reach
+        set uncovered {}
+        foreach distance $nearest sample $samples {
+            if {$distance > $reach} {
+                lappend uncovered $sample
+            }
+        }
+        set best_count -1
+        foreach candidate $uncovered {
+            lassign [spare_row_point $rows {*}$candidate $margin] cx cy
+            set count 0
+            foreach sample $uncovered {
+                if {abs($cx - [lindex $sample 0]) + abs($cy - [lindex $sample 1]) <= $reach} {
+                    incr count
+                }
+            }
+            if {$count > $best_count} {
+                set best_count $count
+                set px $cx
+                set py $cy
+            }
+        }
+        lappend points [list a$added 0 $px $py]
+        incr added
+        set updated {}
+        foreach distance $nearest sample $samples {
+            lappend updated [expr {min($distance, abs($px - [lindex $sample 0]) + abs($py - [lindex $sample 1]))}]
+        }
+        set nearest $updated
+    }
+    if {$prune} {
+        # Count the groups within reach of each sample, then drop each group whose samples all have another: the
+        # added and moved groups first, then the crossings from the core's edges inwards
+        set covers {}
+        foreach sample $samples {
+            lassign $sample sx sy
+            set count 0
+            foreach point $points {
+                if {abs([lindex $point 2] - $sx) + abs([lindex $point 3] - $sy) <= $reach} {
+                    incr count
+                }
+            }
+            lappend covers $count
+        }
+        set core [ord::get_db_core]
+        set order {}
+        foreach point $points {
+            set edge [expr {min([lindex $point 2] - [$core xMin], [$core xMax] - [lindex $point 2], \
+                [lindex $point 3] - [$core yMin], [$core yMax] - [lindex $point 3])}]
+            set first [expr {[lindex $point 4] eq "moved" || [string match a* [lindex $point 0]] ? 0 : 1}]
+            lappend order [list $first $edge $point]
+        }
+        foreach entry [lsort -index 1 -integer [lsort -index 0 -integer $order]] {
+            set point [lindex $entry 2]
+            set mine {}
+            set removable 1
+            set index 0
+            foreach sample $samples count $covers {
+                if {abs([lindex $point 2] - [lindex $sample 0]) + abs([lindex $point 3] - [lindex $sample 1]) <= $reach} {
+                    if {$count < 2} {
+                        set removable 0
+                        break
+                    }
+                    lappend mine $index
+                }
+                incr index
+            }
+            if {$removable} {
+                foreach index $mine {
+                    lset covers $index [expr {[lindex $covers $index] - 1}]
+                }
+                set points [lsearch -all -inline -not -exact $points $point]
+            }
+        }
+        set nearest [spare_nearest $points $samples]
+    }
+    return [list $points [tcl::mathfunc::max {*}$nearest]]
+}
+
+# Add the groups: choose the offset of the checkerboard that reaches every row sample within spare_reach_um with
+# the fewest groups, then create, tie and place each group's cells around its point
+proc add_spare_groups {} {
+    global spare_pitch_um spare_reach_um spare_cells spare_tie_loads tie_high tie_low
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set pitch [ord::microns_to_dbu $spare_pitch_um]
+    set reach [ord::microns_to_dbu $spare_reach_um]
+    set margin [ord::microns_to_dbu 20]
+    set rows [spare_rows]
+
+    # Sample every fifth row every 20 um, and both ends of every row
+    set samples {}
+    set step [ord::microns_to_dbu 20]
+    set index 0
+    foreach row $rows {
+        lassign $row xl yl xh yh
+        set y [expr {($yl + $yh) / 2}]
+        lappend samples [list $xl $y] [list $xh $y]
+        if {$index % 5 == 0} {
+            for {set x [expr {$xl + $step}]} {$x < $xh} {incr x $step} {
+                lappend samples [list $x $y]
+            }
+        }
+        incr index
+    }
+
+    set chosen {}
+    foreach fraction_x {0.0 0.25 0.5 0.75} {
+        foreach fraction_y {0.0 0.25 0.5 0.75} {
+            set offset_x [expr {int($fraction_x * $pitch)}]
+            set offset_y [expr {int($fraction_y * $pitch)}]
+            set points [spare_lattice $rows $pitch $offset_x $offset_y $margin]
+            # Two crossings moved onto the same place make one group
+            set unique {}
+            array unset taken
+            foreach point $points {
+                set key "[lindex $point 2],[lindex $point 3]"
+                if {![info exists taken($key)]} {
+                    set taken($key) 1
+                    lappend unique $point
+                }
+            }
+            lassign [spare_complete $unique $samples $rows $reach $margin 0] complete worst
+            puts [format "spares: offset %.0f %.0f um: %d crossings, %d groups after completion, reach %.1f um" \
+                [ord::dbu_to_microns $offset_x] [ord::dbu_to_microns $offset_y] [llength $unique] [llength $complete] \
+                [ord::dbu_to_microns $worst]]
+            if {$worst <= $reach && ($chosen eq "" || [llength $complete] < [llength [lindex $chosen 0]])} {
+                set chosen [list $unique $complete]
+            }
+        }
+    }
+    if {$chosen eq ""} {
+        fail "spares: no offset of the $spare_pitch_um um checkerboard reaches every row within $spare_reach_um um"
+    }
+    # Complete the chosen offset again, dropping the groups that the others make unneeded
+    lassign [spare_complete [lindex $chosen 0] $samples $rows $reach $margin 1] chosen worst
+    puts [format "spares: %d groups, reach %.1f um on the rows" [llength $chosen] [ord::dbu_to_microns $worst]]
+
+    # Create each group: its cells in two rows around the point, its tie cells, and the ties' nets
+    set row_height [ord::microns_to_dbu 3.78]
+    set groups 0
+    set area 0.0
+    foreach point $chosen {
+        lassign $point column line x y
+        if {[string match a* $column]} {
+            # A group added where the checkerboard left a gap: numbered after the last row
+            set prefix [format "spare_r%02d_c%02d" [expr {90 + [string range $column 1 end] / 100}] \
+                [expr {[string range $column 1 end] % 100}]]
+        } else {
+            set prefix [format "spare_r%02d_c%02d" $line $column]
+        }
+        set cells {}
+        set loads {hi {} lo {}}
+        foreach {role master_name pins} $spare_cells {
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                fail "spares: no cell $master_name"
+            }
+            set inst [odb::dbInst_create $block $master ${prefix}_$role]
+            lappend cells $inst
+            foreach {pin tie} $pins {
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL"} {
+                    fail "spares: $master_name has no pin $pin"
+                }
+                dict lappend loads $tie $iterm
+            }
+        }
+        foreach tie {hi lo} {
+            lassign [expr {$tie eq "hi" ? $tie_high : $tie_low}] tie_master tie_pin
+            set pins [dict get $loads $tie]
+            set count [expr {int(ceil([llength $pins] / double($spare_tie_loads)))}]
+            for {set index 0} {$index < $count} {incr index} {
+                set inst [odb::dbInst_create $block [$db findMaster $tie_master] ${prefix}_tie${tie}$index]
+                set net [odb::dbNet_create $block ${prefix}_tie${tie}$index]
+                [$inst findITerm $tie_pin] connect $net
+                foreach iterm [lrange $pins [expr {$index * $spare_tie_loads}] \
+                    [expr {($index + 1) * $spare_tie_loads - 1}]] {
+                    $iterm connect $net
+                }
+                $net setDoNotTouch 1
+                lappend cells $inst
+            }
+        }
+        # Two rows of cells, centred on the point
+        set width 0
+        foreach inst $cells {
+            incr width [[$inst getMaster] getWidth]
+        }
+        set half [expr {$width / 2}]
+        set cx [expr {$x - $half / 2}]
+        set cy $y
+        set used 0
+        foreach inst $cells {
+            set master [$inst getMaster]
+            if {$used > 0 && $used + [$master getWidth] > $half + [$master getWidth] / 2 && $cy == $y} {
+                set cx [expr {$x - $half / 2}]
+                set cy [expr {$y + $row_height}]
+                set used 0
+            }
+            $inst setLocation [expr {$cx + $used}] $cy
+            $inst setPlacementStatus PLACED
+            incr used [$master getWidth]
+            set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        }
+        incr groups
+    }
+    puts [format "metrics: %d spare groups of %d cells, %.1f um2, pitch %s um" $groups \
+        [llength $cells] $area $spare_pitch_um]
+    return $groups
+}
+
+# Fix each spare where the legalizer put it and keep every later step off it
+proc fix_spare_groups {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+            incr count
+        }
+    }
+    if {$count == 0} {
+        fail "spares: no spare cell to fix"
+    }
+    puts "metrics: $count spare cells fixed"
+}
+
+# Keep every later step's optimization off the spares. After global_connect: a dont_touch cell gets no supply.
+proc protect_spare_groups {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr count
+        }
+    }
+    puts "metrics: $count spare cells dont_touch"
+}
