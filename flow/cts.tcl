@@ -109,7 +109,7 @@ proc clone_clock_drivers {limit} {
                 lappend loads $iterm
             }
         }
-        if {[llength $loads] <= $limit || [llength [$net getBTerms]]} {
+        if {[llength $loads] <= $limit || [llength [$net getBTerms]] || [string match spare_* [$net getName]]} {
             continue
         }
         set driver [driver_of $net]

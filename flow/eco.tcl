@@ -116,7 +116,7 @@ puts "metrics: $name, $macro_buffers macro pins buffered"
 # macro's own limit, and a leaf buffer there made it the latest clk_core sink by 0.13 ns.
 set clock_leaves 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || [string match spare_* [$net getName]]} {
         continue
     }
     set sinks {}
