@@ -146,6 +146,8 @@ proc clock_arrivals_derated {report} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set pin A_CLK
+        } elseif {[string match spare_* [$inst getName]]} {
+            continue
         } elseif {[$inst findITerm SCD] ne "NULL"} {
             set pin CLK
         } elseif {[$inst findITerm GATE_N] ne "NULL"} {
