@@ -365,3 +365,88 @@ section.
 The reviewer found these sound: the failing counts, the 57 added flops and the lanes' coverage of 76 and 64 bits, the
 4.4 ns target, the power budgets, the copies' cycle behaviour with G2 met, the SRAM input and output hold with an
 earlier SRAM clock, and the ``res_ready`` gate enable's margin.
+
+The speed grade's clock-path slew limit and its spare cells (release 1.6) were planned in the specification's
+Clocking, Speed grade and Spare cells sections and reviewed by a reviewer who had only the requirements and those
+sections, with the flow scripts and the first build's stage logs. The reviewer worked through three cases: a
+metal-only fix that adds a register bit with an enable at the far north-east of the logic, a spare flop's hold at the
+fast corner once it is clocked, and the tree's skew and insertion with the smaller clusters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The port wire stayed unbuffered. With the tree builder's own clock-net repair the pin still drove the root
+       buffer at (826, 610) um and a delay buffer directly: 0.80 ns at the root's input on the placement estimate,
+       0.45 ns extracted on release 1.5. That repair also takes the resizer's weakest buffers, which the clock cell
+       set excludes.
+     - serious
+     - The flow strings ``sg13g2_buf_16`` from the pin towards the farthest port load, one every 400 um, and hangs
+       each port load on the nearest stage (``clock_repair_nets``, ``clock_port_spacing``).
+     - the clock tree log's port line, ``check_cells --clock`` after every stage, ``clock_slew`` at slow
+   * - S2
+     - The first backstop diverged: 74, 94, 63 and 99 nets over 0.11 ns in its four rounds, 211 copies, and a skew
+       of 1.028 ns at the tree. Each copy loaded its parent net, which went over in the next round, and nets whose
+       own driver's input was slow could not be mended where they were.
+     - serious
+     - The backstop mends a net only where its driver's input is under the target, gives a parent at most one new
+       load a round, adds a copy only to a parent with fewer than 8 loads (else a repeater), leaves the port string
+       alone, and runs before the SRAM clocks are advanced and ``pclk`` is balanced.
+     - the clock tree log's guard lines and ``cts_built`` skew and insertion, ``clock_tree`` on the final database
+   * - S3
+     - 40 ps below the limit does not cover the long nets of the clock-gate and SRAM tree: the tree builder clustered
+       the 90 gates and 7 SRAMs four to a leaf over up to 1,649 um, and on release 1.5 ``clknet_leaf_17_clk_core``
+       read 0.105 ns estimated and 0.203 ns extracted.
+     - serious
+     - The tree builder clusters macro and gate clock pins at most 4 to a leaf within 150 um
+       (``clock_macro_clusters``). The slew is read again at global route and on the final database.
+     - ``clock_slew`` at every corner with both revisions on the final database, the run record's table of the
+       clock pins before and after
+   * - S4
+     - The useful-skew buffers of ``u_calibrator.u_gate_multiply`` went in between the gate and its new driver, so
+       that gate drove 16 fF again (0.138 ns). The gate drivers also moved the gated branches after the SRAM
+       floor and the ``pclk`` balance had been set.
+     - moderate
+     - The useful-skew buffers go in first, then the gate drivers and the backstop, then the SRAM clocks and the
+       ``pclk`` balance.
+     - ``clock_slew`` at the gate's output, the tree's skew and ``pclk`` mean in the clock tree log
+   * - S5
+     - The plan did not say where a spare flop's ``CLK``, ``RESET_B``, ``SCE`` and ``SCD`` connect. At the
+       north-east the nearest leaves are gated read branches of the delay line, 101 of the 142 ungated leaves
+       already have 8 sinks, and the nearest reset net with a free load is 300 um away.
+     - moderate
+     - The integration guide gives the procedure (Metal-only changes): the nearest ungated leaf with a free load, or
+       the group's ``buf_4`` from that leaf's parent; reset and scan enable from the nearest nets with a free load;
+       the scan input from a chain neighbour, with the patterns generated again.
+     - not run: no trial change was made on the release database
+   * - S6
+     - A spare flop clocked later than the flop that launches into it keeps about zero hold at fast after derates
+       (0.808 against 0.935 ns arrivals on release 1.5, clock to Q 0.17 ns).
+     - moderate
+     - Clock the spare flop from the launching flops' leaf, or one no later at fast. Where hold is still short, pad
+       with the group's own gates wired as buffers, and check setup at slow.
+     - not run: no trial change was made on the release database
+   * - S7
+     - The project's checks take every ``spare_*`` cell as unused, so the first metal-only change would fail
+       ``scan_shift`` and ``spare_reach``.
+     - moderate
+     - Left open: the change that first uses a spare must list the cells it used and let both checks read the list.
+     - listed as a known limit in the integration guide
+   * - S8
+     - 71 groups of the starting mix (263.1 um\ :sup:`2`) are 2.3% of the standard-cell area, over the 1 to 2%
+       target, and two groups stood 9 um apart at the east edge.
+     - minor
+     - A group holds one flop and one ``tielo`` less (183.3 um\ :sup:`2`). A second bit comes from the next group.
+       Crossings within 40 um of another make one group.
+     - the place_detail metrics line and ``spare_reach`` on the final database
+
+The reviewer found these sound: the tie fanout (at most 8 loads a tie cell), holding a spare flop in reset through
+``RESET_B``, connecting the supplies before the spares are set ``dont_touch``, the 1.2% wire length that the spares
+add at placement, and sign-off's ``constrained``, ``exceptions`` and ``sdc`` checks on a placed database with the
+spares. Sign-off's ``equiv``, ``structure``, ``gatesim`` and ``lvs`` with the spares are shown by the release build.

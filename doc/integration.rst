@@ -835,6 +835,49 @@ as Metal fill and density says.
      - 12.95%
      - 25% to 70%
 
+Metal-only changes with the spare cells
+---------------------------------------
+
+From release 1.6 the speed grade carries spare cells, so that a fix after tape-out can keep every base layer and
+change only the wiring. Releases 1.3 and 1.4 have none. The groups stand on a checkerboard of 140 um over the core,
+and every placed standard cell is within 150 um of a group's centre (see Speed grade (release 1.6)). A group holds one
+``sg13g2_sdfrbp_2``, one ``sg13g2_mux2_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one
+``sg13g2_xor2_1``, one ``sg13g2_buf_4``, one ``sg13g2_tiehi`` and two ``sg13g2_tielo``, named
+``spare_r<row>_c<column>_<cell>`` (``spare_r03_c07_flop``, ``spare_r03_c07_nand0``). Every input is tied to the
+group's tie cells and every output is open. The spare flop is held in reset, its clock pin is tied low, and it is in
+no scan chain.
+
+A metal-only change may rewire Metal1 to Metal5 and Via1 to Via4. Cells, their places and orientations, and the
+contacts, poly, diffusion and implants stay as they are, and so do TopMetal1, TopMetal2 and the power grid. Take the
+spares of the group nearest the logic that you change, and:
+
+#. Disconnect each input that you use from its tie net, and leave unused inputs tied.
+#. For a register bit with an enable, use the group's flop and its mux as the hold multiplexer: ``A0`` from the
+   flop's ``Q``, ``A1`` from the new data, ``S`` from the enable, and the mux's output to ``D``. Build the enable and
+   any decode from the nand, nor, inverter and xor cells.
+#. Connect the flop's ``CLK`` to the output net of the nearest ungated ``clk_core`` leaf buffer (``clkbuf_leaf_*``)
+   that drives fewer than 8 sinks, since Liberty's fanout limit is 8. Where the near leaves are full, drive the
+   group's ``sg13g2_buf_4`` from the leaf's parent branch, if that net has fewer than 8 loads, and clock the flop from
+   it. A gated branch is right only if the new bit may stop with that gate.
+#. Clock the flop from the leaf of the flops that launch into it, or from one that arrives no later at the fast
+   corner. A later leaf leaves the path with about zero hold at fast. Where hold is still short, pad the data input
+   with unused gates of the group wired as buffers (an inverter pair adds about 0.05 ns at fast), and check setup at
+   slow, where each pair costs about 2.5 times as much.
+#. Connect ``RESET_B`` to the core reset net of nearby flops, if that net has a free load, and time recovery and
+   removal.
+#. Leave ``SCE`` and ``SCD`` tied, so that the bit stays out of the chains, or join it to a chain: ``SCE`` from the
+   nearest scan-enable net with a free load, ``SCD`` from the ``Q`` of a rising-edge ``clk_core`` neighbour, and that
+   neighbour's next flop from the new ``Q``. Either way, generate the test patterns again.
+#. Route the changed nets on Metal1 to Metal5 and repair their antennas with wiring only (a jumper to an upper
+   layer), since no diode can be added.
+
+Sign-off then holds the change to the release database with a ``[frozen]`` table that keeps ``base_layers`` (the same
+cells in the same places) together with ``ports``, ``pins``, ``pin_order`` and ``outline``, and lists the changed
+layers under ``layers``. Time both modes at every corner, and run the project's ``clock_tree``, ``clock_slew`` and
+``scan_shift`` scripts. The project's ``scan_shift`` and ``spare_reach`` scripts take every spare as unused today, so
+the first change must also list the spares that it used and let both scripts read that list. No trial change has been
+made on the release database.
+
 Known limits and open items
 ---------------------------
 

@@ -861,17 +861,24 @@ The tree is built to the limit at slow by its structure, with a backstop after i
 
 #. Each clock gate drives one ``sg13g2_buf_8`` beside it (8 fF), and that buffer drives the branch's roots
    (``clock_gate_driver``). The gate's output then slews under 0.1 ns at slow, and the gate's delay falls by about
-   what the buffer adds.
-#. The tree builder buffers the wire from each clock port to its root (``clock_repair_nets``), so the port drives a
-   short net.
-#. 4 falling-edge registers share an inverter copy, not 8 (``clock_inverter_share``). The copies double, to about
-   110, and each drives 11 fF over a box of about half the size.
+   what the buffer adds. The drivers go in after the calibrator's useful-skew buffers, so that the delayed gate also
+   drives only its driver.
+#. A string of ``sg13g2_buf_16`` runs from the ``clk_core`` pin towards the farthest load of the port, one every
+   400 um (``clock_repair_nets``, ``clock_port_spacing``). Every port load hangs on the last one, so that the
+   register tree and the gate and SRAM tree keep the balance that the tree builder gave them, and the delay string
+   that the tree builder ran from the pin moves beside the last buffer. The tree builder's own repair of this wire
+   takes the resizer's weakest buffers, which are no clock cells.
+#. The tree builder clusters the gates' and SRAMs' clock pins at most 4 to a leaf within 150 um
+   (``clock_macro_clusters``). By default it spread such a cluster over up to 1,649 um.
+#. 4 falling-edge registers share an inverter copy, not 8 (``clock_inverter_share``). The copies almost double, to
+   96, and each drives 11 fF over a box of about half the size.
 #. A clock pin moves up its delay string (``advance_macro_clocks``) only while the net that it joins stays under the
    target below.
-#. After the tree, each clock net is held to 0.11 ns on the placement's estimates at slow (``clock_slew_target``):
-   a net over it gets a stronger driver of its kind, or, where the driver is already a ``buf_16``, a copy of the
-   driver from the same input net takes the far half of the loads. No stage is added. The 40 ps below the limit is
-   room for the routed wires, which extraction reads heavier than the estimate.
+#. Before the SRAM clocks are advanced and ``pclk`` is balanced, each clock net is held to 0.11 ns on the
+   placement's estimates at slow (``clock_slew_target``). A net is mended only where its driver's input is already
+   under the target, from the root down: a ``buf_8`` or smaller driver becomes one size stronger, and a ``buf_16``
+   driver gets a copy from its input net, which takes the far half of the loads, where that net has fewer than 8
+   loads, or else a repeater. A parent net takes at most one new load a round, and the port string is left alone.
 
 The cluster size stays at 8, Liberty's fanout limit, and the leaves stay ``buf_8``: no register pin behind a leaf
 was over. The gate drivers add a stage to the gated branches and remove load from the gate, so the skew and insertion
@@ -894,9 +901,8 @@ taken from that:
      - count
      - serves
    * - ``sg13g2_sdfrbp_2``
-     - 2
-     - a register bit with its reset, the design's own flop, so that it can join the reset tree and a scan chain;
-       two make a 2-bit field or a bit and its synchronizing stage
+     - 1
+     - a register bit with its reset, the design's own flop, so that it can join the reset tree and a scan chain
    * - ``sg13g2_mux2_2``
      - 1
      - the hold multiplexer of a bit with an enable (``D = en ? d : Q``), or a select
@@ -917,30 +923,33 @@ taken from that:
      - a clock-capable buffer (an approved clock cell): a leaf for a spare flop where the nearest leaf already has 8
        sinks, or a repeater for a long data net
    * - ``sg13g2_tiehi``, ``sg13g2_tielo``
-     - 1, 3
-     - the ties of the group's 26 inputs, at most 8 loads each (Liberty's fanout limit)
+     - 1, 2
+     - the ties of the group's 21 inputs, at most 8 loads each (Liberty's fanout limit)
 
-A group is 15 cells and 263.1 um\ :sup:`2`. Every input is tied to its group's tie cells and every output is left
-open: the flops' ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B`` to a tie-low cell, so that a spare flop is held in
-reset, is no sink of the tree and joins no scan chain; the mux, nor and xor inputs low; the nand, inverter and buffer
-inputs high. The names say what a cell is: ``spare_r<row>_c<column>_<cell>``, for example ``spare_r03_c07_flop0``.
+The starting mix had two flops. The reach of 150 um over this core takes about 70 groups (below), and with two flops
+a group (263.1 um\ :sup:`2`) they came to 2.3% of the standard-cell area, over the target of 1 to 2%. One flop a
+group, and one ``tielo`` less, gives 183.3 um\ :sup:`2` a group and 1.6%. A fix that needs a second bit takes it from
+the next group, whose centre lies about 150 um away.
+
+A group is 13 cells. Every input is tied to its group's tie cells and every output is left open: the flop's ``D``,
+``SCD``, ``SCE``, ``CLK`` and ``RESET_B`` to a tie-low cell, so that the spare flop is held in reset, is no sink of
+the tree and joins no scan chain; the mux, nor and xor inputs low; the nand, inverter and buffer inputs high. The
+names say what a cell is: ``spare_r<row>_c<column>_<cell>``, for example ``spare_r03_c07_flop``.
 
 The groups stand on a checkerboard of 140 um over the core: one at every other crossing of a 140 um grid, so that
 each point is within 140 um (Manhattan) of a group. The offset of the grid is the one of 16 that needs the fewest
 groups. A crossing that falls on an SRAM or a channel's blockage moves to the nearest point of a row, found by query
-from the floorplan's rows; where the rows near the SRAMs are still out of reach, a group is added at the row point
-that brings the most of them within reach, and a moved or added group that the others make unneeded is dropped
-(``flow/spares.tcl``). The groups are placed after global placement, legalized with the logic, then fixed (``FIRM``)
-and set ``dont_touch`` before the tree is built, once the supplies are connected (a ``dont_touch`` cell gets no
-supply pin). The 140 um leaves 10 um for the legalizer's moves against the limit of 150 um from every placed standard
-cell to a group's centre, the mean of its cells' centres, which ``flow/checks/spare_reach.tcl`` measures on the final
-database.
+from the floorplan's rows, and crossings that land within 40 um of each other make one group. Where the rows near the
+SRAMs are still out of reach, a group is added at the row point that brings the most of them within reach, and a
+moved or added group that the others make unneeded is dropped (``flow/spares.tcl``). The groups are placed after
+global placement, legalized with the logic, then fixed (``FIRM``) and set ``dont_touch`` before the tree is built,
+once the supplies are connected (a ``dont_touch`` cell gets no supply pin). The 140 um leaves 10 um for the
+legalizer's moves against the limit of 150 um from every placed standard cell to a group's centre, the mean of its
+cells' centres, which ``flow/checks/spare_reach.tcl`` measures on the final database.
 
-On this floorplan that takes 71 groups (1,065 cells, 18,679 um\ :sup:`2`), 2.3% of the speed grade's standard-cell
-area at the end of release 1.5 (798,630 um\ :sup:`2`) and 1.2% of the rows' area. The target of 1 to 2% of the
-standard-cell area is therefore missed by the mix and the reach together: a 150 um reach over this core needs about
-70 groups, and 2% allows about 61 of this mix. The mix was kept, since each cell serves a fix that the others can't
-make as cheaply; the run record gives the count on the release build.
+On this floorplan that takes 71 groups (923 cells, 13,011 um\ :sup:`2`), 1.6% of the speed grade's standard-cell
+area at the end of release 1.5 (798,630 um\ :sup:`2`). The run record *Speed grade revision* gives the figures of the
+release build.
 
 The checks count the spares as follows. The cell-set check covers them at every stage. Scan stitching leaves them out
 and the project's scan check (``scan_shift``) confirms that each spare flop's ``CLK``, ``SCE`` and ``SCD`` are on a

@@ -62,7 +62,7 @@ proc check_constraints {} {
             set section unclocked
             continue
         }
-        if {$section eq "unclocked" && [regexp {^spare_r\d+_c\d+_flop\d+/CLK$} [string trim $line]]} {
+        if {$section eq "unclocked" && [regexp {^spare_r\d+_c\d+_flop\d*/CLK$} [string trim $line]]} {
             incr spare_clocks
             continue
         }

@@ -81,12 +81,11 @@ share_clock_inverters $clock_inverter_share
 # Approved clock cells only, at most 8 sinks a driver. The leaves are buf_8, which drive their 8 sinks well inside the
 # clock slew limit at half the power of buf_16. With buf_4 leaves, or buf_8 branches, insertion grew by 0.2 ns and
 # the gated branches fell 0.15 ns further behind.
-# With clock_repair_nets, the tree builder also buffers the wire from the clock port to the root buffer
-# (-repair_clock_nets), so that the port drives a short net (the speed grade's clock-path slew limit).
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_options {}
-if {$clock_repair_nets} {
-    lappend cts_options -repair_clock_nets
+if {[llength $clock_macro_clusters]} {
+    lassign $clock_macro_clusters size diameter
+    lappend cts_options -macro_clustering_size $size -macro_clustering_max_diameter $diameter
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer -sink_clustering_buffer $clock_leaf_buffer \
     -buf_list $clock_buffers -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
@@ -152,6 +151,96 @@ proc clone_clock_drivers {limit} {
 }
 clone_clock_drivers 8
 
+# Buffer the wire from each clock port to its loads (setting clock_repair_nets)
+# The tree builder puts the root buffer at the centre of the sinks, so the port's driver drives the wire from the
+# pin to it. A string of buffers of 16, one at the pin and one every spacing along the way, takes that wire.
+proc buffer_clock_port {port spacing} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set loads [net_loads $net]
+    if {![llength $loads]} {
+        return
+    }
+    lassign [$bterm getFirstPinLocation] found px py
+    set core [ord::get_db_core]
+    set px [expr {min(max($px, [$core xMin]), [$core xMax])}]
+    set py [expr {min(max($py, [$core yMin]), [$core yMax])}]
+
+    # Run towards the farthest load, along x first, then along y
+    set target {}
+    set length 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance >= $length} {
+            set length $distance
+            set target [list $x $y]
+        }
+    }
+    lassign $target tx ty
+    set stages [expr {max(1, int(ceil($length / double([ord::microns_to_dbu $spacing]))))}]
+    set run_x [expr {abs($tx - $px)}]
+    set driving $net
+    set places {}
+    set outputs {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set along [expr {$length * $stage / double($stages)}]
+        if {$along <= $run_x} {
+            set x [expr {$px + ($tx >= $px ? 1 : -1) * $along}]
+            set y $py
+        } else {
+            set x $tx
+            set y [expr {$py + ($ty >= $py ? 1 : -1) * ($along - $run_x)}]
+        }
+        set buffer [odb::dbInst_create $block $master ${port}_port_buffer_$stage]
+        set output [odb::dbNet_create $block ${port}_port_buffered_$stage]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $driving
+        [$buffer findITerm X] connect $output
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        lappend places [list $x $y]
+        lappend outputs $output
+        set driving $output
+    }
+
+    # Every load hangs on the last stage, so that the trees below keep the balance that the tree builder gave them.
+    # A string of delay buffers that the tree builder ran from the pin moves along with it, evenly spaced from the
+    # last stage to the string's own load.
+    lassign [lindex $places end] lx ly
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $driving
+        set chain {}
+        set inst [$iterm getInst]
+        while {[string match delaybuf_* [$inst getName]]} {
+            lappend chain $inst
+            set next [net_loads [[$inst findITerm X] getNet]]
+            if {[llength $next] != 1} {
+                break
+            }
+            set inst [[lindex $next 0] getInst]
+        }
+        if {[llength $chain]} {
+            lassign [[lindex [net_loads [[[lindex $chain end] findITerm X] getNet]] 0] getAvgXY] found ex ey
+            set count [llength $chain]
+            foreach buffer $chain index [lsearch -all $chain *] {
+                set fraction [expr {($index + 0.5) / $count}]
+                $buffer setLocation [expr {round($lx + $fraction * ($ex - $lx))}] [expr {round($ly + $fraction * ($ey - $ly))}]
+            }
+            puts "metrics: $count delay buffers from $port moved beside its last port buffer"
+        }
+    }
+    puts [format "metrics: %s buffered by %d buffers of 16 over %.0f um" $port $stages [ord::dbu_to_microns [expr {round($length)}]]]
+}
+
+if {$clock_repair_nets} {
+    buffer_clock_port clk_core $clock_port_spacing
+    detailed_placement
+}
+
 # Give each clock gate one driver buffer beside it (setting clock_gate_driver)
 # The gate (sg13g2_slgcp_1, the only approved clock gate) has the drive of a size-1 cell: at the slow corner its
 # output slews about 6.6 ns per pF, so a root buffer of 16 (16 fF of input) and its copy, or a wire of 100 um and
@@ -182,10 +271,6 @@ proc drive_clock_gates {master} {
         incr added
     }
     puts "metrics: $added clock gates drive one $master each"
-}
-if {$clock_gate_driver ne ""} {
-    drive_clock_gates $clock_gate_driver
-    detailed_placement
 }
 
 # Clock the SRAMs ahead of their delay buffers (setting advance_macro_clocks)
@@ -308,12 +393,6 @@ proc advance_macro_clocks {} {
 set ::clock_tree_built 1
 read_functional_constraints
 estimate_parasitics -placement
-if {![info exists advance_clock_gates]} {
-    set advance_clock_gates {}
-}
-if {$advance_macro_clocks} {
-    advance_macro_clocks
-}
 
 # Delay the branches of the clock gates named in delay_clock_gates (the speed grade's useful skew)
 # Each named gate drives its branch through the given number of clock buffers at its own place, so that its
@@ -349,17 +428,13 @@ if {[dict size $delay_clock_gates]} {
     estimate_parasitics -placement
 }
 
-# Delay pclk to the mean insertion of clk_core
-set core_mean [mean [dict get [clock_arrivals] clk_core]]
-while {[mean [dict get [clock_arrivals] pclk]] < $core_mean} {
-    if {[pclk_delay_stages] == 40} {
-        fail "pclk is still early after 40 delay stages"
-    }
-    add_pclk_delay
+# The gates' driver buffers go in after the useful-skew buffers, so that a delayed gate drives its buffer of 8 and
+# not the first buffer of 16 of its string
+if {$clock_gate_driver ne ""} {
+    drive_clock_gates $clock_gate_driver
+    detailed_placement
     estimate_parasitics -placement
 }
-puts [format "metrics: pclk delayed by %d buffers to a mean of %.3f ns, clk_core mean %.3f ns" \
-    [pclk_delay_stages] [mean [dict get [clock_arrivals] pclk]] $core_mean]
 
 # Hold each clock net's slew to clock_slew_target (0 leaves the tree as it is)
 # A backstop after the tree's structure (cluster size, drivers, the gates' driver buffers) has set the slews: a net
@@ -399,17 +474,28 @@ proc clock_network_nets {} {
     }
     return $nets
 }
+proc driver_input_slew {driver} {
+    foreach pin {A CLK} {
+        set iterm [$driver findITerm $pin]
+        if {$iterm ne "NULL"} {
+            set sta_pin [sta::find_pin "[string map {\\ {}} [$driver getName]]/$pin"]
+            return [get_property $sta_pin slew_max]
+        }
+    }
+    return 0.0
+}
 proc guard_clock_slew {target} {
     set block [ord::get_db_block]
+    set db [ord::get_db]
     set upsized 0
     set split 0
-    set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 \
-        sg13g2_inv_4 sg13g2_inv_8}
-    for {set round 0} {$round < 4} {incr round} {
+    set repeated 0
+    set stronger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
+    for {set round 0} {$round < 3} {incr round} {
         estimate_parasitics -placement
         set over {}
         foreach net [clock_network_nets] {
-            if {[llength [$net getBTerms]] || [llength [net_loads $net]] == 0} {
+            if {[llength [$net getBTerms]] || [llength [net_loads $net]] == 0 || [string match *_port_buffered_* [$net getName]]} {
                 continue
             }
             set slew [net_slew $net]
@@ -421,44 +507,61 @@ proc guard_clock_slew {target} {
         if {![llength $over]} {
             break
         }
+        # Mend each net from the root down: a net whose driver's input is already over waits for its parent, and a
+        # parent takes at most one new load a round
+        array unset touched
         foreach entry $over {
             lassign $entry net slew
             set driver [driver_of $net]
             set master [[$driver getMaster] getName]
+            set input [[$driver findITerm [expr {[string match sg13g2_slgcp_* $master] ? "CLK" : "A"}]] getNet]
+            if {[driver_input_slew $driver] > $target || [info exists touched([$input getName])]} {
+                continue
+            }
             if {[dict exists $stronger $master]} {
-                $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+                $driver swapMaster [$db findMaster [dict get $stronger $master]]
                 incr upsized
                 continue
             }
-            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
-                puts [format "clock slew guard: %s (%.3f ns) is driven by %s (%s), left as it is" [$net getName] $slew \
-                    [$driver getName] $master]
-                continue
-            }
             set loads [net_loads $net]
-            if {[llength $loads] < 2} {
-                puts [format "clock slew guard: %s (%.3f ns) has one load, left as it is" [$net getName] $slew]
+            if {(![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]) || [llength $loads] < 2} {
+                puts [format "clock slew guard: %s (%.3f ns, %d loads) is driven by %s (%s), left as it is" \
+                    [$net getName] $slew [llength $loads] [$driver getName] $master]
                 continue
             }
-            # The half of the loads farthest from the driver goes to a copy at their centre
+            set touched([$input getName]) 1
+            # The far half of the loads, from the driver
             lassign [$driver getLocation] dx dy
             set ordered [lsort -integer -index 0 [lmap iterm $loads {
                 lassign [$iterm getAvgXY] found x y
                 list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y
             }]]
             set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
+            set output_pin [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
             set name [$driver getName]_split_$round
-            set copy [odb::dbInst_create $block [$driver getMaster] $name]
             set copy_net [odb::dbNet_create $block [$net getName]_split_$round]
             $copy_net setSigType CLOCK
-            set input [[$driver findITerm A] getNet]
-            set output_pin [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
-            [$copy findITerm A] connect $input
+            if {[llength [net_loads $input]] < 8 && [llength [$input getBTerms]] == 0} {
+                # A copy of the driver from the same input net: no stage added
+                set copy [odb::dbInst_create $block [$driver getMaster] $name]
+                [$copy findITerm A] connect $input
+                incr split
+            } elseif {[string match sg13g2_buf_* $master]} {
+                # The driver's input net is full: a repeater of 16 on this net drives the far half
+                set copy [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $name]
+                [$copy findITerm A] connect $net
+                set output_pin X
+                incr repeated
+            } else {
+                odb::dbNet_destroy $copy_net
+                puts [format "clock slew guard: %s (%.3f ns) has a full input net, left as it is" [$net getName] $slew]
+                continue
+            }
             [$copy findITerm $output_pin] connect $copy_net
             set gx 0.0
             set gy 0.0
-            foreach entry $far {
-                lassign $entry distance iterm x y
+            foreach item $far {
+                lassign $item distance iterm x y
                 $iterm disconnect
                 $iterm connect $copy_net
                 set gx [expr {$gx + $x}]
@@ -466,7 +569,6 @@ proc guard_clock_slew {target} {
             }
             $copy setLocation [expr {round($gx / [llength $far])}] [expr {round($gy / [llength $far])}]
             $copy setPlacementStatus PLACED
-            incr split
         }
         detailed_placement
     }
@@ -482,12 +584,33 @@ proc guard_clock_slew {target} {
             }
         }
     }
-    puts [format "metrics: clock slew guard: %d drivers upsized, %d split, %d clock nets left over %.3f ns, worst %.3f ns" \
-        $upsized $split $left $target $worst]
+    puts [format "metrics: clock slew guard: %d drivers upsized, %d split, %d repeated, %d clock nets left over %.3f ns, \
+        worst %.3f ns" $upsized $split $repeated $left $target $worst]
 }
+
 if {$clock_slew_target > 0} {
     guard_clock_slew $clock_slew_target
 }
+
+if {![info exists advance_clock_gates]} {
+    set advance_clock_gates {}
+}
+if {$advance_macro_clocks} {
+    advance_macro_clocks
+}
+
+
+# Delay pclk to the mean insertion of clk_core
+set core_mean [mean [dict get [clock_arrivals] clk_core]]
+while {[mean [dict get [clock_arrivals] pclk]] < $core_mean} {
+    if {[pclk_delay_stages] == 40} {
+        fail "pclk is still early after 40 delay stages"
+    }
+    add_pclk_delay
+    estimate_parasitics -placement
+}
+puts [format "metrics: pclk delayed by %d buffers to a mean of %.3f ns, clk_core mean %.3f ns" \
+    [pclk_delay_stages] [mean [dict get [clock_arrivals] pclk]] $core_mean]
 
 report_clock_insertion $build_dir/reports/cts_clock_sinks.txt
 report_corner_timing cts_built

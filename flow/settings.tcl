@@ -73,8 +73,11 @@ set clock_leaf_buffer sg13g2_buf_8
 set clock_inverter_share 8
 # The tree builder's distance between buffers, um
 set clock_buffer_distance 300
-# Buffer the wire from each clock port to its root buffer (1), or leave it to the port's driver (0)
+# The tree builder's clusters of macro and clock-gate clock pins: size and largest diameter in um; empty: its defaults
+set clock_macro_clusters {}
+# Buffer the wire from clk_core's pin to its loads every spacing um (1), or leave it to the port's driver (0)
 set clock_repair_nets 0
+set clock_port_spacing 400
 # A buffer kind that each clock gate drives alone, placed beside it (flow/cts.tcl); empty: the gate drives its branch
 set clock_gate_driver ""
 # Slew, ns, to which the clock tree step holds each clock net on placement estimates at the slow corner; 0: no hold

@@ -7,8 +7,7 @@
 
 # The cells of a group: name, master, and the tie (hi or lo) of each input pin
 set spare_cells {
-    flop0 sg13g2_sdfrbp_2 {D lo SCD lo SCE lo CLK lo RESET_B lo}
-    flop1 sg13g2_sdfrbp_2 {D lo SCD lo SCE lo CLK lo RESET_B lo}
+    flop  sg13g2_sdfrbp_2 {D lo SCD lo SCE lo CLK lo RESET_B lo}
     mux   sg13g2_mux2_2   {A0 lo A1 lo S lo}
     nand0 sg13g2_nand2_1  {A hi B hi}
     nand1 sg13g2_nand2_1  {A hi B hi}
@@ -192,6 +191,7 @@ proc add_spare_groups {} {
     set pitch [ord::microns_to_dbu $spare_pitch_um]
     set reach [ord::microns_to_dbu $spare_reach_um]
     set margin [ord::microns_to_dbu 20]
+    set merge [ord::microns_to_dbu 40]
     set rows [spare_rows]
 
     # Sample every fifth row every 20 um, and both ends of every row
@@ -216,13 +216,17 @@ proc add_spare_groups {} {
             set offset_x [expr {int($fraction_x * $pitch)}]
             set offset_y [expr {int($fraction_y * $pitch)}]
             set points [spare_lattice $rows $pitch $offset_x $offset_y $margin]
-            # Two crossings moved onto the same place make one group
+            # Crossings moved within 40 um of another make one group
             set unique {}
-            array unset taken
             foreach point $points {
-                set key "[lindex $point 2],[lindex $point 3]"
-                if {![info exists taken($key)]} {
-                    set taken($key) 1
+                set near 0
+                foreach kept $unique {
+                    if {abs([lindex $kept 2] - [lindex $point 2]) + abs([lindex $kept 3] - [lindex $point 3]) < $merge} {
+                        set near 1
+                        break
+                    }
+                }
+                if {!$near} {
                     lappend unique $point
                 }
             }

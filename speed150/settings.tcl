@@ -59,6 +59,7 @@ set shift_sdc speed150/shift.sdc
 # - each clock net is then held to 0.11 ns on the placement's estimates, by a stronger driver or a copy of it.
 set clock_gate_driver sg13g2_buf_8
 set clock_repair_nets 1
+set clock_macro_clusters {4 150}
 set clock_inverter_share 4
 set clock_slew_target 0.11
 

@@ -267,9 +267,12 @@ proc driver_of_pin {iterm} {
     set capacitance 0
     set sta_net [sta::find_net [$net getName]]
     if {$sta_net ne "NULL" && $sta_net ne ""} {
-        sta::with_output_to_variable text { report_net -digits 4 [$net getName] }
+        sta::redirect_string_begin
+        report_net -digits 4 [$net getName]
+        set text [sta::redirect_string_end]
         foreach line [split $text \n] {
-            if {[regexp {Total capacitance:\s*([0-9.eE+-]+)} $line -> value]} {
+            if {[regexp {Total capacitance:\s*[0-9.eE+]+-([0-9.eE+]+)} $line -> value] ||
+                [regexp {Total capacitance:\s*([0-9.eE+]+)} $line -> value]} {
                 set capacitance $value
             }
         }

@@ -10,7 +10,7 @@ set core [ord::get_db_core]
 set best ""
 set best_distance ""
 foreach inst [$block getInsts] {
-    if {[regexp {^(spare_r\d+_c\d+)_flop0$} [$inst getName] -> group]} {
+    if {[regexp {^(spare_r\d+_c\d+)_flop$} [$inst getName] -> group]} {
         lassign [$inst getLocation] x y
         set distance [expr {abs([$core xMax] - $x) + abs([$core yMax] - $y)}]
         if {$best_distance eq "" || $distance < $best_distance} {
