@@ -484,9 +484,34 @@ proc driver_input_slew {driver} {
     }
     return 0.0
 }
+# Half perimeter of a net's pins' box, DBU
+proc net_box {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} {
+        return 0
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+        [tcl::mathfunc::min {*}$ys]}]
+}
+# A net longer than clock_long_net_um (0: no such rule) is held to 0.08 ns: such nets run into the SRAM channels,
+# where the routes detour around the macros, and on release 1.5 and on the first build of this tree they read up to
+# twice their placement estimate once extracted. Its driver's copy goes halfway to the far loads, not onto them, since
+# there it lengthened the parent net instead, by up to 1,035 um.
+if {![info exists clock_long_net_um]} {
+    set clock_long_net_um 0
+}
 proc guard_clock_slew {target} {
+    global clock_long_net_um
     set block [ord::get_db_block]
     set db [ord::get_db]
+    set long_net [ord::microns_to_dbu $clock_long_net_um]
+    set long_target 0.08
     set upsized 0
     set split 0
     set repeated 0
@@ -499,11 +524,12 @@ proc guard_clock_slew {target} {
                 continue
             }
             set slew [net_slew $net]
-            if {$slew > $target} {
+            if {$slew > [expr {$long_net > 0 && [net_box $net] > $long_net ? $long_target : $target}]} {
                 lappend over [list $net $slew]
             }
         }
-        puts "metrics: clock slew guard round $round: [llength $over] clock nets over $target ns"
+        puts "metrics: clock slew guard round $round: [llength $over] clock nets over $target ns, or $long_target ns\
+            where longer than $clock_long_net_um um"
         if {![llength $over]} {
             break
         }
@@ -541,6 +567,7 @@ proc guard_clock_slew {target} {
             set name [$driver getName]_split_$round
             set copy_net [odb::dbNet_create $block [$net getName]_split_$round]
             $copy_net setSigType CLOCK
+            set long [expr {$long_net > 0 && [net_box $net] > $long_net}]
             if {[llength [net_loads $input]] < 8 && [llength [$input getBTerms]] == 0} {
                 # A copy of the driver from the same input net: no stage added
                 set copy [odb::dbInst_create $block [$driver getMaster] $name]
@@ -567,7 +594,15 @@ proc guard_clock_slew {target} {
                 set gx [expr {$gx + $x}]
                 set gy [expr {$gy + $y}]
             }
-            $copy setLocation [expr {round($gx / [llength $far])}] [expr {round($gy / [llength $far])}]
+            set gx [expr {$gx / [llength $far]}]
+            set gy [expr {$gy / [llength $far]}]
+            if {$long} {
+                # On a long net the copy or repeater stands halfway between the driver and the far loads, so that
+                # the long wire is shared between the two nets
+                set gx [expr {($gx + $dx) / 2}]
+                set gy [expr {($gy + $dy) / 2}]
+            }
+            $copy setLocation [expr {round($gx)}] [expr {round($gy)}]
             $copy setPlacementStatus PLACED
         }
         detailed_placement
@@ -611,6 +646,25 @@ while {[mean [dict get [clock_arrivals] pclk]] < $core_mean} {
 }
 puts [format "metrics: pclk delayed by %d buffers to a mean of %.3f ns, clk_core mean %.3f ns" \
     [pclk_delay_stages] [mean [dict get [clock_arrivals] pclk]] $core_mean]
+
+# Strengthen the drivers of clock nets still over the target, the pclk delay string's last stage among them, which
+# comes after the backstop. Sizes only, so that the balance holds.
+if {$clock_slew_target > 0} {
+    set upsized 0
+    estimate_parasitics -placement
+    foreach net [clock_network_nets] {
+        if {[llength [$net getBTerms]] || ![llength [net_loads $net]] || [net_slew $net] <= $clock_slew_target} {
+            continue
+        }
+        set driver [driver_of $net]
+        set stronger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+        if {[dict exists $stronger [[$driver getMaster] getName]]} {
+            $driver swapMaster [[ord::get_db] findMaster [dict get $stronger [[$driver getMaster] getName]]]
+            incr upsized
+        }
+    }
+    puts "metrics: $upsized clock drivers strengthened after the pclk balance"
+}
 
 report_clock_insertion $build_dir/reports/cts_clock_sinks.txt
 report_corner_timing cts_built

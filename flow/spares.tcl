@@ -281,14 +281,15 @@ proc add_spare_groups {} {
             set pins [dict get $loads $tie]
             set count [expr {int(ceil([llength $pins] / double($spare_tie_loads)))}]
             for {set index 0} {$index < $count} {incr index} {
+                # The net's name differs from its cell's: a SPEF names a net's nodes NET:N, which a reader takes
+                # for a pin of a cell of the same name
                 set inst [odb::dbInst_create $block [$db findMaster $tie_master] ${prefix}_tie${tie}$index]
-                set net [odb::dbNet_create $block ${prefix}_tie${tie}$index]
+                set net [odb::dbNet_create $block ${prefix}_tied_${tie}$index]
                 [$inst findITerm $tie_pin] connect $net
                 foreach iterm [lrange $pins [expr {$index * $spare_tie_loads}] \
                     [expr {($index + 1) * $spare_tie_loads - 1}]] {
                     $iterm connect $net
                 }
-                $net setDoNotTouch 1
                 lappend cells $inst
             }
         }

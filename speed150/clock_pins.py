@@ -63,7 +63,7 @@ def main():
         if worst_sink:
             print(f"    worst sink {worst_sink[0]:.3f} ns at {worst_sink[2]}, driven by {worst_sink[3]} "
                   f"({worst_sink[4]}, {worst_sink[5]} loads, box {worst_sink[7]} um)")
-        if args.top and ".slow." in name:
+        if args.top and name.endswith(".slow"):
             for row in sorted(rows, reverse=True)[: args.top]:
                 print(f"      {row[0]:.3f} {row[2]} <- {row[3]} ({row[4]}, {row[5]} loads, box {row[7]} um)")
     return 0

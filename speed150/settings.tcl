@@ -62,6 +62,7 @@ set clock_repair_nets 1
 set clock_macro_clusters {4 150}
 set clock_inverter_share 4
 set clock_slew_target 0.11
+set clock_long_net_um 500
 
 # Spare cell groups on a 140 um checkerboard (Spare cells section of the specification)
 set spare_pitch_um 140
