@@ -45,6 +45,11 @@ expect_failure "scan chain shorter than its list" "chain 5: 2 flops, pattern out
     python3 flow/checks/scan_shift.py --netlist tests/cases/check_scan_bypass.v \
     --chains tests/cases/check_scan_chains.txt --work $scratch/scan_shift
 
+# Leave out of the chains a spare flop that is clocked
+expect_failure "spare flop on a clock" "spare flop spare_r00_c00_flop: CLK not on a tie-low net" \
+    python3 flow/checks/scan_shift.py --netlist tests/cases/check_scan_spare.v \
+    --chains tests/cases/check_scan_chains.txt --work $scratch/scan_shift_spare
+
 # Simulate a top whose result valid has no reset
 expect_failure "unknown control output" "control output was X or Z after reset" \
     python3 flow/checks/xprop_rtl.py --files tests/cases/check_xprop_unreset.sv --work $scratch/xprop_rtl
@@ -75,7 +80,7 @@ expect_failure "clock-path slew over its limit" "check_clock_slew slow: over the
     env CHECK_DB="$database" CHECK_PARASITICS=placement CHECK_WORK=$scratch/clock_slew \
     CHECK_SDC="tests/cases/check_clock_slew.sdc constraints/shift.sdc" "${openroad[@]}" flow/checks/clock_slew.tcl
 
-# Measure spare reach on the speed grade's layout with the group at the north-east corner removed
+# Measure spare reach on the speed grade's layout with the groups near the north-east corner removed
 if prepare tests/cases/check_spare_missing.tcl CHECK_SPARE_DB="${CHECK_SPARE_DB:-build/s150/flow/final.odb}"; then
     expect_failure "spare group missing" "placed standard cells are farther than the limit from every spare group" \
         env CHECK_DB=$scratch/spare_missing.odb CHECK_SPARE_PITCH=140 "${openroad[@]}" flow/checks/spare_reach.tcl
