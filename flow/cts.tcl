@@ -664,6 +664,7 @@ if {$clock_slew_target > 0} {
         }
     }
     puts "metrics: $upsized clock drivers strengthened after the pclk balance"
+    estimate_parasitics -placement
 }
 
 report_clock_insertion $build_dir/reports/cts_clock_sinks.txt
