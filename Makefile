@@ -242,7 +242,7 @@ S150_PATCHES ?= $(EC1_PATCHES) speed150/rtl.patch
 S150_VARS := FLOW_DIR=$(S150_FLOW) DESIGN_JSON=speed150/design.json FLOW_SETTINGS=speed150/settings.tcl \
     GRADE_INPUTS="speed150/settings.tcl speed150/func.sdc speed150/shift.sdc build/flow/final.odb"
 
-.PHONY: s150 s150-copy s150-synth s150-proofs test-s150-proofs s150-checks s150-density s150-bench
+.PHONY: s150 s150-copy s150-synth s150-proofs test-s150-proofs s150-checks s150-density s150-bench s150-picture
 
 s150-copy: ## copy the RTL and bench to build/s150 and apply engineering change 1's patches, then the speed grade's
 	@rm -rf $(S150)/rtl $(S150)/tb
@@ -279,6 +279,10 @@ s150-checks: s150-proofs ## run the project's scripts on the speed grade's layou
 	        POWER_ACTIVITY=build/signoff/beetlehead_lsp_150/activity/activity.tcl POWER_OUT=$(S150)/power \
 	        $(OPENROAD) flow/power_estimate.tcl || status=1; \
 	    exit $$status
+
+s150-picture: ## draw the speed grade's layout with its spare groups marked, to build/s150/speed_grade.png
+	$(S150_VARS) CHECK_DB=$(S150_FLOW)/final.odb CHECK_SPARE_PLACES=$(S150)/spare_places.txt $(OPENROAD) flow/checks/spare_reach.tcl
+	klayout -b -r eco/ec1_picture.py -rd gds=$(S150_FLOW)/final.gds -rd cells=$(S150)/spare_places.txt -rd out=$(S150)/speed_grade.png
 
 s150-density: ## read each layer's density in the speed grade's GDS with the kit's density rules
 	rm -rf $(S150)/density

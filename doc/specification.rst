@@ -875,10 +875,14 @@ The tree is built to the limit at slow by its structure, with a backstop after i
 #. A clock pin moves up its delay string (``advance_macro_clocks``) only while the net that it joins stays under the
    target below.
 #. Before the SRAM clocks are advanced and ``pclk`` is balanced, each clock net is held to 0.11 ns on the
-   placement's estimates at slow (``clock_slew_target``). A net is mended only where its driver's input is already
-   under the target, from the root down: a ``buf_8`` or smaller driver becomes one size stronger, and a ``buf_16``
-   driver gets a copy from its input net, which takes the far half of the loads, where that net has fewer than 8
-   loads, or else a repeater. A parent net takes at most one new load a round, and the port string is left alone.
+   placement's estimates at slow (``clock_slew_target``), and a net longer than 500 um to 0.08 ns
+   (``clock_long_net_um``), since such nets run into the SRAM channels, where the routes detour round the macros and
+   read up to twice their estimate once extracted. A net is mended only where its driver's input is already under the
+   target, from the root down: a ``buf_8`` or smaller driver becomes one size stronger, and a ``buf_16`` driver gets a
+   copy from its input net, which takes the far half of the loads, where that net has fewer than 8 loads, or else a
+   repeater. The copy stands at the far loads' centre, or halfway to it on a long net, so that it does not carry the
+   long wire onto the parent net. A parent net takes at most one new load a round, and the port string is left alone.
+   After the ``pclk`` balance, drivers still over the target are made stronger, sizes only.
 
 The cluster size stays at 8, Liberty's fanout limit, and the leaves stay ``buf_8``: no register pin behind a leaf
 was over. The gate drivers add a stage to the gated branches and remove load from the gate, so the skew and insertion

@@ -1,4 +1,4 @@
-# Engineering change 1 layout picture, new cells marked
+# Layout picture with marked places (engineering change 1's new cells, the speed grade's spare groups)
 # Run with klayout -b -r eco/ec1_picture.py -rd gds=GDS -rd cells=PLACES -rd out=PNG
 
 import pya
@@ -41,4 +41,4 @@ while not layers.at_end():
     layers.next()
 view.zoom_fit()
 view.save_image(out, 640, 460)
-print(f"ec1_picture: {places} new cells marked, wrote {out}")
+print(f"ec1_picture: {places} places marked, wrote {out}")

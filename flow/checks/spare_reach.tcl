@@ -103,6 +103,16 @@ if {[llength $sizes] != 1} {
 }
 set centres [lmap group $groups { list [expr {$sum_x($group) / $members($group)}] [expr {$sum_y($group) / $members($group)}] }]
 
+# Write the groups' centres in um, for the layout picture
+if {[info exists ::env(CHECK_SPARE_PLACES)]} {
+    set handle [open $::env(CHECK_SPARE_PLACES) w]
+    foreach centre $centres {
+        puts $handle [format "%.2f %.2f" [ord::dbu_to_microns [expr {round([lindex $centre 0])}]] \
+            [ord::dbu_to_microns [expr {round([lindex $centre 1])}]]]
+    }
+    close $handle
+}
+
 # The farthest cell from its nearest centre
 set worst -1
 set worst_cell ""
