@@ -187,7 +187,7 @@ test-checks: ## show each sign-off script failing on its bad input in tests/case
 EC1 := build/ec1
 EC1_FLOW := $(EC1)/flow
 EC1_PATCHES := eco/ec1_rtl.patch eco/ec1_bench.patch
-EC1_CHECKS := CHECK_DB=$(EC1_FLOW)/final.odb CHECK_GDS=$(EC1_FLOW)/final.gds CHECK_CHAINS=$(EC1_FLOW)/scan_chains.txt \
+EC1_CHECKS := CHECK_LEVEL=beetlehead_lsp_eco1 CHECK_DB=$(EC1_FLOW)/final.odb CHECK_GDS=$(EC1_FLOW)/final.gds CHECK_CHAINS=$(EC1_FLOW)/scan_chains.txt \
     CHECK_DESIGN=eco/ec1_design.json CHECK_TIMING=$(EC1_FLOW)/timing CHECK_SIGNOFF=build/signoff/beetlehead_lsp_eco1/timing \
     CHECK_OUT=build/ec1/checks
 
@@ -254,7 +254,7 @@ s150-copy: ## copy the RTL and bench to build/s150 and apply engineering change 
 s150: finish s150-copy ## build the 150 MHz speed grade, with release 1.3's pins, and its views and timing
 	@$(MAKE) --no-print-directory $(S150_VARS) views timing
 
-S150_CHECKS := CHECK_DB=$(S150_FLOW)/final.odb CHECK_START_DB=$(S150_FLOW)/floorplan.odb CHECK_GDS=$(S150_FLOW)/final.gds \
+S150_CHECKS := CHECK_LEVEL=beetlehead_lsp_150 CHECK_DB=$(S150_FLOW)/final.odb CHECK_START_DB=$(S150_FLOW)/floorplan.odb CHECK_GDS=$(S150_FLOW)/final.gds \
     CHECK_CHAINS=$(S150_FLOW)/scan_chains.txt CHECK_DESIGN=speed150/design.json CHECK_TIMING=$(S150_FLOW)/timing \
     CHECK_SIGNOFF=build/signoff/beetlehead_lsp_150/timing CHECK_OUT=$(S150)/checks CHECK_SDC="speed150/func.sdc speed150/shift.sdc"
 

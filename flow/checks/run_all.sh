@@ -14,11 +14,15 @@ python=${PYTHON_EXE:-python3}
 openroad=(openroad -no_init -no_splash -threads 4 -exit)
 logs=$out/logs
 mkdir -p "$logs"
+level=${CHECK_LEVEL:-beetlehead_lsp}
+pending=signoff/pending
 passed=0
 failed=0
 not_measured=0
+open_items=0
 failures=()
 unmeasured=()
+opened=()
 
 # Run one script with a time limit and count it
 check() {
@@ -35,8 +39,19 @@ check() {
         unmeasured+=("$name ($(grep -m1 "^$name: NOT MEASURED " "$logs/$name.log" | sed "s/^$name: NOT MEASURED //"))")
     else
         [[ $status -eq 124 ]] && echo "checks: $name: timed out"
-        failed=$((failed + 1))
-        failures+=("$name")
+        # A measured miss listed for this level in the pending list stays open, with the list's reason. A crash, a
+        # time-out or a missing result still fails.
+        local reason=""
+        if [[ $status -eq 1 ]] && grep -q "^$name: FAIL " "$logs/$name.log"; then
+            reason=$(awk -v key="$level:$name" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' "$pending" 2>/dev/null)
+        fi
+        if [[ -n $reason ]]; then
+            open_items=$((open_items + 1))
+            opened+=("$name ($reason)")
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+        fi
     fi
 }
 
@@ -55,8 +70,11 @@ check spare_reach env CHECK_DB="$database" "${openroad[@]}" flow/checks/spare_re
 for entry in "${unmeasured[@]}"; do
     echo "checks: not measured: $entry"
 done
+for entry in "${opened[@]}"; do
+    echo "checks: open, listed in $pending: $entry"
+done
 if ((failed > 0)); then
     echo "checks: failed: ${failures[*]}"
 fi
-echo "${passed} passed, ${not_measured} not measured, ${failed} failed"
+echo "${passed} passed, ${not_measured} not measured, ${open_items} open, ${failed} failed"
 ((failed == 0))

@@ -30,7 +30,7 @@ sign-off times with. Timing rows give both.
 | hold | met at slow and fast | sign-off (0.1.3): +0.062 ns (fast), run `make signoff`. Flow with 0.1.4: +0.038 ns (fast, a divider stage's scan input), positive in both modes at every corner, run `make timing`, held by `make checks` |
 | flow timing against sign-off | within 20 ps | 0.0 ps on every worst figure and on 240 endpoints, 0.1.3 against sign-off (`make checks`, `correlation`) |
 | clock insertion and skew | at most 2.7 ns and 0.6 ns from the port | `clk_core` at slow 2.196 and 0.524 ns with 0.1.4, 2.180 and 0.522 ns with 0.1.3; at typ 1.395 / 0.351 and 1.383 / 0.348; at fast 0.956 / 0.253 and 0.943 / 0.249 (`make checks`; the specification's clocking section says what this counts and how sign-off's `clock_skew_ns` of 0.496 ns differs) |
-| clock slew | 150 ps at clock pins (sign-off) | 108.0 ps worst |
+| clock slew | 150 ps at clock pins (sign-off) | 108.0 ps worst at register clock pins at typ, where sign-off measures it. Known gap: the constraints of releases 1.3 and 1.4 set no clock-path limit, so the project's `clock_slew` script reports them as not measured; read at slow with a 150 ps limit added, the release 1.3 layout has 159 clock-path pins over with 0.1.4 (132 with 0.1.3), worst 0.534 ns at a clock gate's output, and register clock pins up to 0.165 ns (run record *Speed grade revision*) |
 | throughput | 16 results in 128 cycles at the shortest window | 128 cycles per 16 results (bench `workload`) |
 | first result | within 44 cycles of the window's last sample | 28 cycles (bench `workload`) |
 | later results | within 4 cycles of the one before | 4 cycles (bench `workload`) |
@@ -46,7 +46,7 @@ sign-off times with. Timing rows give both.
 | review R5 | hold at the macro inputs without hold buffers | at least 2.579 ns slow and 3.209 ns fast (`make review`) |
 | review R6 | output register at the result channel's east end | 66.8 um from the pins on average, 89.9 um at most, within 100 um; channels 30.8%, 52.9% and 36.3% full (`make review`) |
 | engineering change 1, frozen layout (level `beetlehead_lsp_eco1`) | no start cell moved or removed, at most 151 cells added (specification, Engineering change 1) | 99 cells added, 0 moved, 0 removed, 0 resized, 270 nets rerouted (sign-off `frozen`, release 1.4 build); 19 antenna diodes besides, which `frozen` leaves out |
-| engineering change 1, timing and clock | as release 1.3's targets | setup +0.355 ns with 0.1.4 and +0.496 ns with 0.1.3, hold +0.038 and +0.062 ns; `clk_core` at slow 2.191 / 0.521 ns (0.1.4) and 2.175 / 0.519 ns (0.1.3); clock slew 107.6 ps; power 20.45 mW, clock network 8.18 mW (release 1.4 build) |
+| engineering change 1, timing and clock | as release 1.3's targets | setup +0.355 ns with 0.1.4 and +0.496 ns with 0.1.3, hold +0.038 and +0.062 ns; `clk_core` at slow 2.191 / 0.521 ns (0.1.4) and 2.175 / 0.519 ns (0.1.3); clock slew 107.6 ps at typ, and at slow, which its constraints don't limit, 161 clock-path pins over 150 ps with 0.1.4 (131 with 0.1.3), worst 0.534 ns, register clock pins up to 0.165 ns (a known gap, run record *Speed grade revision*); power 20.45 mW, clock network 8.18 mW (release 1.4 build) |
 | engineering change 1, scan | 8 balanced chains | 704, 704 and six of 703 flops, each shifts its pattern through (`make ec1-checks`, `scan_shift`) |
 | speed grade, timing (level `beetlehead_lsp_150`) | `clk_core` 6.667 ns at slow with 5% OCV, 0.22 ns setup uncertainty; hold at fast, 50 ps | sign-off (0.1.3): every slack item passes in both modes at every corner (39 of 39), worst register setup +0.209 ns (func, slow, the calibrator's multiply), hold +0.071 ns (fast). Flow with 0.1.4: setup +0.009 ns on the same path, hold +0.045 ns, TNS 0 in both modes at every corner (`make s150`, `timing`) |
 | speed grade, clock | insertion at most 2.7 ns and skew at most 0.6 ns from the port; clock slew at most 150 ps | `clk_core` at slow 2.279 and 0.544 ns with 0.1.4, 2.251 and 0.529 ns with 0.1.3; at typ 1.434 / 0.359 and 1.413 / 0.348; at fast 0.990 / 0.275 and 0.969 / 0.262 (`make s150-checks`, `clock_tree`); sign-off's `clock_skew_ns` 0.543 ns. Clock slew 112.7 ps at typ, where sign-off measures it; the project's `clock_slew` script has no SDC limit to measure against, and a one-off reading at slow gave 163 ps at 16 register clock pins (run record *Speed grade*, What went unchecked) |
