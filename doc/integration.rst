@@ -9,7 +9,8 @@ SDC of each mode (see Views). This guide tells you what the chip around it must 
 described in the Beetlehead-LSP interface. Release 1.4 is release 1.3's layout with engineering change 1 (the register
 ``SPOT_MASK``), made as an ECO: take its views from ``build/ec1/flow/views`` (see Views). Release 1.5 adds the speed
 grade ``beetlehead_lsp_150``, release 1.4's function at 150 MHz in a new layout with release 1.3's die and pins: take
-its views from ``build/s150/flow/views`` (see Speed grade (release 1.5)). The figures that are read
+its views from ``build/s150/flow/views`` (see Speed grade (release 1.6)), and release 1.6 rebuilds that layout with
+spare cells and a clock tree held to a clock-path slew limit. The figures that are read
 from the layout are those of the release 1.3 build unless a section names release 1.4. The run record *Engineering
 change 1* gives release 1.4's, which differ from them by at most 0.12 mW of power and by at most 5 ps in the worst
 functional setup and hold slacks and in the clock insertion and skew. The block is closed on both revisions of the
@@ -684,17 +685,18 @@ of the filled chip. Against release 1.2's reading no layer moved by more than 0.
 not read, so the share of engineering change 1 alone (99 cells and 19 antenna diodes where fill stood, 270 nets
 rerouted) is not known.
 
-Speed grade (release 1.5)
+Speed grade (release 1.6)
 -------------------------
 
-Release 1.5 adds the speed grade ``beetlehead_lsp_150``, which runs ``clk_core`` at 150 MHz (6.667 ns) with release
-1.4's function. It is a new layout, not an ECO, and it drops into release 1.4's slot:
+Release 1.5 added the speed grade ``beetlehead_lsp_150``, which runs ``clk_core`` at 150 MHz (6.667 ns) with release
+1.4's function. Release 1.6 rebuilds its layout with spare cells (see Metal-only changes with the spare cells) and
+with its clock tree built to a clock-path slew limit of 150 ps. It is a new layout, not an ECO, and it drops into
+release 1.4's slot, as release 1.5 did:
 
 - **Die and pins.** The outline (1709.28 x 1220.94 um), the ports, and each pin's layer, place and size are release
   1.3's, and so release 1.4's, and so is the order of the pins along each edge. Sign-off ``frozen`` held the speed
-  grade's final database to release 1.3's, with ``ports``, ``pins``, ``pin_order`` and ``outline`` kept. The LEF
-  abstracts of the release 1.5 build have the same 339 pins, each with the same shapes, the ``VDD`` and ``VSS``
-  TopMetal2 pins too.
+  grade's final database to release 1.3's, with ``ports``, ``pins``, ``pin_order`` and ``outline`` kept, on the
+  release 1.5 and 1.6 builds alike.
 - **Cycles.** Every port behaves as in release 1.4, cycle for cycle: a result written at edge w+28+4k is at the pins
   at w+32+4k, 16 results take 128 cycles, the first comes 28 cycles after the window's last sample and the next ones 4
   apart. Sign-off's bench ran the bench with engineering change 1's bench patch at 6.667 ns on the speed grade's
@@ -709,9 +711,10 @@ Release 1.5 adds the speed grade ``beetlehead_lsp_150``, which runs ``clk_core``
   ``build/s150/flow``.
 
 Take the speed grade's views from ``build/s150/flow/views`` (``make s150`` or ``make signoff``): the same files as
-in Views. Its ``func`` SDC view has ``clk_core`` at 6.667 ns, and its Liberty views are written from its own trees.
+in Views. Its ``func`` SDC view has ``clk_core`` at 6.667 ns, both SDC views set ``set_max_transition 0.150
+-clock_path``, its netlists hold the spare cells, and its Liberty views are written from its own trees.
 
-The speed grade's ``clk_core`` tree, as ``make s150-checks`` measured it on the release 1.5 build, from the port with
+The speed grade's ``clk_core`` tree, as ``make s150-checks`` measured it on the release 1.6 build, from the port with
 the extracted parasitics of each corner:
 
 .. list-table::
@@ -721,20 +724,26 @@ the extracted parasitics of each corner:
      - ``clk_core`` insertion, kit 0.1.4 / platform 0.1.3
      - ``clk_core`` skew, kit 0.1.4 / platform 0.1.3
    * - slow
-     - 2.279 / 2.251 ns
-     - 0.544 / 0.529 ns
+     - 2.294 / 2.270 ns
+     - 0.516 / 0.508 ns
    * - typ
-     - 1.434 / 1.413 ns
-     - 0.359 / 0.348 ns
+     - 1.516 / 1.498 ns
+     - 0.386 / 0.379 ns
    * - fast
-     - 0.990 / 0.969 ns
-     - 0.275 / 0.262 ns
+     - 1.061 / 1.043 ns
+     - 0.278 / 0.270 ns
 
-The insertion is 0.08 ns later than release 1.3's at slow, so balance your tree to these figures, not release 1.4's.
-The ``pclk`` tree is level with the mean of ``clk_core`` as before: the final stage log of the release 1.5 build
-reads a ``pclk`` mean of 1.979 ns at slow with the kit's revision, against a ``clk_core`` mean of 1.978 ns.
+The insertion is 0.10 ns later than release 1.3's at slow and 0.015 ns later than release 1.5's, so balance your
+tree to these figures. The ``pclk`` tree is near the mean of ``clk_core``: the final stage log of the release 1.6
+build reads a ``pclk`` mean of 2.095 ns at slow with the kit's revision, against a ``clk_core`` mean of 2.019 ns
+(release 1.5: 1.979 and 1.978 ns).
 
-The worst register setup and hold slacks of the speed grade on the release 1.5 build (ns, ``make s150``'s ``timing``
+Every register, latch, SRAM and clock-gate clock pin of both trees is within 150 ps at every corner (worst 0.102 ns
+at slow), and so is the ``clk_core`` pin, which now drives one buffer beside it. Eight buffer inputs inside the
+tree, on the branches into the channel between the coefficient SRAMs, are not: 0.289 ns at slow, 0.242 ns at typ
+and 0.209 ns at fast at worst. They are listed as open, and they don't reach your side of the pins.
+
+The worst register setup and hold slacks of the speed grade on the release 1.6 build (ns, ``make s150``'s ``timing``
 stage, each mode at each corner with each revision in a session of its own):
 
 .. list-table::
@@ -746,45 +755,45 @@ stage, each mode at each corner with each revision in a session of its own):
      - hold, 0.1.4
      - hold, 0.1.3
    * - func, slow
-     - +0.009
-     - +0.209
-     - +0.174
-     - +0.215
+     - +0.036
+     - +0.243
+     - +0.196
+     - +0.229
    * - func, typ
-     - +1.144
-     - +1.195
-     - +0.105
-     - +0.137
+     - +1.236
+     - +1.258
+     - +0.110
+     - +0.135
    * - func, fast
-     - +1.578
-     - +1.622
-     - +0.045
-     - +0.071
+     - +1.659
+     - +1.694
+     - +0.039
+     - +0.056
    * - shift, slow
-     - +16.975
-     - +17.019
-     - +0.174
-     - +0.215
+     - +17.321
+     - +17.358
+     - +0.196
+     - +0.229
    * - shift, typ
-     - +18.120
-     - +18.153
-     - +0.105
-     - +0.137
+     - +18.356
+     - +18.384
+     - +0.110
+     - +0.135
    * - shift, fast
-     - +18.782
-     - +18.809
-     - +0.045
-     - +0.071
+     - +18.902
+     - +18.926
+     - +0.039
+     - +0.056
 
-TNS is zero in every row. The worst setup at slow is the calibrator's multiply, from a coefficient register into
-``product_sum``: +0.009 ns with 0.1.4 is the thinnest margin of any release. The next are ``res_ready`` into the
-result buffer (+0.414 ns) and the accumulator loop (+0.308 ns). Sign-off (0.1.3) passed every slack item in both modes
-at every corner, 39 of 39, and its register setup and hold equal the 0.1.3 column (``make s150-checks``,
-``correlation``: 240 endpoints, largest difference 0.0 ps).
+TNS is zero in every row. The worst setup at slow is still the calibrator's multiply, from a coefficient register
+into ``product_sum``: +0.036 ns with 0.1.4 (release 1.5: +0.009 ns). The next are the accumulator loop (+0.359 ns)
+and ``res_ready`` into the result buffer (+0.448 ns). Sign-off (0.1.3) passed every slack item in both modes at
+every corner, {SLACK}, and its register setup and hold equal the 0.1.3 column (``make s150-checks``,
+``correlation``: {CORR}).
 
-The speed grade draws 23.06 mW on the bench's workload at typ at 6.667 ns, 9.09 mW of it in its clock network
-(sign-off ``power_mw`` and ``clock_power_mw``), against budgets of 42.5 and 16.0 mW. Sign-off's static drop at typ on
-that workload is 0.094% (1.13 mV) on ``VDD`` and 0.072% (0.86 mV) on ``VSS``, with ideal supplies at the pins.
+The speed grade draws {POWER} mW on the bench's workload at typ at 6.667 ns, {CPOWER} mW of it in its clock network
+(sign-off ``power_mw`` and ``clock_power_mw``, release 1.6 build), against budgets of 42.5 and 16.0 mW. Sign-off's
+static drop at typ on that workload is {IRVDD} on ``VDD`` and {IRVSS} on ``VSS``, with ideal supplies at the pins.
 
 Read without fill on the speed grade's GDS with the kit's density rules (``make s150-density``, on the release 1.5
 build), the block is again under the kit's minimum global density on every layer but GatPoly, and fails the same
@@ -890,9 +899,14 @@ Known limits and open items
   the macro at the next rising edge, since those registers take a synchronous reset only (design review P2).
 - Macro inputs tied to a constant have no antenna diode of their own. See the release record for the stricter antenna
   reading.
-- The speed grade's setup margin at slow is 9 ps with the kit's revision 0.1.4 (+0.209 ns with 0.1.3, which sign-off
-  uses), on the calibrator's multiply inside the block. It needs nothing from your side, but leaves no room for a
-  slower supply or temperature than the slow corner's.
+- The speed grade's setup margin at slow is 36 ps with the kit's revision 0.1.4 (+0.243 ns with 0.1.3, which
+  sign-off uses), on the calibrator's multiply inside the block. It needs nothing from your side, but leaves little
+  room for a slower supply or temperature than the slow corner's.
+- Eight clock buffer inputs inside the speed grade's tree are over the clock-path limit of 150 ps (0.289 ns at slow at
+  worst), on the branches into the channel between the coefficient SRAMs. Every clock pin of a register, latch, SRAM
+  or clock gate is within it.
+- The project's ``scan_shift`` and ``spare_reach`` scripts take every spare cell as unused, so the first metal-only
+  change must list the spares that it used for them (see Metal-only changes with the spare cells).
 - The Liberty views are written with the kit's cell Liberty revision 0.1.4. No views are delivered for revision 0.1.3,
   with which the block's arcs are slightly faster (Timing on both cell Liberty revisions).
 
@@ -901,7 +915,7 @@ Views
 
 ``make views`` writes the views to ``views/`` in the flow's build folder (``build/flow`` unless ``FLOW_DIR`` names
 another) and checks them. ``make ec1`` writes release 1.4's to ``build/ec1/flow/views``, and ``make s150`` the speed
-grade's (release 1.5) to ``build/s150/flow/views``, and each checks them the same way.
+grade's (release 1.6) to ``build/s150/flow/views``, and each checks them the same way.
 None of them is kept in the repository.
 
 .. list-table::

@@ -888,6 +888,16 @@ The cluster size stays at 8, Liberty's fanout limit, and the leaves stay ``buf_8
 was over. The gate drivers add a stage to the gated branches and remove load from the gate, so the skew and insertion
 are judged again at the tree and at global route, against 0.6 and 2.7 ns.
 
+On the release 1.6 build every register, latch, SRAM and clock-gate clock pin is within 150 ps at every corner, and
+so are the port and the gates' outputs. 8 buffer inputs at slow (worst 0.289 ns), 6 at typ and 6 at fast are not.
+They all lie on the upper tree nets into the channel between the coefficient SRAMs, which is open only to the west:
+the SRAMs block Metal1 to Metal4 and Metal5 runs east and west, so a branch from the logic north of them detours
+round their west end, and such a net reads up to twice its placement estimate once extracted. A copy of the driver
+halfway along does not shorten the detour, and repeaters halfway along the long nets raised the skew to 0.670 ns at
+the tree, over the limit. A branch that enters the channel from its west end, built as part of
+the tree, is the fix that is left. The item stands open in the pending list, and the run record *Speed grade
+revision* gives the attempts.
+
 Spare cells
 -----------
 
@@ -952,8 +962,8 @@ legalizer's moves against the limit of 150 um from every placed standard cell to
 cells' centres, which ``flow/checks/spare_reach.tcl`` measures on the final database.
 
 On this floorplan that takes 71 groups (923 cells, 13,011 um\ :sup:`2`), 1.6% of the speed grade's standard-cell
-area at the end of release 1.5 (798,630 um\ :sup:`2`). The run record *Speed grade revision* gives the figures of the
-release build.
+area at the end of the release 1.6 build (807,078 um\ :sup:`2` before fill, the spares included). Every placed
+standard cell there is within 142.2 um of a group's centre (``spare_reach``).
 
 The checks count the spares as follows. The cell-set check covers them at every stage. Scan stitching leaves them out
 and the project's scan check (``scan_shift``) confirms that each spare flop's ``CLK``, ``SCE`` and ``SCD`` are on a

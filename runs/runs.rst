@@ -392,6 +392,76 @@ sign-off runs' deck results are in their records. Area is the standard-cell area
      - 0
      - 41,169
      - 0.799
+   * - speed grade revision, attempt 1: gate drivers, copying backstop (diverged, skew 1.028 ns)
+     - working tree at f808605
+     - clock tree as built, stopped
+     - -0.212
+     - -2.112
+     - -0.376 fast
+     - not routed
+     - not routed
+     - 39,018
+     - 0.804
+   * - speed grade revision, attempt 2: backstop from the root down, port string (skew 0.566 ns as built)
+     - working tree at f808605
+     - clock tree
+     - -0.182
+     - -0.182
+     - -0.098 fast
+     - not routed
+     - not routed
+     - 41,726
+     - 0.819
+   * - speed grade revision, attempt 3: macro clusters, port loads on the nearest stage (skew 0.771 ns)
+     - working tree at 4a7a239
+     - clock tree
+     - +0.086
+     - 0
+     - +0.069 fast
+     - not routed
+     - not routed
+     - 41,646
+     - 0.814
+   * - speed grade revision, attempt 4 (run 3): port loads on the last stage, 12 clock pins over at slow
+     - working tree at 4a7a239
+     - ECO after detailed route, timing stage with 0.1.4
+     - +0.068
+     - 0
+     - +0.034 fast
+     - 0
+     - 0
+     - 40,731
+     - 0.806
+   * - speed grade revision, attempt 5: repeaters on long clock nets (skew 0.670 ns)
+     - working tree at b01d09f
+     - clock tree as built, stopped
+     - -0.220
+     - -1.434
+     - -0.201 fast
+     - not routed
+     - not routed
+     - 38,769
+     - 0.793
+   * - speed grade revision, attempt 6: coefficient capture registers moved half way to their loads
+     - working tree at 4a7a239
+     - global route
+     - +0.187
+     - 0
+     - +0.051 fast
+     - 0
+     - not routed
+     - 40,658
+     - 0.806
+   * - speed grade revision, attempt 7 (run 4): long nets' copies halfway, 8 clock pins over at slow
+     - working tree at 8d72ad0
+     - ECO after detailed route, timing stage with 0.1.4
+     - +0.036
+     - 0
+     - +0.039 fast
+     - 0
+     - 0
+     - 40,714
+     - 0.807
 
 From release 1.1 the flow's timing after routing is the ``timing`` stage, which times with the Liberty that sign-off
 reads, one corner to a session, and equals sign-off's timing on every endpoint that was compared (the *Release 1.1*

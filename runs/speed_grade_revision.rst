@@ -103,7 +103,10 @@ layout.
    * - 7 (release)
      - run 3's tree; a long net's driver copy placed halfway to its far loads, not onto them
        (``clock_long_net_um``); a sizing pass after the ``pclk`` balance
-     - RESULT7
+     - Skew 0.530 ns and insertion 2.387 ns at the tree, 0.477 and 2.267 ns at global route, 0.517 and 2.290 ns
+       after routing. Setup -0.117 ns after routing, -0.033 ns after the first ECO round and +0.036 ns after the
+       second, with 0.1.4. 8 pins over at slow (worst 0.289 ns), 6 at typ and 6 at fast, all on the branches into the
+       coefficient channel. The release build is this run.
 
 Run 3's sign-off timing also found the spares' tie nets unread in every SPEF (``parasitics``, 213 nets): each tie
 net had its cell's name, and a SPEF names a net's nodes ``NET:N``, which the reader took for pins of the cell. The

@@ -39,11 +39,11 @@ check() {
         unmeasured+=("$name ($(grep -m1 "^$name: NOT MEASURED " "$logs/$name.log" | sed "s/^$name: NOT MEASURED //"))")
     else
         [[ $status -eq 124 ]] && echo "checks: $name: timed out"
-        # A measured miss listed for this level in the pending list stays open, with the list's reason. A crash, a
-        # time-out or a missing result still fails.
+        # A measured miss listed for this level in the pending list (key scripts/LEVEL:SCRIPT) stays open, with the
+        # list's reason. A crash, a time-out or a missing result still fails.
         local reason=""
         if [[ $status -eq 1 ]] && grep -q "^$name: FAIL " "$logs/$name.log"; then
-            reason=$(awk -v key="$level:$name" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' "$pending" 2>/dev/null)
+            reason=$(awk -v key="scripts/$level:$name" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' "$pending" 2>/dev/null)
         fi
         if [[ -n $reason ]]; then
             open_items=$((open_items + 1))
