@@ -1,11 +1,13 @@
 # Spare cell reach: every placed standard cell within the limit (Manhattan) of a spare group's centre
 # A group is the cells named spare_<row>_<column>_<cell> with one prefix (flow/spares.tcl); its centre is the mean of
-# its cells' centres. A level whose settings place no spare groups (spare_pitch_um 0) is not measured.
+# its cells' centres, and its cells must lie within 60 um of each other. A level whose settings place no spare groups
+# (spare_pitch_um 0) is not measured.
 
 source flow/settings.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/final.odb"}]
 set reach_limit [expr {[info exists ::env(CHECK_SPARE_REACH)] ? $::env(CHECK_SPARE_REACH) : 150.0}]
+set spread_limit [expr {[info exists ::env(CHECK_SPARE_SPREAD)] ? $::env(CHECK_SPARE_SPREAD) : 60.0}]
 set expect_spares [expr {[info exists ::env(CHECK_SPARE_PITCH)] ? $::env(CHECK_SPARE_PITCH) : $spare_pitch_um}]
 
 proc finish {ok message} {
@@ -54,6 +56,8 @@ foreach inst [$block getInsts] {
         incr members($group)
         set sum_x($group) [expr {$sum_x($group) + $x}]
         set sum_y($group) [expr {$sum_y($group) + $y}]
+        lappend group_x($group) $x
+        lappend group_y($group) $y
         if {![$inst isFixed]} {
             finish 0 "spare cell $name is not fixed"
         }
@@ -101,7 +105,26 @@ puts "spare_reach: $database: [llength $groups] spare groups of $sizes cells, [l
 if {[llength $sizes] != 1} {
     finish 0 "spare groups differ in size: $sizes cells"
 }
-set centres [lmap group $groups { list [expr {$sum_x($group) / $members($group)}] [expr {$sum_y($group) / $members($group)}] }]
+# A group whose cells spread over more than the spread limit (half perimeter of their centres' box) is split: its
+# centre is no place where its cells are, so it does not count for the reach
+set compact {}
+set split {}
+foreach group $groups {
+    set spread [expr {[tcl::mathfunc::max {*}$group_x($group)] - [tcl::mathfunc::min {*}$group_x($group)] + \
+        [tcl::mathfunc::max {*}$group_y($group)] - [tcl::mathfunc::min {*}$group_y($group)]}]
+    if {$spread > [ord::microns_to_dbu $spread_limit]} {
+        lappend split [format "%s (%.1f um)" $group [ord::dbu_to_microns [expr {round($spread)}]]]
+    } else {
+        lappend compact $group
+    }
+}
+if {[llength $split]} {
+    puts "spare_reach: [llength $split] groups spread over more than $spread_limit um, left out of the reach: $split"
+}
+if {![llength $compact]} {
+    finish 0 "every spare group is spread over more than $spread_limit um"
+}
+set centres [lmap group $compact { list [expr {$sum_x($group) / $members($group)}] [expr {$sum_y($group) / $members($group)}] }]
 
 # Write the groups' centres in um, for the layout picture
 if {[info exists ::env(CHECK_SPARE_PLACES)]} {
@@ -139,5 +162,8 @@ set message [format "worst reach %.1f um (%s), limit %.1f um" [ord::dbu_to_micro
     $reach_limit]
 if {$over} {
     finish 0 "$over placed standard cells are farther than the limit from every spare group's centre; $message"
+}
+if {[llength $split]} {
+    finish 0 "[llength $split] spare groups spread over more than $spread_limit um; $message over the other [llength $compact]"
 }
 finish 1 "[llength $cells] placed standard cells within reach of [llength $groups] spare groups; $message"
