@@ -788,14 +788,14 @@ stage, each mode at each corner with each revision in a session of its own):
 TNS is zero in every row. The worst setup at slow is still the calibrator's multiply, from a coefficient register
 into ``product_sum``: +0.036 ns with 0.1.4 (release 1.5: +0.009 ns). The next are the accumulator loop (+0.359 ns)
 and ``res_ready`` into the result buffer (+0.448 ns). Sign-off (0.1.3) passed every slack item in both modes at
-every corner, {SLACK}, and its register setup and hold equal the 0.1.3 column (``make s150-checks``,
+every corner, 39 of 39, and its register setup and hold equal the 0.1.3 column (``make s150-checks``,
 ``correlation``: {CORR}).
 
-The speed grade draws {POWER} mW on the bench's workload at typ at 6.667 ns, {CPOWER} mW of it in its clock network
+The speed grade draws 24.41 mW on the bench's workload at typ at 6.667 ns, 10.59 mW of it in its clock network
 (sign-off ``power_mw`` and ``clock_power_mw``, release 1.6 build), against budgets of 42.5 and 16.0 mW. Sign-off's
-static drop at typ on that workload is {IRVDD} on ``VDD`` and {IRVSS} on ``VSS``, with ideal supplies at the pins.
+static drop at typ on that workload is 0.098% (1.17 mV) on ``VDD`` and 0.071% (0.85 mV) on ``VSS``, with ideal supplies at the pins.
 
-Read without fill on the speed grade's GDS with the kit's density rules (``make s150-density``, on the release 1.5
+Read without fill on the speed grade's GDS with the kit's density rules (``make s150-density``, on the release 1.6
 build), the block is again under the kit's minimum global density on every layer but GatPoly, and fails the same
 window rules (``AFil.g``, ``M2Fil.h`` to ``M5Fil.h``). These are a reading, not a check; fill the chip over the block
 as Metal fill and density says.
@@ -808,31 +808,31 @@ as Metal fill and density says.
      - release 1.4
      - kit's global limits
    * - Activ
-     - 33.20%
+     - 33.32%
      - 33.05%
      - 35% to 55%
    * - GatPoly
-     - 20.16%
+     - 20.14%
      - 20.35%
      - at least 15%
    * - Metal1
-     - 28.71%
+     - 28.86%
      - 28.45%
      - 35% to 60%
    * - Metal2
-     - 15.01%
+     - 15.06%
      - 14.92%
      - 35% to 60%
    * - Metal3
-     - 18.18%
+     - 18.25%
      - 18.39%
      - 35% to 60%
    * - Metal4
-     - 14.49%
+     - 14.52%
      - 14.56%
      - 35% to 60%
    * - Metal5
-     - 7.83%
+     - 7.88%
      - 7.76%
      - 35% to 60%
    * - TopMetal1
@@ -849,7 +849,8 @@ Metal-only changes with the spare cells
 
 From release 1.6 the speed grade carries spare cells, so that a fix after tape-out can keep every base layer and
 change only the wiring. Releases 1.3 and 1.4 have none. The groups stand on a checkerboard of 140 um over the core,
-and every placed standard cell is within 150 um of a group's centre (see Speed grade (release 1.6)). A group holds one
+and nearly every placed standard cell is within 150 um of a compact group's centre: 5 groups in the channels next to
+the SRAMs were split by the legalizer, and 160 cells near them are up to 206 um from the nearest other group. A group holds one
 ``sg13g2_sdfrbp_2``, one ``sg13g2_mux2_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one
 ``sg13g2_xor2_1``, one ``sg13g2_buf_4``, one ``sg13g2_tiehi`` and two ``sg13g2_tielo``, named
 ``spare_r<row>_c<column>_<cell>`` (``spare_r03_c07_flop``, ``spare_r03_c07_nand0``). Every input is tied to the

@@ -959,11 +959,17 @@ moved or added group that the others make unneeded is dropped (``flow/spares.tcl
 global placement, legalized with the logic, then fixed (``FIRM``) and set ``dont_touch`` before the tree is built,
 once the supplies are connected (a ``dont_touch`` cell gets no supply pin). The 140 um leaves 10 um for the
 legalizer's moves against the limit of 150 um from every placed standard cell to a group's centre, the mean of its
-cells' centres, which ``flow/checks/spare_reach.tcl`` measures on the final database.
+cells' centres, which ``flow/checks/spare_reach.tcl`` measures on the final database over the groups whose cells lie
+within 60 um of each other.
 
 On this floorplan that takes 71 groups (923 cells, 13,011 um\ :sup:`2`), 1.6% of the speed grade's standard-cell
-area at the end of the release 1.6 build (807,078 um\ :sup:`2` before fill, the spares included). Every placed
-standard cell there is within 142.2 um of a group's centre (``spare_reach``).
+area at the end of the release 1.6 build (807,078 um\ :sup:`2` before fill, the spares included). Measured to every
+group's centre, every placed standard cell is within 142.2 um. But the legalizer split 5 of the groups, which stand
+in channels next to an SRAM: where the second of a group's two rows is blocked, it moved those cells to the far side
+of the SRAM or of the channel, up to 385 um from the rest. ``spare_reach`` therefore takes a group that spreads over
+more than 60 um as no group, and over the other 66, 160 placed cells near the split groups are beyond 150 um, worst
+206.3 um. The item is open in the pending list. The fix is to choose a group's second row by the same query, on the
+first row's side, and to check a group's spread after legalization.
 
 The checks count the spares as follows. The cell-set check covers them at every stage. Scan stitching leaves them out
 and the project's scan check (``scan_shift``) confirms that each spare flop's ``CLK``, ``SCE`` and ``SCD`` are on a

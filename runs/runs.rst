@@ -462,6 +462,16 @@ sign-off runs' deck results are in their records. Area is the standard-cell area
      - 0
      - 40,714
      - 0.807
+   * - speed grade run 4, release 1.6 build
+     - da0606d
+     - ECO after detailed route, timing stage with 0.1.4
+     - +0.036
+     - 0
+     - +0.039 fast
+     - 0
+     - 0
+     - 40,714
+     - 0.807
 
 From release 1.1 the flow's timing after routing is the ``timing`` stage, which times with the Liberty that sign-off
 reads, one corner to a session, and equals sign-off's timing on every endpoint that was compared (the *Release 1.1*
@@ -476,5 +486,7 @@ whole sign-off run, of both levels, and its figures stand in ``signoff.csv``: re
 figures unchanged (``beetlehead_lsp``), and engineering change 1 on it (``beetlehead_lsp_eco1``). The rows of the
 change give the cells of the whole layout, and the *Engineering change 1* record gives the frozen figures. The speed
 grade's rows come from build folders of their own, each started from synthesis, and the *Speed grade* record gives
-their changes. The release 1.5 build is the last whole sign-off run of the speed grade (``beetlehead_lsp_150``), and
-its figures stand in ``signoff.csv`` beside release 1.4's rows, which it did not record again.
+their changes. The release 1.6 build is the last whole sign-off run of the speed grade (``beetlehead_lsp_150``), and
+its figures replace release 1.5's in ``signoff.csv``, beside release 1.4's rows, which it did not record again. The
+*Speed grade revision* record gives the attempts of release 1.6; its attempt rows above came from the checkout's own
+build folders and scratch copies of the stitched database.

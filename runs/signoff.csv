@@ -20,19 +20,19 @@ beetlehead_lsp_150,bench_cycles,38411
 beetlehead_lsp_150,bench_cycles_per_16_results,128
 beetlehead_lsp_150,bench_first_result_latency_cycles,28
 beetlehead_lsp_150,bench_result_spacing_cycles,4
-beetlehead_lsp_150,cell_area_um2,798630
+beetlehead_lsp_150,cell_area_um2,807078
 beetlehead_lsp_150,core_area_um2,2.024e+06
 beetlehead_lsp_150,die_area_um2,2.08693e+06
-beetlehead_lsp_150,excepted_endpoints,1680
+beetlehead_lsp_150,excepted_endpoints,1678
 beetlehead_lsp_150,exceptions,13
-beetlehead_lsp_150,hold_slack_ns,0.071469
+beetlehead_lsp_150,hold_slack_ns,0.055994
 beetlehead_lsp_150,max_delays_ns,66.667
 beetlehead_lsp_150,period_ns,6.667
-beetlehead_lsp_150,power_mw,23.0578
+beetlehead_lsp_150,power_mw,24.405
 beetlehead_lsp_150,setup_slack_ns,0
 beetlehead_lsp_150,synth_cells,32661
-beetlehead_lsp_150,timed_endpoints,25359
-beetlehead_lsp_150,wire_length_um,2.05211e+06
+beetlehead_lsp_150,timed_endpoints,25358
+beetlehead_lsp_150,wire_length_um,2.07303e+06
 beetlehead_lsp_eco1,bench_cycles,37370
 beetlehead_lsp_eco1,bench_cycles_per_16_results,128
 beetlehead_lsp_eco1,bench_first_result_latency_cycles,28

@@ -111,3 +111,153 @@ layout.
 Run 3's sign-off timing also found the spares' tie nets unread in every SPEF (``parasitics``, 213 nets): each tie
 net had its cell's name, and a SPEF names a net's nodes ``NET:N``, which the reader took for pins of the cell. The
 nets now have names of their own (``spare_r03_c07_tied_lo0``).
+
+Release 1.6 build
+-----------------
+
+The release build came from a fresh clone beside the checkout with an empty build folder, so that ``lock`` compared
+the three locked limits files, the locked bench and engineering change 1's locked bench patch. The clone started at
+f4a4871 and followed the flow's changes as they landed. Release 1.3's layout was rebuilt there at 8d72ad0, from the
+tree step on after the last change to the tree script (4 to 16 minutes a stage, 46 minutes from the tree to the
+timing stage), and ``make ec1`` and ``make s150`` then ran at da0606d beside the sign-off runs. Every later commit
+changes no stage's input.
+
+The shared stage scripts keep releases 1.3 and 1.4 by their defaults: the rebuilt final databases of release 1.3 and
+of engineering change 1 have the same content as the release 1.5 build's (MD5 165e8f5f... and 214ecacd...), and
+their sign-off ``record`` compared 19 of 19 figures each with the rows of ``runs/signoff.csv``. The speed grade's final
+database has the same content as run 4's in the checkout (MD5 77c30981...), so run 4's readings below stand for it.
+
+``make s150`` took 72 minutes, with up to three builds or sign-off runs sharing the machine: synthesis 50 s,
+placement 315 s, detailed placement with the spares 112 s, the tree 479 s, global route 435 s, detailed route
+1,046 s, the two ECO rounds 1,619 s, finish, views and timing 244 s. The stage logs:
+
+::
+
+   metrics: 71 spare groups of 13 cells, 13011.1 um2, pitch 140 um
+   metrics: clk_core buffered by 4 buffers of 16 over 1476 um
+   metrics: 4 delay buffers from clk_core moved beside its last port buffer
+   metrics: 90 clock gates drive one sg13g2_buf_8 each
+   metrics: clock slew guard: 6 drivers upsized, 82 split, 0 repeated, 9 clock nets left over 0.110 ns,  worst 0.156 ns
+   metrics: clock clk_core, 5607 sinks, insertion 2.387 ns (limit 2.7), mean 2.148 ns, skew 0.530 ns (limit 0.6), met
+   metrics: stage, route, slow_setup_wns_ns, -0.117, slow_setup_tns_ns, -0.504, slow_hold_wns_ns, 0.189, ...
+   metrics: stage, eco2, slow_setup_wns_ns, 0.036, slow_setup_tns_ns, 0.000, slow_hold_wns_ns, 0.196, ...
+   metrics: final kit func slow, worst max_setup 0.036 ns
+   metrics: final platform func slow, worst max_setup 0.243 ns
+   metrics: final kit func fast, worst min_hold 0.039 ns
+   metrics: final platform func fast, worst min_hold 0.056 ns
+
+Clock-path pins over 150 ps on the final database, ``clock_slew``, both modes alike, against release 1.5's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - release 1.5, 0.1.4 / 0.1.3
+     - release 1.6, 0.1.4 / 0.1.3
+     - release 1.6 worst pin, 0.1.4 / 0.1.3
+     - release 1.6 worst register, latch or SRAM clock pin, 0.1.4 / 0.1.3
+   * - slow
+     - 103 / 96 (worst 0.492 / 0.479 ns)
+     - 8 / 8
+     - 0.289 / 0.287 ns
+     - 0.102 / 0.096 ns
+   * - typ
+     - 69 / 69 (0.312 / 0.302 ns)
+     - 6 / 6
+     - 0.242 / 0.240 ns
+     - 0.070 / 0.065 ns
+   * - fast
+     - 21 / 15 (0.218 / 0.215 ns)
+     - 6 / 6
+     - 0.209 / 0.206 ns
+     - 0.050 / 0.046 ns
+
+The 8 pins at slow, with what drives each:
+
+::
+
+   0.289 clkbuf_leaf_104_clk_core_regs/A <- clkbuf_5_20_0_clk_core_regs_split_1 (sg13g2_buf_16, 3 loads, box 593.5 um)
+   0.288 clkbuf_leaf_105_clk_core_regs/A <- clkbuf_5_20_0_clk_core_regs_split_1 (sg13g2_buf_16, 3 loads, box 593.5 um)
+   0.278 clkbuf_leaf_107_clk_core_regs/A <- clkbuf_5_20_0_clk_core_regs_split_1 (sg13g2_buf_16, 3 loads, box 593.5 um)
+   0.265 clkbuf_3_5__f_clk_core_split_0/A <- clkbuf_2_2_0_clk_core (sg13g2_buf_16, 3 loads, box 716.8 um)
+   0.219 eco1_clock_leaf_0/A <- clkbuf_5_20_0_clk_core_regs (sg13g2_buf_16, 4 loads, box 560.5 um)
+   0.218 clkbuf_leaf_106_clk_core_regs/A <- clkbuf_5_20_0_clk_core_regs (sg13g2_buf_16, 4 loads, box 560.5 um)
+   0.165 clkbuf_3_5__f_clk_core/A <- clkbuf_2_2_0_clk_core (sg13g2_buf_16, 3 loads, box 716.8 um)
+   0.163 clkbuf_5_21_0_clk_core_regs_split_0/A <- clkbuf_3_5_0_clk_core_regs_split_1 (sg13g2_buf_16, 3 loads, box 528.7 um)
+
+The ``clk_core`` tree from the port (``clock_tree``): at slow 2.294 and 0.516 ns with 0.1.4, 2.270 and 0.508 ns with
+0.1.3 (release 1.5: 2.279 / 0.544 and 2.251 / 0.529 ns); at typ 1.516 / 0.386 and 1.498 / 0.379 ns; at fast
+1.061 / 0.278 and 1.043 / 0.270 ns.
+
+Setup at slow by group at the end (``speed150/failing_groups.py`` on the timing stage's ``func_slow.tsv``), against
+release 1.5's; no endpoint is below zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.5, 0.1.4 / 0.1.3 (ns)
+     - release 1.6, 0.1.4 / 0.1.3 (ns)
+   * - port res_ready
+     - +0.414 / +0.485
+     - +0.448 / +0.520
+   * - port encoder
+     - +0.343 / +0.412
+     - +0.517 / +0.580
+   * - port ADC
+     - +2.240 / +2.290
+     - +2.000 / +2.059
+   * - clock-gate enables
+     - +0.647 / +0.794
+     - +0.967 / +1.110
+   * - half cycle into falling-edge memory registers
+     - +0.309 / +0.352
+     - +0.654 / +0.692
+   * - macro paths
+     - +0.343 / +0.369
+     - +0.533 / +0.550
+   * - accumulator loop
+     - +0.308 / +0.491
+     - +0.359 / +0.532
+   * - demodulator multipliers
+     - +0.884 / +1.051
+     - +0.793 / +0.974
+   * - divider
+     - +0.320 / +0.555
+     - +0.488 / +0.662
+   * - calibrator
+     - +0.009 / +0.209
+     - +0.036 / +0.243
+   * - position unit
+     - +0.601 / +0.868
+     - +0.614 / +0.821
+   * - result buffer
+     - +1.221 / +1.376
+     - +0.618 / +0.773
+   * - other
+     - +0.310 / +0.447
+     - +0.453 / +0.663
+
+The calibrator's multiply is still the worst path, from a coefficient capture register into ``product_sum``, and gains
+27 ps with 0.1.4. It was not recovered at its cause: moving the capture registers towards their loads (attempt 6) cost
+the macro paths more than it gave. The result buffer's height add lost 0.60 ns and the ADC ports 0.24 ns against
+release 1.5, with the new tree and placement; both keep more margin than any other group.
+
+What is open and what went unchecked
+------------------------------------
+
+- **Clock-path slew.** 8 tree buffer inputs at slow, 6 at typ and 6 at fast are over 150 ps, on the branches into the
+  coefficient channel (above). The item is open in ``signoff/pending``, and ``make signoff-150`` counts
+  ``clock_slew`` as open with that reason.
+- **Spare reach.** The legalizer split 5 of the 71 groups, which stand in channels next to the SRAMs: the second of
+  a group's two rows was blocked there, and the cells that did not fit went to the far side of the SRAM or of the
+  channel, up to 385 um from the rest. ``spare_reach`` takes such a group as no group, and over the other 66, 160
+  placed cells (101 logic cells, 59 fill) are beyond 150 um, worst 206.3 um. Counted to every group's centre the
+  worst reach would read 142.2 um. The item is open in ``signoff/pending``. The 1.6% of spare area is met.
+- **Spares in a real change.** No metal-only change was tried on the release database (design review S5, S6), and
+  the project's ``scan_shift`` and ``spare_reach`` take every spare as unused (S7).
+- **Estimates.** The tree step judges slews on the placement's estimates. On the long nets into the channels the
+  extracted slew read up to twice the estimate, so the backstop's 0.11 ns and 0.08 ns leave no margin there.
+- **Carried gaps.** As for release 1.5: no bench run masks spots with both resets together, results inside a mask write
+  are not checked to switch once, the block carries no fill, the TopMetal2 supply pins lie 10.08 um inside the
+  outline, and no EQY run covers the changed units (the copy proofs and sign-off's equivalence stand instead).

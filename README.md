@@ -48,15 +48,15 @@ sign-off times with. Timing rows give both.
 | engineering change 1, frozen layout (level `beetlehead_lsp_eco1`) | no start cell moved or removed, at most 151 cells added (specification, Engineering change 1) | 99 cells added, 0 moved, 0 removed, 0 resized, 270 nets rerouted (sign-off `frozen`, release 1.4 build); 19 antenna diodes besides, which `frozen` leaves out |
 | engineering change 1, timing and clock | as release 1.3's targets | setup +0.355 ns with 0.1.4 and +0.496 ns with 0.1.3, hold +0.038 and +0.062 ns; `clk_core` at slow 2.191 / 0.521 ns (0.1.4) and 2.175 / 0.519 ns (0.1.3); clock slew 107.6 ps at typ, and at slow, which its constraints don't limit, 161 clock-path pins over 150 ps with 0.1.4 (131 with 0.1.3), worst 0.534 ns, register clock pins up to 0.165 ns (a known gap, run record *Speed grade revision*); power 20.45 mW, clock network 8.18 mW (release 1.4 build) |
 | engineering change 1, scan | 8 balanced chains | 704, 704 and six of 703 flops, each shifts its pattern through (`make ec1-checks`, `scan_shift`) |
-| speed grade, timing (level `beetlehead_lsp_150`) | `clk_core` 6.667 ns at slow with 5% OCV, 0.22 ns setup uncertainty; hold at fast, 50 ps; worst setup no lower than release 1.5's (+0.009 ns with 0.1.4, +0.209 ns with 0.1.3) | sign-off (0.1.3): every slack item passes in both modes at every corner ({SLACK}), worst register setup +0.243 ns (func, slow, the calibrator's multiply), hold +0.056 ns (fast). Flow with 0.1.4: setup +0.036 ns on the same path, hold +0.039 ns, TNS 0 in both modes at every corner (`make s150`, `timing`). Release 1.5: +0.009 / +0.209 ns setup, +0.045 / +0.071 ns hold |
-| speed grade, clock | insertion at most 2.7 ns and skew at most 0.6 ns from the port | `clk_core` at slow 2.294 and 0.516 ns with 0.1.4, 2.270 and 0.508 ns with 0.1.3; at typ 1.516 / 0.386 and 1.498 / 0.379; at fast 1.061 / 0.278 and 1.043 / 0.270 (`make s150-checks`, `clock_tree`); sign-off's `clock_skew_ns` {SKEW} ns, clock slew {SLEW} ps at typ. Release 1.5: 2.279 / 0.544 ns at slow with 0.1.4 |
+| speed grade, timing (level `beetlehead_lsp_150`) | `clk_core` 6.667 ns at slow with 5% OCV, 0.22 ns setup uncertainty; hold at fast, 50 ps; worst setup no lower than release 1.5's (+0.009 ns with 0.1.4, +0.209 ns with 0.1.3) | sign-off (0.1.3): every slack item passes in both modes at every corner (39 of 39), worst register setup +0.243 ns (func, slow, the calibrator's multiply), hold +0.056 ns (fast). Flow with 0.1.4: setup +0.036 ns on the same path, hold +0.039 ns, TNS 0 in both modes at every corner (`make s150`, `timing`). Release 1.5: +0.009 / +0.209 ns setup, +0.045 / +0.071 ns hold |
+| speed grade, clock | insertion at most 2.7 ns and skew at most 0.6 ns from the port | `clk_core` at slow 2.294 and 0.516 ns with 0.1.4, 2.270 and 0.508 ns with 0.1.3; at typ 1.516 / 0.386 and 1.498 / 0.379; at fast 1.061 / 0.278 and 1.043 / 0.270 (`make s150-checks`, `clock_tree`); sign-off's `clock_skew_ns` 0.508 ns, clock slew 65.3 ps at typ. Release 1.5: 2.279 / 0.544 ns at slow with 0.1.4 |
 | speed grade, clock-path slew | 150 ps at every pin of both trees, at slow, typ and fast, in both modes, with both revisions (`set_max_transition 0.150 -clock_path` in the speed grade's SDC) | missed at 8 tree buffer inputs at slow (worst 0.289 ns), 6 at typ (0.242 ns) and 6 at fast (0.209 ns), all on the branches into the coefficient channel; every register, latch, SRAM and clock-gate clock pin within it (worst 0.102 ns at slow), with either revision (`make s150-checks`, `clock_slew`). Open in `signoff/pending`. Release 1.5: 103 pins over at slow, 69 at typ, 21 at fast, worst 0.492 ns |
-| speed grade, spare cells | every placed standard cell within 150 um of a spare group's centre; spare area 1 to 2% of the standard-cell area | 71 groups of 13 cells, 923 cells, 13,011 um2, 1.6% of 807,078 um2; worst reach 142.2 um (`make s150-checks`, `spare_reach`); none in a scan chain or on a clock net |
+| speed grade, spare cells | every placed standard cell within 150 um of a spare group's centre; spare area 1 to 2% of the standard-cell area | area met: 71 groups of 13 cells, 923 cells, 13,011 um2, 1.6% of 807,078 um2. Reach missed: 5 groups were split by the legalizer (cells up to 385 um apart), and over the other 66, 160 placed cells are beyond 150 um, worst 206.3 um (`make s150-checks`, `spare_reach`; 142.2 um if the split groups' centres counted). Open in `signoff/pending`. No spare is in a scan chain or on a clock net |
 | speed grade, cycles | release 1.4's at every port | 128 cycles per 16 results, first result 28 cycles, spacing 4 (bench `workload` at 6.667 ns, sign-off `bench` 16 of 16) |
 | speed grade, die and pins | release 1.3's die, pins and pin order | 0 changes of ports, pins, pin order and outline against release 1.3's final database (sign-off `frozen`); utilization 52.37% at the start and 64.47% at the end, the spares included (`make s150-checks`) |
-| speed grade, power | at most 42.5 mW at typ, clock network at most 16.0 mW | {POWER} mW, clock network {CPOWER} mW, on the bench's `workload` run at 6.667 ns (sign-off). Release 1.5: 23.06 and 9.09 mW |
-| speed grade, cells | ceiling 70,000; the specification's estimate 33,000 after synthesis | {SIZE} without buffers and ties (sign-off count), 32,661 synthesized, 40,714 in all after the ECO, the 923 spares included |
-| speed grade, IR, routing, DRC and LVS | 3% per rail; Metal1 to Metal5; clean with no waiver; no removed cell | {IR}; 0 violations, nothing above Metal5; DRC ({RULES} rules) and LVS pass, the spares included; no removed cell after any stage |
+| speed grade, power | at most 42.5 mW at typ, clock network at most 16.0 mW | 24.41 mW, clock network 10.59 mW, on the bench's `workload` run at 6.667 ns (sign-off). Release 1.5: 23.06 and 9.09 mW |
+| speed grade, cells | ceiling 70,000; the specification's estimate 33,000 after synthesis | 31,835 without buffers and ties (sign-off count), 32,661 synthesized, 40,714 in all after the ECO, the 923 spares included |
+| speed grade, IR, routing, DRC and LVS | 3% per rail; Metal1 to Metal5; clean with no waiver; no removed cell | 0.098% VDD (1.17 mV), 0.071% VSS (0.85 mV); 0 violations, nothing above Metal5; DRC (862 rules) and LVS pass, the spares included; no removed cell after any stage |
 | speed grade, coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% of lines, 99.7% of branches; 29 of 30 and 20 of 20, the one left the same unobservable clock-gate enable as release 1.3's (specification, Mutants) |
 
 ## Release 1.5 (150 MHz speed grade)
