@@ -19,7 +19,9 @@ as an ECO on release 1.3's final database, with its RTL and testbench changes as
 scripts stay as they are and still rebuild release 1.3's layout.
 
 The speed grade ``beetlehead_lsp_150`` runs ``clk_core`` at 150 MHz with release 1.4's function in release 1.3's
-outline and pinout (see Speed grade). It is a new layout from release 1.4's RTL with a patch of its own.
+outline and pinout (see Speed grade). It is a new layout from release 1.4's RTL with a patch of its own. Release 1.6
+rebuilds that layout with spare cells and a clock tree built to the clock-path slew limit (see Clock-path slew and
+Spare cells).
 
 Operation
 ---------

@@ -146,6 +146,19 @@ placement 315 s, detailed placement with the spares 112 s, the tree 479 s, globa
    metrics: final kit func fast, worst min_hold 0.039 ns
    metrics: final platform func fast, worst min_hold 0.056 ns
 
+Sign-off in the clone, each run from the project's root:
+
+- ``signoff run --record`` (at da0606d, 32 minutes): ``SIGNOFF PASS beetlehead_lsp_150: 30 passed; not applicable:
+  rebuilt, levels, faults, record``, ``frozen`` 4 of 4, DRC 862 rules, LVS passing with the spares; its 17 figures
+  replace release 1.5's in ``runs/signoff.csv`` (932be5c).
+- ``make signoff-150`` (at 932be5c): {SO150R}
+- ``make signoff-base`` and ``make signoff-eco1`` (at da0606d): ``SIGNOFF PASS beetlehead_lsp: 30 passed`` and
+  ``SIGNOFF PASS beetlehead_lsp_eco1: 31 passed``, ``record`` 19 of 19 each; the project's scripts 7 passed and 2 not
+  measured (``clock_slew``: no SDC of the level sets a clock-path limit; ``spare_reach``: no spares) on each layout.
+- ``signoff run --release``: all three ``SIGNOFF PASS`` (DRC 590 rules each), base and engineering change 1 at
+  a79b3b9, the speed grade at 932be5c with ``record`` 19 of 19.
+- ``make test-checks`` (at 7a54b3b): every project script failed on its bad input, the two new cases too.
+
 Clock-path pins over 150 ps on the final database, ``clock_slew``, both modes alike, against release 1.5's:
 
 .. list-table::

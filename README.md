@@ -59,9 +59,74 @@ sign-off times with. Timing rows give both.
 | speed grade, IR, routing, DRC and LVS | 3% per rail; Metal1 to Metal5; clean with no waiver; no removed cell | 0.098% VDD (1.17 mV), 0.071% VSS (0.85 mV); 0 violations, nothing above Metal5; DRC (862 rules) and LVS pass, the spares included; no removed cell after any stage |
 | speed grade, coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% of lines, 99.7% of branches; 29 of 30 and 20 of 20, the one left the same unobservable clock-gate enable as release 1.3's (specification, Mutants) |
 
-## Release 1.5 (150 MHz speed grade)
+## Release 1.6 (speed grade revision)
 
-Release 1.5 is commit 8d49f1e. It adds the speed grade `beetlehead_lsp_150`, which runs `clk_core` at 6.667 ns
+Release 1.6 is commit 932be5c. It rebuilds the speed grade `beetlehead_lsp_150` with two changes a chip team needs
+before it tapes out and maintains the layout: spare cells for metal-only fixes, and a clock tree built for a clock-path
+slew limit of 150 ps at every corner. Its function, cycles, die, pins and pin order are release 1.5's, and so are its
+RTL and the locked limits. Releases 1.3 and 1.4 stay as they were: `make signoff` rebuilds and signs off all three
+levels, and their rows of `runs/signoff.csv` were not recorded again.
+
+- **Clock-path slew.** The speed grade's constraints now set `set_max_transition 0.150 -clock_path` in both modes
+  (`speed150/func.sdc`, and `speed150/shift.sdc`, which sources the common one), so the flow, the hand-off SDC and
+  the project's `clock_slew` script hold it at every corner with both cell Liberty revisions. Release 1.5's tree had
+  103 clock-path pins over it at slow, worst 0.492 ns. The tree is now built to it by its structure: each clock gate
+  drives one `buf_8` beside it, a string of `buf_16` carries `clk_core` from its pin, the tree builder clusters gate
+  and SRAM clock pins 4 to a leaf within 150 um, 4 falling-edge registers share an inverter copy, and a backstop
+  holds each clock net to 0.11 ns on the placement's estimates from the root down (specification, Clock-path slew).
+  Every register, latch, SRAM and clock-gate clock pin is now within the limit. 8 tree buffer inputs on the branches
+  into the coefficient channel are not (worst 0.289 ns at slow), and the item stands open in `signoff/pending`.
+- **Spare cells.** 71 groups of 13 cells (923 cells, 13,011 um2, 1.6% of the standard-cell area) stand on a 140 um
+  checkerboard, fixed and `dont_touch`, each with a flop, a mux, nand, nor, inverter and xor gates, a clock-capable
+  `buf_4` and its tie cells. The legalizer split 5 of them across an SRAM or a channel, and over the other 66, 160
+  placed cells are beyond the 150 um reach (worst 206.3 um, `spare_reach`), so that item stands open in
+  `signoff/pending` too. The integration guide's *Metal-only changes with the spare cells* says how a fix uses them.
+- **Project scripts.** `clock_slew` reports "not measured", with its reason, on a level whose constraints set no
+  clock-path limit (releases 1.3 and 1.4), and the new `spare_reach` the same on a level without spares. `make
+  signoff`'s summary counts them apart, and counts a measured miss that `signoff/pending` lists for the level as
+  open.
+
+Take the speed grade's GDS and views from `build/s150/flow/views/`, which `make s150` (or `make signoff`) writes: the
+same files as release 1.5's, `beetlehead_lsp.gds`, `beetlehead_lsp.lef`, `beetlehead_lsp.v`,
+`beetlehead_lsp_powered.v`, Liberty and SPEF at `slow`, `typ` and `fast`, and `beetlehead_lsp_func.sdc` and
+`beetlehead_lsp_shift.sdc`. The netlists now hold the spare cells, and the SDC views the clock-path limit. The
+integration guide's *Speed grade (release 1.6)* section gives the figures to balance against.
+
+Its build came from a fresh clone beside the checkout with an empty build folder, so that `lock` compared the three
+locked limits files, the locked bench and engineering change 1's locked bench patch. Release 1.3's layout rebuilt
+there with the same final database as the release 1.5 build, and so did engineering change 1's, which shows the
+changed stage scripts keeping both by their defaults. `make s150` built the speed grade in 72 minutes, with up to
+three builds or sign-off runs sharing the machine, to the same final database as the checkout's last run.
+
+- `make signoff-base` and `make signoff-eco1` (at da0606d): `SIGNOFF PASS beetlehead_lsp: 30 passed; not
+  applicable: frozen, rebuilt, levels, faults` in 35 minutes and `SIGNOFF PASS beetlehead_lsp_eco1: 31 passed; not
+  applicable: rebuilt, levels, faults` in 48 minutes with the change's rebuild, `record` 19 of 19 at each. The
+  project's scripts: 7 passed, 2 not measured (`clock_slew`, no clock-path limit in the SDC; `spare_reach`, no
+  spares), 0 failed, on each layout.
+- `signoff run --record` on the speed grade alone (at da0606d): `SIGNOFF PASS beetlehead_lsp_150: 30 passed; not
+  applicable: rebuilt, levels, faults, record` in 32 minutes, with `frozen` 4 of 4 (ports, pins, pin order and
+  outline against release 1.3's final database), LVS and DRC (862 rules) passing with the spares in. Its figures
+  replace release 1.5's rows in `runs/signoff.csv` (932be5c): power 24.41 mW, clock network 10.59 mW, hold +0.056 ns,
+  clock slew 65.3 ps at typ, `clock_skew_ns` 0.508 ns.
+- {SO150}
+- `signoff run --release`: `SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen, rebuilt, levels,
+  faults` and `SIGNOFF PASS beetlehead_lsp_eco1: 31 passed; not applicable: rebuilt, levels, faults` at a79b3b9, in
+  14 and 15 minutes, and `SIGNOFF PASS beetlehead_lsp_150: 31 passed; not applicable: rebuilt, levels, faults` at 932be5c
+  in 12 minutes, with `record` 19 of 19 against the new rows, each with DRC 590 rules.
+- The speed grade meets setup and hold in both modes at every corner with both revisions: setup +0.036 ns with
+  0.1.4 and +0.243 ns with 0.1.3 at slow (the calibrator's multiply; release 1.5: +0.009 and +0.209 ns), hold
+  +0.039 and +0.056 ns at fast, TNS 0. Its `clk_core` tree reads 2.294 ns of insertion and 0.516 ns of skew at slow
+  with 0.1.4.
+
+![Speed grade, release 1.6 build](runs/speed_grade_revision.png)
+
+The picture is the release 1.6 layout of the speed grade with its 71 spare groups marked in red: the macro column on
+the east edge, the sine table on the south edge, and the logic to the west.
+
+## Release 1.5 (150 MHz speed grade, history)
+
+Release 1.6 replaces this layout of the speed grade. The figures in this section are release 1.5's, from its build.
+Release 1.5 is commit 8d49f1e, and it still builds from that commit. It adds the speed grade `beetlehead_lsp_150`, which runs `clk_core` at 6.667 ns
 (150 MHz) with release 1.4's function, cycle for cycle, as a new layout in release 1.3's die with its ports, pin
 places and pin order. Releases 1.3 and 1.4 stay as they were: `make signoff` rebuilds and signs off all three
 levels, and their rows of `runs/signoff.csv` were not recorded again.
