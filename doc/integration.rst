@@ -789,7 +789,7 @@ TNS is zero in every row. The worst setup at slow is still the calibrator's mult
 into ``product_sum``: +0.036 ns with 0.1.4 (release 1.5: +0.009 ns). The next are the accumulator loop (+0.359 ns)
 and ``res_ready`` into the result buffer (+0.448 ns). Sign-off (0.1.3) passed every slack item in both modes at
 every corner, 39 of 39, and its register setup and hold equal the 0.1.3 column (``make s150-checks``,
-``correlation``: {CORR}).
+``correlation``: 240 endpoints, largest difference 0.0 ps).
 
 The speed grade draws 24.41 mW on the bench's workload at typ at 6.667 ns, 10.59 mW of it in its clock network
 (sign-off ``power_mw`` and ``clock_power_mw``, release 1.6 build), against budgets of 42.5 and 16.0 mW. Sign-off's

@@ -151,7 +151,11 @@ Sign-off in the clone, each run from the project's root:
 - ``signoff run --record`` (at da0606d, 32 minutes): ``SIGNOFF PASS beetlehead_lsp_150: 30 passed; not applicable:
   rebuilt, levels, faults, record``, ``frozen`` 4 of 4, DRC 862 rules, LVS passing with the spares; its 17 figures
   replace release 1.5's in ``runs/signoff.csv`` (932be5c).
-- ``make signoff-150`` (at 932be5c): {SO150R}
+- ``make signoff-150`` (at 932be5c, 39 minutes): ``SIGNOFF PASS beetlehead_lsp_150: 31 passed; not applicable:
+  rebuilt, levels, faults``, ``record`` 19 of 19; then the project's scripts ``7 passed, 0 not measured, 2 open, 0
+  failed`` (``clock_slew`` and ``spare_reach`` open with their pending rows), the copy proofs 4 of 4, the floorplan
+  and scan check, R5 2.425 ns at slow and 2.909 ns at fast with 76 buffers, R6 66.8 um on average and 89.9 um at
+  most, and the power estimate 24.38 mW. ``correlation``: 240 endpoints, largest difference 0.0 ps.
 - ``make signoff-base`` and ``make signoff-eco1`` (at da0606d): ``SIGNOFF PASS beetlehead_lsp: 30 passed`` and
   ``SIGNOFF PASS beetlehead_lsp_eco1: 31 passed``, ``record`` 19 of 19 each; the project's scripts 7 passed and 2 not
   measured (``clock_slew``: no SDC of the level sets a clock-path limit; ``spare_reach``: no spares) on each layout.

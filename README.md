@@ -108,7 +108,12 @@ three builds or sign-off runs sharing the machine, to the same final database as
   outline against release 1.3's final database), LVS and DRC (862 rules) passing with the spares in. Its figures
   replace release 1.5's rows in `runs/signoff.csv` (932be5c): power 24.41 mW, clock network 10.59 mW, hold +0.056 ns,
   clock slew 65.3 ps at typ, `clock_skew_ns` 0.508 ns.
-- {SO150}
+- `make signoff-150` (at 932be5c): `SIGNOFF PASS beetlehead_lsp_150: 31 passed; not applicable: rebuilt, levels,
+  faults`, with `frozen` 4 of 4, `record` comparing the recorded figures and DRC 862 rules, then the project's scripts
+  7 passed, 2 open (`clock_slew` and `spare_reach`, listed in `signoff/pending`) and 0 failed, the copy proofs 4 of
+  4, the floorplan and scan check, review R5 (hold at the macro inputs at least 2.425 ns at slow and 2.909 ns at fast,
+  76 buffers) and R6 (the result output registers 66.8 um from the pins on average, 89.9 um at most), and the power
+  estimate (24.38 mW), in 39 minutes.
 - `signoff run --release`: `SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen, rebuilt, levels,
   faults` and `SIGNOFF PASS beetlehead_lsp_eco1: 31 passed; not applicable: rebuilt, levels, faults` at a79b3b9, in
   14 and 15 minutes, and `SIGNOFF PASS beetlehead_lsp_150: 31 passed; not applicable: rebuilt, levels, faults` at 932be5c
