@@ -85,23 +85,29 @@ Horner step or the height saturated.
 Position
 ~~~~~~~~
 
-A free-running 16-bit cycle counter stamps each ADC and encoder sample as it is registered at the port. Let
-``t_first`` and ``t_last`` be the stamps of the window's first and last samples, and take the delay line as it was
-after the encoder samples up to and including the edge of the window's last sample: ``e_last`` is the stamp of the
-newest sample, and ``run`` the number of samples in its regular run (saturating at 255, and 0 when there has been no
-sample since the core reset). In half cycles::
+Each ADC and encoder sample is stamped with the edge at which it is registered at the port. Let ``t_first`` and
+``t_last`` be the stamps of the window's first and last samples, and take the delay line as it was after the encoder
+samples up to and including the edge of the window's last sample: ``e_last`` is the stamp of the newest sample, and
+``run`` the number of samples in its regular run (saturating at 255, and 0 when there has been no sample since the
+core reset). Every stamp difference is whole, however long the window or the encoder gap. In half cycles::
 
-    d  = 2 * s16(e_last - t_last) + u16(t_last - t_first) + 2 * OFFSET
-    valid when run >= 1, d >= 0 and m < run, where m = ceil(d / 32)
+    d  = 2 * (e_last - t_last) + (t_last - t_first) + 2 * OFFSET
+    valid when run >= 1, t_last - t_first < 2^20 - 1, d >= 0 and m < run, where m = ceil(d / 32)
     f  = 32 * m - d                            (0 to 31)
     P0 = the sample m before the newest        (m = 0 is the newest)
     P1 = the sample m - 1 before the newest, or P0 when f = 0
     position = P0 + floor((P1 - P0) * f / 32)  (each axis, P1 - P0 in 33 bits)
 
-where ``u16`` reads a stamp difference modulo 2^16 as an unsigned number and ``s16`` as a signed one, so the
-counter may wrap anywhere in a window. Interpolation therefore happens between the two encoder samples around the
-centroid ``(t_first + t_last) / 2 - OFFSET``. When the position is invalid, ``x``, ``y`` and ``Z`` are 0. A sample
-continues the regular run when its stamp is exactly 16 more than the one before, modulo 2^16.
+Interpolation therefore happens between the two encoder samples around the centroid ``(t_first + t_last) / 2 -
+OFFSET``. When the position is invalid, ``x``, ``y`` and ``Z`` are 0. A sample continues the regular run only when it
+comes exactly 16 cycles after the one before; at any other distance it starts a new run of 1 and sets
+``STATUS.ENC_GAP``.
+
+``lsp_position`` holds the two differences as counts that stop at 2^20 - 1: the cycles since the newest encoder
+sample, and the cycles since the window's first sample. A stopped count decides the outcome as the whole difference
+does: a sample that comes 2^20 - 1 or more cycles after the one before is never at a distance of 16, and a window whose
+newest encoder sample is as old has ``d < 0`` unless the window itself lasts 2^20 - 1 cycles or more, which the
+rule above makes invalid. The reference model (``model/lsp_model.py``) and its vectors follow this rule.
 
 Pipeline
 --------
@@ -395,7 +401,8 @@ Clock gates
 A register bank that holds its value in most cycles is clocked through ``lsp_clock_gate`` (an ``sg13g2_slgcp_1``). The
 gate's enable is the bank's load condition, and ``scan_en`` is its test enable. The accumulator words and sums, the
 calibrator's multiply and add stages, the divider stages and the spot queue entries were gated before release 1.3.
-Release 1.3 adds 33 gates in front of 1,569 flops. A bank that loads whole takes its gate's clock and loses its load
+Release 1.3 added 33 gates in front of 1,569 flops. With the position unit's stamp counts (see Position), 32
+remain, in front of 1,550. A bank that loads whole takes its gate's clock and loses its load
 multiplexer. Where one write loads only part of a bank (a spot's ``PHASE``, one staged coefficient), the part's
 selection stays behind the gate, so only the addressed part loads. Each gate drives one ``buf_16``, or two where its
 branch has over 8 leaves, and the tree builds the branch below it.
@@ -432,23 +439,18 @@ branch has over 8 leaves, and the tree builds the branch below it.
    * - ``u_position``
      - ``u_gate_sample``
      - ``sample_valid``
-     - ``newest_stamp``, ``run``, ``write_pointer``
-     - 32
-   * - ``u_position``
-     - ``u_gate_start``
-     - ``window_start``
-     - ``first_stamp``
+     - ``run``, ``write_pointer``
      - 16
    * - ``u_position``
      - ``u_gate_close``
      - ``window_close``
-     - ``newest_to_last``, ``span_and_offset``
-     - 33
+     - ``newest_to_last``, ``span_and_offset``, ``span_full``
+     - 43
    * - ``u_position``
      - ``u_gate_snapshot``
      - ``closed``
      - ``delta``, ``pointer_snapshot``, ``run_snapshot``
-     - 35
+     - 38
    * - ``u_position``
      - ``u_gate_address``
      - ``measured``
@@ -999,8 +1001,8 @@ that, so new cases join the run whose subject they share.
    * - ``model_windows``
      - the reference model's other vector sets, each after a core reset
    * - ``windows``
-     - windows of 8 to 64 rounds, ``WINDOW`` written inside a window, full-scale samples, and windows across the wrap
-       of the stamp counter
+     - windows of 8 to 64 rounds, ``WINDOW`` written inside a window, full-scale samples, and back-to-back windows
+       for over 2^16 cycles
    * - ``backpressure``
      - random ``res_ready``, a stall until the result buffer overflows, lost results and ``OVERFLOW``
    * - ``tables``
@@ -1012,7 +1014,9 @@ that, so new cases join the run whose subject they share.
      - sums at ``LOW_LIMIT`` and at saturation, ``ZREF`` and ``LOW_LIMIT`` extremes, and sums whose division carries
        across whole propagate groups of the late divider stages
    * - ``encoder``
-     - interpolation distances, encoder gaps, a stopped encoder and a run of 255 samples
+     - interpolation distances, encoder gaps, a stopped encoder and a run of 255 samples; a window closing 65,036
+       cycles after the encoder stopped, the encoder resuming 65,552 cycles after its last sample with a window
+       closing 10 cycles later, and a window of over 70,000 cycles with the encoder regular
    * - ``adc_gaps``
      - idle cycles between samples, and spots of the last round early or late
    * - ``reset_core``

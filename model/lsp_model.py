@@ -18,7 +18,7 @@ QUOTIENT_LIMIT = (1 << 19) - 1
 SUM_BITS = 38
 COEF_BITS = 24
 HEIGHT_BITS = 24
-STAMP_MASK = 0xFFFF
+COUNT_FULL = (1 << 20) - 1
 DELAY_DEPTH = 256
 RUN_LIMIT = 255
 ENCODER_PERIOD = 16
@@ -107,12 +107,14 @@ class Position:
 
 
 def interpolate(history, run, newest_stamp, first_stamp, last_stamp, offset):
-    """Position at a window's centroid from the delay line (history, newest last)."""
-    newest_to_last = to_signed((newest_stamp - last_stamp) & 0xFFFF, 16)
-    span = (last_stamp - first_stamp) & 0xFFFF
-    d = 2 * newest_to_last + span + 2 * offset
+    """Position at a window's centroid from the delay line (history, newest last).
+
+    The stamps are whole cycle numbers, and a window of COUNT_FULL cycles or more has no valid position.
+    """
+    span = last_stamp - first_stamp
+    d = 2 * (newest_stamp - last_stamp) + span + 2 * offset
     m = -(-d // 32)
-    if run < 1 or d < 0 or m >= run:
+    if run < 1 or span >= COUNT_FULL or d < 0 or m >= run:
         return Position(d=d, m=m, run=run)
 
     f = 32 * m - d
@@ -296,7 +298,7 @@ class Core:
     def _take_encoder(self, index, x, y, z):
         if self.newest_cycle is None:
             self.run = 1
-        elif (index - self.newest_cycle) & STAMP_MASK == ENCODER_PERIOD:
+        elif index - self.newest_cycle == ENCODER_PERIOD:
             self.run = min(self.run + 1, RUN_LIMIT)
         else:
             self.run = 1
@@ -346,9 +348,8 @@ class Core:
         window = self.window
         window.last_cycle = index
 
-        newest_stamp = (self.newest_cycle or 0) & STAMP_MASK
-        position = interpolate(self.history, self.run, newest_stamp,
-                               window.first_cycle & STAMP_MASK, index & STAMP_MASK, registers.offset)
+        newest_stamp = self.newest_cycle if self.newest_cycle is not None else index
+        position = interpolate(self.history, self.run, newest_stamp, window.first_cycle, index, registers.offset)
         window.position = position
 
         # Calibrate each spot

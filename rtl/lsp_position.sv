@@ -27,9 +27,8 @@ module lsp_position (
     output logic        enc_gap
 );
 
-    localparam logic [15:0] ENCODER_PERIOD = 16'd16;
-
-    logic [15:0] cycle;
+    localparam logic [19:0] ENCODER_PERIOD = 20'd16;
+    localparam logic [19:0] COUNT_FULL     = 20'hFFFFF;
 
     logic        sample_valid;
     logic [31:0] sample_x;
@@ -37,28 +36,27 @@ module lsp_position (
     logic [31:0] sample_z;
     logic        encoder_clock;
     logic [7:0]  write_pointer;
-    logic [15:0] newest_stamp;
+    logic [19:0] distance;
     logic [7:0]  run;
-    logic [15:0] distance;
     logic        run_continues;
     logic        sample_clock;
 
-    logic [15:0] first_stamp;
-    logic [15:0] newest_to_last;
-    logic [16:0] span_and_offset;
+    logic [19:0] span;
+    logic [20:0] newest_to_last;
+    logic [20:0] span_and_offset;
+    logic        span_full;
     logic        closed;
     logic        measured;
-    logic [18:0] delta;
+    logic [21:0] delta;
     logic [7:0]  run_snapshot;
     logic [7:0]  pointer_snapshot;
-    logic [13:0] steps;
+    logic [16:0] steps;
     logic [4:0]  fraction;
     logic        valid;
     logic [7:0]  older_address;
     logic [7:0]  newer_address;
     logic [4:0]  weight;
     logic        position_valid;
-    logic        start_clock;
     logic        close_clock;
     logic        snapshot_clock;
     logic        address_clock;
@@ -130,12 +128,17 @@ module lsp_position (
         return carry_save(level_d[37:0], level_d[75:38], level_c[1][75:38]);
     endfunction
 
-    // Count cycles for the stamps
+    // Count the cycles since the newest encoder sample and since the window's first sample
+    // Each count is the whole difference of two stamps up to 2^20 - 2 cycles and stops at 2^20 - 1. A run continues
+    // only at a distance of exactly 16, and a window whose span reads 2^20 - 1 has no valid position, so a stopped
+    // count decides the outcome as the whole difference would, however long the gap or the window.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cycle <= 16'd0;
+            distance <= 20'd0;
+            span     <= 20'd0;
         end else begin
-            cycle <= cycle + 16'd1;
+            distance <= sample_valid ? 20'd1 : distance + 20'(distance != COUNT_FULL);
+            span     <= window_start ? 20'd1 : span + 20'(span != COUNT_FULL);
         end
     end
 
@@ -166,7 +169,6 @@ module lsp_position (
 
     // Follow the regular run
     // The first sample after reset starts a run without a gap.
-    assign distance      = cycle - newest_stamp;
     assign run_continues = (run != 8'd0) & (distance == ENCODER_PERIOD);
 
     lsp_clock_gate u_gate_sample (
@@ -179,11 +181,9 @@ module lsp_position (
     always_ff @(posedge sample_clock or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 8'd0;
-            newest_stamp  <= 16'd0;
             run           <= 8'd0;
         end else begin
             write_pointer <= write_pointer + 8'd1;
-            newest_stamp  <= cycle;
             if (run_continues) begin
                 run <= (run == 8'd255) ? run : run + 8'd1;
             end else begin
@@ -210,21 +210,8 @@ module lsp_position (
     assign memory_address    = sample_valid ? write_pointer : older_request ? older_address : newer_address;
     assign memory_write_data = {sample_z, sample_y, sample_x};
 
-    // Stamp the window
-    lsp_clock_gate u_gate_start (
-        .clk         (clk),
-        .enable      (window_start),
-        .test_enable (test_enable),
-        .gated_clk   (start_clock)
-    );
-
-    always_ff @(posedge start_clock) begin
-        first_stamp <= cycle;
-    end
-
     // Take the stamp differences at the close
-    // Both differences are taken modulo 2^16, so the counter may wrap inside a window. An encoder sample registered
-    // together with the window's last sample is the newest one, at no distance.
+    // An encoder sample registered together with the window's last sample is the newest one, at no distance.
     lsp_clock_gate u_gate_close (
         .clk         (clk),
         .enable      (window_close),
@@ -233,8 +220,9 @@ module lsp_position (
     );
 
     always_ff @(posedge close_clock) begin
-        newest_to_last  <= sample_valid ? 16'd0 : newest_stamp - cycle;
-        span_and_offset <= {1'b0, cycle - first_stamp} + {4'd0, offset, 1'b0};
+        newest_to_last  <= sample_valid ? 21'd0 : 21'd0 - {1'b0, distance};
+        span_and_offset <= {1'b0, span} + {8'd0, offset, 1'b0};
+        span_full       <= span == COUNT_FULL;
     end
 
     // Measure the centroid against the newest sample in half cycles
@@ -248,16 +236,16 @@ module lsp_position (
     );
 
     always_ff @(posedge snapshot_clock) begin
-        delta            <= {{2{newest_to_last[15]}}, newest_to_last, 1'b0} + {2'd0, span_and_offset};
+        delta            <= {newest_to_last, 1'b0} + {1'b0, span_and_offset};
         run_snapshot     <= run;
         pointer_snapshot <= write_pointer;
     end
 
     // Find the two samples around the centroid
     // The newest sample sits one slot below the write pointer.
-    assign steps    = delta[18:5] + 14'(delta[4:0] != 5'd0);
+    assign steps    = delta[21:5] + 17'(delta[4:0] != 5'd0);
     assign fraction = 5'd0 - delta[4:0];
-    assign valid    = (run_snapshot != 8'd0) & ~delta[18] & (steps < {6'd0, run_snapshot});
+    assign valid    = (run_snapshot != 8'd0) & ~delta[21] & ~span_full & (steps < {9'd0, run_snapshot});
 
     lsp_clock_gate u_gate_address (
         .clk         (clk),

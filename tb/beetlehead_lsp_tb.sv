@@ -508,7 +508,7 @@ module beetlehead_lsp_tb;
       return p0 + (((p1 - p0) * f) >>> 5);
     endfunction
 
-    // Stamps are edge counts here, taken modulo 2^16 as the design's counter is
+    // Stamps are edge counts, and their differences are exact however long a window or an encoder gap lasts
     function void window_position(input longint first, input longint last, output bit valid,
                                   output longint x, output longint y, output longint z);
       longint d;
@@ -522,7 +522,7 @@ module beetlehead_lsp_tb;
       z = 0;
       if (enc_run < 1)
         return;
-      d = 2 * sext((enc_last - last) & 64'hFFFF, 16) + ((last - first) & 64'hFFFF) + 2 * longint'(m_offset);
+      d = 2 * (enc_last - last) + (last - first) + 2 * longint'(m_offset);
       if (d < 0)
         return;
       m = (d + 31) / 32;
@@ -540,7 +540,7 @@ module beetlehead_lsp_tb;
     function void model_encoder(input longint stamp, input bit [31:0] x, input bit [31:0] y,
                                 input bit [31:0] z);
       if (enc_seen) begin
-        if (((stamp - enc_last) & 64'hFFFF) == 16)
+        if (stamp - enc_last == 16)
           enc_run = enc_run < 255 ? enc_run + 1 : 255;
         else begin
           enc_run = 1;
@@ -2076,6 +2076,46 @@ module beetlehead_lsp_tb;
       end
       $display("progress: %0d of %0d results with an invalid position", expected_invalid, results_expected);
       check_status("after the encoder cases");
+
+      $display("progress: window closing 65,036 cycles after the encoder stopped");
+      reg_write(ADDR_WINDOW, 32'd8);
+      reg_write(ADDR_OFFSET, 32'd0);
+      start_encoder(0);
+      wait_edges(1000);
+      enc_stop_after = edge_now;
+      wait_edges(20);
+      begin
+        longint stopped = enc_last;
+        longint last = stopped + 65036;
+        push_at(last - (8 * num_spots - 1), 8, 1);
+        wait_drained();
+        if (last_position_valid)
+          fail("bench: the window long after the encoder stopped has a valid position");
+        check_status("after the encoder stopped");
+
+        $display("progress: encoder resumed 65,552 cycles after its last sample, window closing 10 cycles later");
+        last = stopped + 65552 + 10;
+        push_at(last - (8 * num_spots - 1), 8, 1);
+        while (edge_now < stopped + 65540)
+          @(posedge clk_core);
+        enc_stop_after = 64'h7FFF_FFFF_FFFF_FFFF;
+        wait_drained();
+        if (!enc_gap_seen || last_position_valid)
+          fail("bench: the encoder resumed 65,552 cycles late continues its run");
+        check_status("after the encoder resumed");
+      end
+
+      $display("progress: window of over 70,000 cycles with the encoder regular");
+      wait_edges(16 * 256 + 100);
+      foreach (gap_before[round, spot])
+        gap_before[round][spot] = 0;
+      gap_before[4][0] = 70000;
+      push_window(8, 3, 1);
+      wait_drained();
+      gap_before[4][0] = 0;
+      if (last_position_valid)
+        fail("bench: the window of over 70,000 cycles has a valid position");
+      check_status("after the long window");
     endtask
 
     task test_adc_gaps();

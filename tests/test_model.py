@@ -130,10 +130,24 @@ def test_interpolation_across_the_full_range():
     assert (result.x, result.y) == (-1, -1)
 
 
-def test_stamp_counter_wraps_inside_the_window():
-    # first 65500, last 50 and newest 100 across the wrap: d = 100 + 86 = 186, as without the wrap
-    result = position(65500, 50, newest=100 + 0, history=HISTORY * 3, run=9)
-    assert (result.d, result.m, result.f, result.valid) == (2 * 50 + 86, 6, 6, True)
+def test_stamp_differences_are_whole():
+    # 2^16 + 86 cycles in the window: d = 2 * 50 + 65622, far beyond the run, where 16 bits would read 86
+    result = position(50 - 65622, 50, history=HISTORY * 3, run=9)
+    assert (result.d, result.valid) == (2 * 50 + 65622, False)
+
+
+def test_window_long_after_the_encoder_stopped():
+    # the newest sample 65,036 cycles before the last: d < 0, where 16 bits would read 500 cycles after it
+    result = position(65036 - 95, 65036, newest=0, history=HISTORY * 3, run=9)
+    assert (result.d, result.valid) == (-2 * 65036 + 95, False)
+
+
+def test_window_span_stops_at_the_count_limit():
+    # the newest sample half a window back: d = 0 however long the window, and valid below the limit
+    short = position(0, model.COUNT_FULL - 1, newest=(model.COUNT_FULL - 1) // 2, run=3)
+    assert (short.d, short.valid) == (0, True)
+    full = position(0, model.COUNT_FULL + 1, newest=(model.COUNT_FULL + 1) // 2, run=3)
+    assert (full.d, full.valid) == (0, False)
 
 
 def test_invalid_for_negative_d():
@@ -315,6 +329,18 @@ def test_run_saturates_and_restarts():
         core.cycle(0, 0, 0, 0, cycle % 16 == 0, cycle, 0, 0)
     assert core.run == 255
     for _ in range(17):
+        core.cycle(0, 0, 0, 0, 0, 0, 0, 0)
+    core.cycle(0, 0, 0, 0, 1, 0, 0, 0)
+    assert core.run == 1
+    assert core.registers.status & model.ENC_GAP
+
+
+def test_encoder_gap_of_two_to_the_16_plus_16_starts_a_run():
+    core = model.Core(model.Registers())
+    for cycle in range(16 * 40):
+        core.cycle(0, 0, 0, 0, cycle % 16 == 0, cycle, 0, 0)
+    assert core.run == 40 and not core.registers.status & model.ENC_GAP
+    for _ in range(65552 - 1):
         core.cycle(0, 0, 0, 0, 0, 0, 0, 0)
     core.cycle(0, 0, 0, 0, 1, 0, 0, 0)
     assert core.run == 1
