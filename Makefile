@@ -74,7 +74,7 @@ signoff-base: views timing ## rebuild release 1.3, sign it off and run the proje
 signoff-eco1: views timing ec1 ## apply engineering change 1, sign it off and run the project's scripts on it
 	signoff run signoff/beetlehead_lsp_eco1.toml; status=$$?; $(EC1_CHECKS) flow/checks/run_all.sh || status=1; exit $$status
 
-signoff-150: s150 ## build the speed grade, sign it off and run the project's scripts on it
+signoff-150: finish s150 ## build the speed grade, sign it off and run the project's scripts on it
 	signoff run signoff/beetlehead_lsp_150.toml; status=$$?; $(MAKE) --no-print-directory s150-checks || status=1; exit $$status
 
 bench: ## run the bench on the RTL through signoff
@@ -102,7 +102,7 @@ pdn: scan ## build the power grid
 	    -- bash -c '$(OPENROAD) flow/pdn.tcl && $(CHECK_CELLS) $(FLOW)/pdn.odb'
 
 place: pdn ## place globally, buffer the ports and repair the design
-	@$(STAGE) place $(FLOW)/place.odb $(STAMPS)/pdn flow/place.tcl $(COMMON) constraints/func.sdc \
+	@$(STAGE) place $(FLOW)/place.odb $(STAMPS)/pdn flow/place.tcl flow/pins.tsv $(COMMON) constraints/func.sdc \
 	    -- bash -c '$(OPENROAD) flow/place.tcl && $(CHECK_CELLS) $(FLOW)/place.odb'
 
 place_detail: place ## legalize, report timing and write build/flow/placed.odb
@@ -240,7 +240,7 @@ S150 := build/s150
 S150_FLOW := $(S150)/flow
 S150_PATCHES ?= $(EC1_PATCHES) speed150/rtl.patch
 S150_VARS := FLOW_DIR=$(S150_FLOW) DESIGN_JSON=speed150/design.json FLOW_SETTINGS=speed150/settings.tcl \
-    GRADE_INPUTS="speed150/settings.tcl speed150/func.sdc speed150/shift.sdc build/flow/final.odb"
+    GRADE_INPUTS="speed150/settings.tcl speed150/func.sdc speed150/shift.sdc"
 
 .PHONY: s150 s150-copy s150-synth s150-proofs test-s150-proofs s150-checks s150-density s150-bench s150-picture
 
@@ -251,7 +251,7 @@ s150-copy: ## copy the RTL and bench to build/s150 and apply engineering change 
 	@for patch in $(S150_PATCHES); do patch -s -d $(S150) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	@echo "s150-copy: $(S150_PATCHES) applied to $(S150)"
 
-s150: finish s150-copy ## build the 150 MHz speed grade, with release 1.3's pins, and its views and timing
+s150: s150-copy ## build the 150 MHz speed grade, with release 1.3's pins, and its views and timing
 	@$(MAKE) --no-print-directory $(S150_VARS) views timing
 
 S150_CHECKS := CHECK_LEVEL=beetlehead_lsp_150 CHECK_DB=$(S150_FLOW)/final.odb CHECK_START_DB=$(S150_FLOW)/floorplan.odb CHECK_GDS=$(S150_FLOW)/final.gds \

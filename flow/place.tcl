@@ -29,38 +29,64 @@ repair_tie_fanout -separation $tie_separation [get_lib_pins */[lindex $tie_high 
 repair_tie_fanout -separation $tie_separation [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
 
 # Take every signal pin's layer, place and size from another layout (setting pin_source_db)
-# The speed grade takes release 1.3's slot on the chip, so its pins are release 1.3's, read from that layout's final
-# database.
+# The source is a final database, or a pin file that flow/write_pins.tcl wrote from one. A pin file must give a pin
+# to every signal port of the design.
 proc copy_pins {path} {
     if {![file readable $path]} {
         fail "copy_pins: $path is missing"
     }
-    set source [odb::dbDatabase_create]
-    odb::read_db $source $path
     set block [ord::get_db_block]
-    set count 0
-    foreach bterm [[[$source getChip] getBlock] getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} {
-            continue
+    set boxes {}
+    if {[file extension $path] eq ".tsv"} {
+        set file [open $path]
+        set lines [split [read $file] "\n"]
+        close $file
+        foreach line $lines {
+            if {$line eq "" || [string index $line 0] eq "#"} {
+                continue
+            }
+            set fields [split $line "\t"]
+            if {[llength $fields] != 6 || ![string is integer -strict [lindex $fields 2]]} {
+                fail "copy_pins: $path has a line that is not a pin box: $line"
+            }
+            lappend boxes $fields
         }
-        set name [$bterm getName]
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] ni {POWER GROUND}
+                && [lsearch -exact -index 0 $boxes [$bterm getName]] < 0} {
+                fail "copy_pins: $path has no pin for the port [$bterm getName]"
+            }
+        }
+    } else {
+        set source [odb::dbDatabase_create]
+        odb::read_db $source $path
+        foreach bterm [[[$source getChip] getBlock] getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend boxes [list [$bterm getName] [[$box getTechLayer] getName] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        odb::dbDatabase_destroy $source
+    }
+    set names {}
+    foreach entry $boxes {
+        lassign $entry name layer x_min y_min x_max y_max
         if {[$block findBTerm $name] eq "NULL"} {
             fail "copy_pins: $path has a port $name that the design lacks"
         }
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                set width [microns [expr {[$box xMax] - [$box xMin]}]]
-                set height [microns [expr {[$box yMax] - [$box yMin]}]]
-                set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
-                set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2.0}]
-                place_pin -pin_name $name -layer [[$box getTechLayer] getName] -location [list $x $y] \
-                    -pin_size [list $width $height]
-            }
-        }
-        incr count
+        set width [microns [expr {$x_max - $x_min}]]
+        set height [microns [expr {$y_max - $y_min}]]
+        set x [expr {([microns $x_min] + [microns $x_max]) / 2.0}]
+        set y [expr {([microns $y_min] + [microns $y_max]) / 2.0}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        dict set names $name 1
     }
-    odb::dbDatabase_destroy $source
-    puts "metrics: $count pins copied from $path"
+    puts "metrics: [dict size $names] pins copied from $path"
 }
 
 # Place the pins against the cells

@@ -133,6 +133,10 @@ set adc_pins_fraction 0.22
 set enc_pins_span_um 400
 set apb_pins_band {0.40 0.75}
 set scan_pins_band {0.08 0.30}
+# Every level keeps release 1.3's pins, layer, place and size, since the block's slot on the chip is wired to them:
+# flow/pins.tsv holds them, written by flow/write_pins.tcl from release 1.3's layout. Empty: place the pins against
+# the cells within the bands above.
+set pin_source_db flow/pins.tsv
 
 # Scan
 set scan_chain_count 8

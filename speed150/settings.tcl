@@ -42,9 +42,6 @@ set cts_setup_margin 0.3
 # the add stage had 0.49 ns to spare.
 set delay_clock_gates {u_calibrator.u_gate_multiply 2}
 
-# Take release 1.3's pins, layer, place and size, from its final database, which make builds first
-set pin_source_db build/flow/final.odb
-
 # Shift mode with the speed grade's clock-path slew limit
 set shift_sdc speed150/shift.sdc
 
