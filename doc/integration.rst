@@ -355,8 +355,9 @@ change them only while the scan clock is stopped.
 Resets
 ------
 
-Both resets are active low and may assert at any time. Each asserts asynchronously at its port, and the block's own
-synchronizers release it. The core and the APB bridge are reset independently.
+Both resets are active low and may assert at any time. ``presetn`` asserts asynchronously at its port. ``rst_core_n``
+asserts and releases through the core's two-stage synchronizer, so ``clk_core`` must run for it to act. The core and
+the APB bridge are reset independently.
 
 .. list-table::
    :header-rows: 1
@@ -385,9 +386,9 @@ be loaded again after a core reset. While the core is in reset, the APB bridge b
 - A transfer to any address ends with ``apb_pslverr`` and has no effect.
 - A transfer that the bridge had passed to the core before the reset, and that the core had not carried out, is
   dropped.
-- A coefficient commit that meets the reset is carried out whole or not at all, and no other entry changes. Its
-  transfer ends with ``apb_pslverr`` if the bridge sees the reset before the acknowledge, even where the commit was
-  carried out, so read the entry back after such an error.
+- A coefficient commit or ``SINE`` write that meets the reset is carried out whole or not at all, and no other entry
+  changes. Its transfer ends with ``apb_pslverr`` if the bridge sees the reset before the acknowledge, even where it
+  was carried out, so read the entry back after such an error.
 
 The bridge sees the core's reset state through a synchronizer on ``pclk``, so the first transfers after
 ``rst_core_n`` rises may still end with ``apb_pslverr``. Read ``INFO`` until it answers without ``apb_pslverr``

@@ -129,7 +129,8 @@ Encoder input
 
 The encoder receiver sends one sample every 16 cycles. Every sample is written into a delay line of 256 entries.
 Samples exactly 16 cycles apart form a regular run. A sample at any other distance from the one before starts a new
-run and sets ``STATUS.ENC_GAP``. The position of a window is interpolated from the run as described in the
+run and sets ``STATUS.ENC_GAP``. The first sample after a core reset starts a run without setting ``ENC_GAP``. The
+position of a window is interpolated from the run as described in the
 specification, section Position. Two encoder samples less than 4 cycles apart are outside this contract.
 
 Results
@@ -168,7 +169,8 @@ Results
 
 The results of a window leave in spot order. Results are written into a 256-entry result buffer, ahead of a two-entry
 output stage. When the buffer is full, a new result is dropped, ``STATUS.OVERFLOW`` is set, and the next result that is
-written has ``status.lost`` set.
+written has ``status.lost`` set. A result taken at the port at edge t makes room for a result written from edge
+t + 1 on.
 
 Spot mask
 ~~~~~~~~~
@@ -300,12 +302,12 @@ Coefficient writes
 ~~~~~~~~~~~~~~~~~~
 
 A coefficient entry changes only as a whole. Writes of coefficients 0 to 3 go into a staging register that also keeps
-the entry number and a written flag for each of the four. A write to an entry other than the staged one first clears
-the flags and takes the new entry number. The write of coefficient 4 commits the staged coefficients 0 to 3 and the new
+the entry number and a written flag for each of the four. A write to an entry other than the staged one first clears the
+flags and takes the new entry number. The write of coefficient 4 commits the staged coefficients 0 to 3 and the new
 coefficient 4 to the table, in one cycle within 4 cycles, if the staged entry is the same and all four flags are set,
-and then clears the flags. Otherwise it changes nothing, the staging register included, and ends with ``apb_pslverr``. A core reset clears the
-flags. To
-change one coefficient, you write all five. A read returns the committed table, never the staging register.
+and then clears the flags. Otherwise it changes nothing, the staging register included, and ends with ``apb_pslverr``. A
+core reset clears the flags. To change one coefficient, you write all five. A read returns the committed table, never
+the staging register.
 
 Where requests meet
 -------------------
@@ -345,35 +347,38 @@ Where requests meet
 Resets
 ------
 
-Each reset asserts asynchronously at its port. The core and the APB bridge are reset independently.
+``presetn`` asserts asynchronously at its port. ``rst_core_n`` asserts and releases through the core's two-stage
+synchronizer, so ``clk_core`` must run for it to act. The core and the APB bridge are reset independently.
 
 ``rst_core_n`` reaches the core logic through a two-stage synchronizer on ``clk_core``, which delays both its assertion
 and its release by two cycles, so that every register that feeds a memory input is cleared at the same clock edge. The
 core is in reset from the second edge at which ``rst_core_n`` is sampled low to the second edge at which it is sampled
-high. The minimum length of ``rst_core_n`` is 12 ``clk_core`` cycles and 4 ``pclk`` cycles, with both clocks running:
-two cycles to assert through the synchronizer, the longest pipeline handshake, and three ``pclk`` cycles for the APB
-bridge to see the reset.
+high, both edges included, so an ADC or encoder sample on either is ignored. The first sample taken is the one on the
+next edge. The minimum length of ``rst_core_n`` is 12 ``clk_core`` cycles and 4 ``pclk`` cycles, with both clocks
+running: two cycles to assert through the synchronizer, the longest pipeline handshake, and three ``pclk`` cycles for
+the APB bridge to see the reset.
 
 While the core is in reset:
 
-- ``res_valid`` is low, and the result buffer and output stage are empty afterwards.
+- ``res_valid`` is low, the result buffer and output stage are empty afterwards, and no ``status.lost`` is kept.
 - ADC and encoder samples are ignored, and the delay line holds no valid run afterwards.
 - Every register takes its reset value, ``STATUS`` is clear and the staging flags are clear.
-- The sine and coefficient tables keep their contents. A coefficient commit that meets the reset is carried out
-  whole or not at all, and no other entry changes. Its transfer ends with ``apb_pslverr`` if the bridge sees the reset
-  before the acknowledge, even where the commit was carried out.
+- The sine and coefficient tables keep their contents. A coefficient commit or ``SINE`` write that meets the reset
+  is carried out whole or not at all, and no other entry changes. Its transfer ends with ``apb_pslverr`` if the bridge
+  sees the reset before the acknowledge, even where it was carried out.
 - An APB transfer to any address ends with ``apb_pslverr`` and has no effect. A transfer that the bridge had passed to
   the core before the reset, and that the core had not carried out, is dropped.
 
-The first cycle after the core leaves reset, the intake takes samples only once ``ENABLE`` is written, the encoder
-input takes samples, and ``res_ready`` is ignored until ``res_valid`` is high. The bridge sees the core leave reset
-through its synchronizer, so an APB transfer that starts within 3 ``pclk`` cycles of the core leaving reset either
+The first cycle after the core leaves reset, the intake takes samples only once ``ENABLE`` is written, the encoder input
+takes samples, and ``res_ready`` is ignored until ``res_valid`` is high. The bridge sees the core leave reset through
+its synchronizer, so an APB transfer whose setup phase comes within 3 ``pclk`` cycles after the core leaves reset either
 ends with ``apb_pslverr`` and has no effect, or is carried out. This holds for every register, ``SPOT_MASK`` included.
 
 ``presetn`` clears the APB bridge and asserts asynchronously. Its release passes through a two-stage synchronizer on
-``pclk``. The minimum length of ``presetn`` is 3 ``pclk`` cycles. After ``presetn`` the bridge starts no new request
-until the core's acknowledge of any earlier request has returned low. The held address and data registers have no
-reset, so a transfer that the core has already seen completes with stable data. The core registers and the
-pipelines are not affected by ``presetn``.
+``pclk``. The minimum length of ``presetn`` is 3 ``pclk`` cycles. A transfer may start in any ``pclk`` cycle after
+``presetn`` rises. The bridge answers it once its synchronizer has released. After ``presetn`` the bridge starts no new
+request until the core's acknowledge of any earlier request has returned low. The held address and data registers have
+no reset, so a transfer that the core has already seen completes with stable data. The core registers and the pipelines
+are not affected by ``presetn``.
 
 In test mode (``scan_mode`` high) both reset ports act directly on the registers, without the synchronizers.

@@ -162,8 +162,9 @@ Throughput
 ~~~~~~~~~~
 
 The input sets the rate. At ``N`` = 8 and 16 spots a window lasts 128 cycles and the calibrator needs 64 of them. With
-12 spots a window lasts 96 cycles and the calibrator needs 48. The queue holds at most 12 entries of one window, since
-spot ``k``'s quotient arrives ``k`` edges after spot 0's at the full rate and leaves about ``4k`` edges after it.
+12 spots a window lasts 96 cycles and the calibrator needs 48. The queue holds at most ``NUM_SPOTS`` entries, all of
+one window, since spot ``k``'s quotient arrives ``k`` edges after spot 0's at the full rate and leaves about ``4k``
+edges after it.
 
 Timing inside the cycle
 ~~~~~~~~~~~~~~~~~~~~~~~
