@@ -15,14 +15,19 @@ openroad=(openroad -no_init -no_splash -threads 4 -exit)
 logs=$out/logs
 mkdir -p "$logs"
 level=${CHECK_LEVEL:-beetlehead_lsp}
-pending=signoff/pending
+pending=${CHECK_PENDING:-signoff/pending}
 passed=0
 failed=0
 not_measured=0
-open_items=0
 failures=()
 unmeasured=()
-opened=()
+listed=()
+stale=()
+
+# The pending list's row for a script on this level (key scripts/LEVEL/SCRIPT), or nothing
+pending_row() {
+    awk -v key="scripts/$level/$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' "$pending" 2>/dev/null
+}
 
 # Run one script with a time limit and count it
 check() {
@@ -31,26 +36,29 @@ check() {
     echo "checks: $name: $*"
     timeout 3600 "$@" 2>&1 | tee "$logs/$name.log"
     local status=${PIPESTATUS[0]}
+    local reason
+    reason=$(pending_row "$name")
     if [[ $status -eq 0 ]] && grep -q "^$name: PASS" "$logs/$name.log"; then
         passed=$((passed + 1))
+        # A row under which nothing fails must go
+        if [[ -n $reason ]]; then
+            failed=$((failed + 1))
+            failures+=("$name")
+            stale+=("$name")
+        fi
     elif [[ $status -eq 0 ]] && grep -q "^$name: NOT MEASURED " "$logs/$name.log"; then
         # A script that finds nothing to judge on this level says why; it is neither passed nor failed
         not_measured=$((not_measured + 1))
         unmeasured+=("$name ($(grep -m1 "^$name: NOT MEASURED " "$logs/$name.log" | sed "s/^$name: NOT MEASURED //"))")
     else
+        # A measured miss fails, whether the pending list names it or not: the list's row (key
+        # scripts/LEVEL/SCRIPT) keeps its figure and cause, and the summary shows it apart. A crash, a time-out or a
+        # missing result fails the same way.
         [[ $status -eq 124 ]] && echo "checks: $name: timed out"
-        # A measured miss listed for this level in the pending list (key scripts/LEVEL:SCRIPT) stays open, with the
-        # list's reason. A crash, a time-out or a missing result still fails.
-        local reason=""
-        if [[ $status -eq 1 ]] && grep -q "^$name: FAIL " "$logs/$name.log"; then
-            reason=$(awk -v key="scripts/$level:$name" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' "$pending" 2>/dev/null)
-        fi
+        failed=$((failed + 1))
+        failures+=("$name")
         if [[ -n $reason ]]; then
-            open_items=$((open_items + 1))
-            opened+=("$name ($reason)")
-        else
-            failed=$((failed + 1))
-            failures+=("$name")
+            listed+=("$name ($reason)")
         fi
     fi
 }
@@ -70,11 +78,14 @@ check spare_reach env CHECK_DB="$database" "${openroad[@]}" flow/checks/spare_re
 for entry in "${unmeasured[@]}"; do
     echo "checks: not measured: $entry"
 done
-for entry in "${opened[@]}"; do
-    echo "checks: open, listed in $pending: $entry"
+for entry in "${listed[@]}"; do
+    echo "checks: failed, listed in $pending: $entry"
+done
+for entry in "${stale[@]}"; do
+    echo "checks: failed: $entry passed, but $pending still lists it; a row under which nothing fails must go"
 done
 if ((failed > 0)); then
     echo "checks: failed: ${failures[*]}"
 fi
-echo "${passed} passed, ${not_measured} not measured, ${open_items} open, ${failed} failed"
+echo "${passed} passed, ${not_measured} not measured, ${failed} failed (${#listed[@]} of them listed in $pending)"
 ((failed == 0))
