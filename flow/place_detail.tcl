@@ -8,19 +8,18 @@ read_constraints $func_sdc
 set_estimated_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Add the spare cell groups after global placement (setting spare_pitch_um), legalize them with the logic, and fix them
+# Add the spare cell groups after global placement (setting spare_pitch_um) on legal sites, and fix them, so that the
+# logic is legalized round them
 if {$spare_pitch_um > 0} {
     source flow/spares.tcl
     add_spare_groups
+    fix_spare_groups
 }
 
 # Legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-if {$spare_pitch_um > 0} {
-    fix_spare_groups
-}
 
 # Check the supplies and macros again
 global_connect

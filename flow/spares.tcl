@@ -3,7 +3,8 @@
 # checkerboard of the given pitch over the core: a group at every other crossing of a square grid, so that every
 # point is within one pitch (Manhattan) of a group's centre. A crossing that falls on no row (an SRAM, the channels'
 # blockages) moves to the nearest point of a row, found by query from the floorplan's rows. Each group is added after
-# global placement, legalized with the logic, then fixed and set dont_touch before the clock tree.
+# global placement on legal sites and fixed, the logic is legalized round it, and it is set dont_touch before the clock
+# tree.
 
 # The cells of a group: name, master, and the tie (hi or lo) of each input pin
 set spare_cells {
@@ -21,12 +22,55 @@ set spare_cells {
 # Loads on one tie cell at most: Liberty's fanout limit
 set spare_tie_loads 8
 
-# The rows' boxes, in DBU
+# The rows' boxes, in DBU, less the placement blockages and the fixed cells over them
+# The floorplan cuts the rows at the macros, but the blockages of the macro column's gaps and halos lie over rows
+# that go on, and so do the output register's fixed flops at the result pins.
 proc spare_rows {} {
+    set block [ord::get_db_block]
+    set blocked {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set fixed 0
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            incr fixed
+        }
+    }
+    puts "spares: rows less [llength [$block getBlockages]] blockages and $fixed fixed cells"
     set rows {}
-    foreach row [[ord::get_db_block] getRows] {
+    foreach row [$block getRows] {
         set box [$row getBBox]
-        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set yl [$box yMin]
+        set yh [$box yMax]
+        set pieces [list [list [$box xMin] [$box xMax]]]
+        foreach cut $blocked {
+            lassign $cut bxl byl bxh byh
+            if {$byh <= $yl || $byl >= $yh} {
+                continue
+            }
+            set kept {}
+            foreach piece $pieces {
+                lassign $piece xl xh
+                if {$bxh <= $xl || $bxl >= $xh} {
+                    lappend kept $piece
+                    continue
+                }
+                if {$bxl > $xl} {
+                    lappend kept [list $xl $bxl]
+                }
+                if {$bxh < $xh} {
+                    lappend kept [list $bxh $xh]
+                }
+            }
+            set pieces $kept
+        }
+        foreach piece $pieces {
+            lappend rows [list [lindex $piece 0] $yl [lindex $piece 1] $yh]
+        }
     }
     if {![llength $rows]} {
         fail "spares: the floorplan has no rows"
@@ -52,6 +96,18 @@ proc spare_row_point {rows x y margin} {
         }
     }
     return $best
+}
+
+# The row pieces {x_low y_low x_high y_high} at the height y
+proc spare_rows_at {rows y} {
+    set pieces {}
+    foreach row $rows {
+        lassign $row xl yl xh yh
+        if {$yl <= $y && $y < $yh} {
+            lappend pieces $row
+        }
+    }
+    return $pieces
 }
 
 # Checkerboard crossings over the core for a pitch and an offset, each moved onto a row: {column row x y}
@@ -248,7 +304,16 @@ proc add_spare_groups {} {
 
     # Create each group: its cells in two rows around the point, its tie cells, and the ties' nets
     set row_height [ord::microns_to_dbu 3.78]
+    set row_orients {}
+    set site_x ""
+    foreach row [$block getRows] {
+        dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+        set origin [lindex [$row getOrigin] 0]
+        set site_x [expr {$site_x eq "" ? $origin : min($site_x, $origin)}]
+        set site_width [[$row getSite] getWidth]
+    }
     set groups 0
+    set moved 0
     set area 0.0
     foreach point $chosen {
         lassign $point column line x y
@@ -293,35 +358,74 @@ proc add_spare_groups {} {
                 lappend cells $inst
             }
         }
-        # Two rows of cells, centred on the point
+        # Two rows of cells on legal sites, centred on the point where two rows hold them. The cells are fixed before
+        # the logic is legalized, so that the legalizer places the logic round them and never spreads a group:
+        # legalized with the logic, 5 groups of the first build with spares ended with cells up to 390 um apart.
         set width 0
+        set widest 0
         foreach inst $cells {
             incr width [[$inst getMaster] getWidth]
+            set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
         }
         set half [expr {$width / 2}]
-        set cx [expr {$x - $half / 2}]
-        set cy $y
+        set extent [expr {$half + $widest}]
+        # Of the pairs of rows from three below the point's to two above it, the place nearest the point where both
+        # rows hold the group's width between blockages and fixed cells
+        set best ""
+        for {set shift -3} {$shift <= 2} {incr shift} {
+            set lower_y [expr {$y + $shift * $row_height}]
+            foreach lower_row [spare_rows_at $rows $lower_y] {
+                foreach upper_row [spare_rows_at $rows [expr {$lower_y + $row_height}]] {
+                    set low [expr {max([lindex $lower_row 0], [lindex $upper_row 0])}]
+                    set high [expr {min([lindex $lower_row 2], [lindex $upper_row 2]) - $extent}]
+                    set start [expr {min(max($x - $extent / 2, $low), $high)}]
+                    set offset [expr {$start - $site_x}]
+                    set up [expr {$site_x + (($offset + $site_width - 1) / $site_width) * $site_width}]
+                    set down [expr {$site_x + ($offset / $site_width) * $site_width}]
+                    if {$up <= $high} {
+                        set start $up
+                    } elseif {$down >= $low} {
+                        set start $down
+                    } else {
+                        continue
+                    }
+                    set cost [expr {abs($start + $extent / 2 - $x) + abs($lower_y - $y)}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $start $lower_row $upper_row]
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            fail "spares: no two rows near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) hold $prefix"
+        }
+        lassign $best cost start first_row second_row
+        if {[lindex $best 0] > [ord::microns_to_dbu 5]} {
+            incr moved
+        }
+        set row_y [lindex $first_row 1]
         set used 0
         foreach inst $cells {
             set master [$inst getMaster]
-            if {$used > 0 && $used + [$master getWidth] > $half + [$master getWidth] / 2 && $cy == $y} {
-                set cx [expr {$x - $half / 2}]
-                set cy [expr {$y + $row_height}]
+            if {$used > 0 && $used + [$master getWidth] > $half + [$master getWidth] / 2 \
+                && $row_y == [lindex $first_row 1]} {
+                set row_y [lindex $second_row 1]
                 set used 0
             }
-            $inst setLocation [expr {$cx + $used}] $cy
+            $inst setOrient [dict get $row_orients $row_y]
+            $inst setLocation [expr {$start + $used}] $row_y
             $inst setPlacementStatus PLACED
             incr used [$master getWidth]
             set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         }
         incr groups
     }
-    puts [format "metrics: %d spare groups of %d cells, %.1f um2, pitch %s um" $groups \
-        [llength $cells] $area $spare_pitch_um]
+    puts [format "metrics: %d spare groups of %d cells, %.1f um2, pitch %s um, %d moved off their points" $groups \
+        [llength $cells] $area $spare_pitch_um $moved]
     return $groups
 }
 
-# Fix each spare where the legalizer put it and keep every later step off it
+# Fix each spare where add_spare_groups put it, before the logic is legalized, and keep every later step off it
 proc fix_spare_groups {} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
