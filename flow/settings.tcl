@@ -69,17 +69,29 @@ set via_resistance 2.0E-02
 set clock_root_buffer sg13g2_buf_16
 set clock_tree_buffer sg13g2_buf_16
 set clock_leaf_buffer sg13g2_buf_8
-# Falling-edge flops that share one copy of their wrapper's clock inverter (flow/cts.tcl)
-set clock_inverter_share 8
+# The tree's structure (Clocking section of the specification), in every level:
+# - 4 falling-edge flops share a copy of their wrapper's clock inverter (flow/cts.tcl), not 8: with 8 over up to
+#   360 um, the copies' outputs reached 0.168 ns (speed grade, release 1.6's first build);
+# - the tree builder clusters SRAM and clock-gate clock pins 4 to a leaf within 150 um;
+# - the tree builder buffers the wire from clk_core's pin to the root with buffers of 16, every 400 um, which the
+#   port's driver otherwise drives across a box of 1,415 um (speed grade, release 1.5);
+# - each clock gate drives one buffer of 8 beside it, which drives the branch's root buffers: the gate has the drive
+#   of a size-1 cell, and its output reached 0.49 ns into two root buffers of 16 across 324 um (speed grade,
+#   release 1.5).
+# Without them, the base level's tree on the release 1.7 build's placement read a skew of 0.733 ns before repair
+# (limit 0.6 ns) and hold -0.324 ns at fast, which hold repair could not mend within its buffer limit; with them
+# 0.479 ns and -0.095 ns.
+# Falling-edge flops that share one copy of their wrapper's clock inverter
+set clock_inverter_share 4
 # The tree builder's distance between buffers, um
 set clock_buffer_distance 300
 # The tree builder's clusters of macro and clock-gate clock pins: size and largest diameter in um; empty: its defaults
-set clock_macro_clusters {}
+set clock_macro_clusters {4 150}
 # Buffer the wire from clk_core's pin to its loads every spacing um (1), or leave it to the port's driver (0)
-set clock_repair_nets 0
+set clock_repair_nets 1
 set clock_port_spacing 400
 # A buffer kind that each clock gate drives alone, placed beside it (flow/cts.tcl); empty: the gate drives its branch
-set clock_gate_driver ""
+set clock_gate_driver sg13g2_buf_8
 # Slew, ns, to which the clock tree step holds each clock net on placement estimates at the slow corner; 0: no hold
 set clock_slew_target 0
 # Spare cell groups (flow/spares.tcl): the checkerboard pitch in um, 0 for none, and the reach from a group's centre

@@ -45,19 +45,10 @@ set delay_clock_gates {u_calibrator.u_gate_multiply 2}
 # Shift mode with the speed grade's clock-path slew limit
 set shift_sdc speed150/shift.sdc
 
-# Clock-path slew of 150 ps at the slow corner, by the tree's structure (Clocking section of the specification):
-# - each clock gate drives one buffer of 8 beside it, which drives the branch's root buffers: the gate's drive is that
-#   of a size-1 cell, and its output reached 0.49 ns into two root buffers of 16 across 324 um in release 1.5;
-# - the tree builder buffers the wire from clk_core's pin to the root, which release 1.5 left to the port's driver
-#   across a box of 1,415 um (0.45 ns at the root buffer's input);
-# - 4 falling-edge flops share a clock inverter copy, not 8: with 8 over up to 360 um, the copies' outputs reached
-#   0.168 ns;
+# Clock-path slew of 150 ps at the slow corner (Clocking section of the specification), over the tree's structure
+# in flow/settings.tcl:
 # - the SRAMs' and gates' clock pins move up their delay strings only while the net they join stays under the target;
 # - each clock net is then held to 0.11 ns on the placement's estimates, by a stronger driver or a copy of it.
-set clock_gate_driver sg13g2_buf_8
-set clock_repair_nets 1
-set clock_macro_clusters {4 150}
-set clock_inverter_share 4
 set clock_slew_target 0.11
 set clock_long_net_um 500
 
