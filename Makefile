@@ -15,7 +15,7 @@ STAMPS := $(FLOW)/stamps
 STAGE := flow/stage.sh
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 CHECK_CELLS := python3 flow/check_cells.py --kit $(KIT)
-# A speed grade's own settings and constraints, empty for releases 1.3 and 1.4
+# A speed grade's own settings and constraints, empty for the base level and engineering change 1
 GRADE_INPUTS ?=
 COMMON := flow/common.tcl flow/settings.tcl $(GRADE_INPUTS)
 BACKEND := flow/backend.tcl $(COMMON) constraints/func.sdc
@@ -32,7 +32,7 @@ STREAM := klayout -b -r flow/gds.py -rd top=beetlehead_lsp -rd def_file=$(FLOW)/
     -rd map_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)"
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-# Views and final timing of a finished layout, for release 1.3's flow and for engineering change 1
+# Views and final timing of a finished layout, for the base level's flow and for engineering change 1
 LAYOUT_STAMP ?= finish
 
 define write_views
@@ -66,9 +66,9 @@ help: ## list the targets
 ci: ## the test command of CI: model, bench, coverage, mutants, flow through placement, early sign-off
 	tests/run_ci.sh
 
-signoff: signoff-base signoff-eco1 signoff-150 ## rebuild and sign off release 1.3, engineering change 1 and the speed grade, with the project's scripts
+signoff: signoff-base signoff-eco1 signoff-150 ## rebuild and sign off the base level, engineering change 1 and the speed grade, with the project's scripts
 
-signoff-base: views timing ## rebuild release 1.3, sign it off and run the project's scripts on it
+signoff-base: views timing ## rebuild the base level, sign it off and run the project's scripts on it
 	signoff run signoff/beetlehead_lsp.toml; status=$$?; flow/checks/run_all.sh || status=1; exit $$status
 
 signoff-eco1: views timing ec1 ## apply engineering change 1, sign it off and run the project's scripts on it
@@ -183,7 +183,7 @@ checks: ## run the project's own sign-off scripts on the final layout
 test-checks: ## show each sign-off script failing on its bad input in tests/cases
 	flow/checks/test_all.sh
 
-# Engineering change 1: per-spot result mask, applied to release 1.3's final database
+# Engineering change 1: per-spot result mask, applied to the base level's final database
 EC1 := build/ec1
 EC1_FLOW := $(EC1)/flow
 EC1_PATCHES := eco/ec1_rtl.patch eco/ec1_bench.patch
@@ -203,7 +203,7 @@ ec1-copy: ## copy the RTL and bench to build/ec1 and apply engineering change 1'
 ec1-synth: ec1-copy ## synthesize the patched copy to build/ec1/flow/synth.v
 	@$(MAKE) --no-print-directory FLOW_DIR=$(EC1_FLOW) DESIGN_JSON=eco/ec1_design.json synth
 
-ec1: finish ec1-synth ## build engineering change 1 alone from release 1.3's final database, with its views and timing
+ec1: finish ec1-synth ## build engineering change 1 alone from the base level's final database, with its views and timing
 	@$(MAKE) --no-print-directory FLOW_DIR=$(EC1_FLOW) LAYOUT_STAMP=ec1 ec1-layout ec1-finish
 
 ec1-layout: ## (with FLOW_DIR=build/ec1/flow) synthesize the change's logic and apply it to the base database
@@ -235,7 +235,7 @@ ec1-density: ## read each layer's density in engineering change 1's GDS with the
 ec1-bench: ec1-copy ## run the patched bench on the patched RTL through signoff
 	signoff run signoff/beetlehead_lsp_eco1.toml --only lock,design,bench --out build/signoff/ec1_bench
 
-# 150 MHz speed grade: release 1.4's function, a new layout in release 1.3's outline and pinout
+# 150 MHz speed grade: engineering change 1's function, a new layout in the base level's outline and release 1.3's pins
 S150 := build/s150
 S150_FLOW := $(S150)/flow
 S150_PATCHES ?= $(EC1_PATCHES) speed150/rtl.patch

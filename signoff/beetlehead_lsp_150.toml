@@ -12,11 +12,11 @@ synth = "$flow/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
-# Release 1.3's final database: the speed grade is a new layout in its outline, with its ports, pins and pin order
+# The base level's final database: the speed grade is a new layout in its outline, with its ports, pins and pin order
 [frozen]
 start = "$base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the speed grade takes release 1.3's slot on the chip, so it keeps that layout's ports, pin places, pin order on each edge and die outline; placement, clock tree and routing are new"
+reason = "the speed grade takes the base level's slot on the chip, so it keeps that layout's ports, pin places, pin order on each edge and die outline; placement, clock tree and routing are new"
 
 # SRAM macros from the kit
 [[macro]]

@@ -12,12 +12,12 @@ synth = "$flow/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
-# Release 1.3's final database, which the change starts from
+# The base level's final database, which the change starts from
 [frozen]
 start = "$base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spot_mask*"]
-reason = "engineering change 1 is an ECO on release 1.3's layout: new cells go into free sites, and the clock tree gains only the twelve SPOT_MASK flops, each clocked from an existing leaf of the ungated register tree with a spare load"
+reason = "engineering change 1 is an ECO on the base level's layout: new cells go into free sites, and the clock tree gains only the twelve SPOT_MASK flops, each clocked from an existing leaf of the ungated register tree with a spare load"
 
 # SRAM macros from the kit
 [[macro]]
