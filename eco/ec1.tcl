@@ -151,8 +151,30 @@ proc port_net {port bit} {
     return ""
 }
 
+# Whether a load serves only the scan chain: a scan input, or a buffer (a hold buffer of the chain) whose loads all do
+proc scan_only {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return 1
+    }
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set loads [net_loads [[$inst findITerm X] getNet]]
+    if {![llength $loads]} {
+        return 0
+    }
+    foreach load $loads {
+        if {![scan_only $load]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Give each output of the logic a new net, and move the old net's loads onto it
-# kept takes every functional load of result_valid, which only the result buffer reads. The scan chain's pin stays.
+# kept takes every functional load of result_valid, which only the result buffer reads. The scan chain's pin stays,
+# and so does a hold buffer in front of it: moved to kept, it would gate the chain with the mask in shift.
 set net_of_bit [dict create]
 dict for {port attributes} [dict get $logic ports] {
     set bits [dict get $attributes bits]
@@ -174,7 +196,7 @@ dict for {port attributes} [dict get $logic ports] {
             }
             kept {
                 foreach iterm [net_loads [net_named result_valid]] {
-                    if {[[$iterm getMTerm] getName] ne "SCD"} {
+                    if {![scan_only $iterm]} {
                         $iterm disconnect
                         $iterm connect $net
                         puts "ec1: [pin_name $iterm] moves from result_valid to kept"
@@ -423,19 +445,29 @@ foreach flop $mask_flops {
 }
 
 # Stitch each flop into a chain between two rising-edge clk_core flops
-# Chains 6 and 7 are one flop shorter than the others, so they take two of the twelve, and chains 0 and 1 take the
-# other two that are left over, which keeps every chain within one flop of the rest.
+# Each flop goes into the chain with the fewest flops, the lowest number first, which keeps every chain within one
+# flop of the rest.
 set chain_file $base_dir/scan_chains.txt
 set handle [open $chain_file]
 set chain_lines [split [string trimright [read $handle]] \n]
 close $handle
 set header [lindex $chain_lines 0]
 set chains [dict create]
+set flop_counts [dict create]
 foreach line [lrange $chain_lines 1 end] {
     dict lappend chains [lindex $line 0] $line
+    if {[lindex $line 3] ne "lockup"} {
+        dict incr flop_counts [lindex $line 0]
+    }
 }
-set chain_plan {0 1 2 3 4 5 6 6 7 7 0 1}
-foreach flop $mask_flops chain $chain_plan {
+foreach flop $mask_flops {
+    set chain ""
+    foreach candidate [lsort -integer [dict keys $flop_counts]] {
+        if {$chain eq "" || [dict get $flop_counts $candidate] < [dict get $flop_counts $chain]} {
+            set chain $candidate
+        }
+    }
+    dict incr flop_counts $chain
     set place [location $flop]
     set entries [dict get $chains $chain]
     set best ""
