@@ -37,16 +37,16 @@ beetlehead_lsp_eco1,bench_cycles,37370
 beetlehead_lsp_eco1,bench_cycles_per_16_results,128
 beetlehead_lsp_eco1,bench_first_result_latency_cycles,28
 beetlehead_lsp_eco1,bench_result_spacing_cycles,4
-beetlehead_lsp_eco1,cell_area_um2,771457
+beetlehead_lsp_eco1,cell_area_um2,771452
 beetlehead_lsp_eco1,core_area_um2,2.024e+06
 beetlehead_lsp_eco1,die_area_um2,2.08693e+06
 beetlehead_lsp_eco1,excepted_endpoints,1652
 beetlehead_lsp_eco1,exceptions,13
-beetlehead_lsp_eco1,hold_slack_ns,0.027921
+beetlehead_lsp_eco1,hold_slack_ns,0.027583
 beetlehead_lsp_eco1,max_delays_ns,67.5
 beetlehead_lsp_eco1,period_ns,7.5
-beetlehead_lsp_eco1,power_mw,20.8319
+beetlehead_lsp_eco1,power_mw,20.83
 beetlehead_lsp_eco1,setup_slack_ns,0
 beetlehead_lsp_eco1,synth_cells,31882
 beetlehead_lsp_eco1,timed_endpoints,25122
-beetlehead_lsp_eco1,wire_length_um,2.01134e+06
+beetlehead_lsp_eco1,wire_length_um,2.01143e+06
