@@ -6,17 +6,22 @@ the photodiode samples of each measurement spot from the ADC front end and the s
 receiver, and delivers one 96-bit height result for each spot and measurement window. It is configured over APB. The
 block is delivered as GDS, a LEF abstract, Liberty views at the slow, typical and fast corners, netlists, SPEF and the
 SDC of each mode (see Views). This guide tells you what the chip around it must provide. The ports and registers are
-described in the Beetlehead-LSP interface. Release 1.4 is release 1.3's layout with engineering change 1 (the register
-``SPOT_MASK``), made as an ECO: take its views from ``build/ec1/flow/views`` (see Views). Release 1.5 adds the speed
-grade ``beetlehead_lsp_150``, release 1.4's function at 150 MHz in a new layout with release 1.3's die and pins: take
-its views from ``build/s150/flow/views`` (see Speed grade (release 1.6)), and release 1.6 rebuilds that layout with
-spare cells and a clock tree held to a clock-path slew limit. The figures that are read
-from the layout are those of the release 1.3 build unless a section names release 1.4. The run record *Engineering
-change 1* gives release 1.4's, which differ from them by at most 0.12 mW of power and by at most 5 ps in the worst
-functional setup and hold slacks and in the clock insertion and skew. The block is closed on both revisions of the
-kit's cell Liberty that are installed: the kit's own copy of ``sg13g2_stdcell`` (revision 0.1.4), which the flow
-optimizes against and from which the Liberty views are written, and the installed flow platform's copy (revision
-0.1.3), which sign-off times with (see Timing on both cell Liberty revisions).
+described in the Beetlehead-LSP interface. Three levels of the block are delivered, and each keeps release 1.3's die,
+pins and pin order. The base level is ``beetlehead_lsp`` itself. Engineering change 1 (level ``beetlehead_lsp_eco1``,
+from release 1.4) adds the register ``SPOT_MASK`` as an ECO on the base level's layout: take its views from
+``build/ec1/flow/views`` (see Views). The speed grade ``beetlehead_lsp_150`` (from release 1.5) runs engineering
+change 1's function at 150 MHz in a layout of its own with spare cells: take its views from ``build/s150/flow/views``
+(see Speed grade (release 1.7)). Release 1.7 fixes the position unit's RTL at every level, so every level is laid out
+again, the base level and the speed grade from synthesis and engineering change 1 as its ECO on the new base layout.
+
+The block is closed on both revisions of the kit's cell Liberty that are installed: the kit's own copy of
+``sg13g2_stdcell`` (revision 0.1.4), which the flow optimizes against and from which the Liberty views are written,
+and the installed flow platform's copy (revision 0.1.3), which sign-off times with (see Timing on both cell Liberty
+revisions). The figures that are read from the layout are those of the base level on the release 1.7 build unless a
+section names another level. Engineering change 1 on that build reads within 12 ps of them in the clock insertion and
+skew and within 25 ps in the worst setup and hold slacks, except for the functional setup at the slow corner. There
+its register access read path leaves +0.024 ns with revision 0.1.4 and +0.170 ns with 0.1.3 (see Known limits and
+open items). Its power and static drop are given in the run record *Release 1.7*.
 
 Outline and pins
 ----------------
@@ -141,9 +146,9 @@ too, so your grid tool must be allowed to draw the join into the outline up to t
 the block's south and north edges.
 
 The block's share of the static drop is 3% of the 1.2 V supply (36 mV) on each rail, counted from its TopMetal2 pins.
-The sign-off run of the release 1.3 build measures a static drop of 0.060% (0.72 mV) on ``VDD`` and 0.060% (0.72 mV)
-on ``VSS`` at the typical corner on the workload, with ideal supplies at the pins. The block draws 20.3 mW on that
-workload at the typical corner (8.1 mW of it in its clock network), where release 1.2 drew 42.0 mW. The drop in your
+Sign-off on the release 1.7 build measures a static drop of 0.100% (1.20 mV) on ``VDD`` and 0.077% (0.93 mV) on
+``VSS`` at the typical corner on the workload, with ideal supplies at the pins. The block draws 20.71 mW on that
+workload at the typical corner (8.77 mW of it in its clock network), where release 1.2 drew 42.0 mW. The drop in your
 grid up to the pins comes on top of the block's share.
 
 Clocks
@@ -167,22 +172,26 @@ Clocks
 
 Each clock has its own tree from its port, built to an insertion limit of 2.7 ns and a skew limit of 0.6 ns at the
 slow corner. For the shift mode, a chain of ``sg13g2_buf_4`` at the ``pclk`` port brings the ``pclk`` tree level
-with the mean insertion of ``clk_core``.
+with the mean insertion of ``clk_core``. From release 1.7 every level's tree has the structure that the specification's
+Clocking section describes: each clock gate drives one ``sg13g2_buf_8`` beside it, a string of ``sg13g2_buf_16``
+carries ``clk_core`` from its pin, the SRAM and gate clock pins are clustered 4 to a leaf within 150 um, and 4
+falling-edge registers share a copy of the clock inverter.
 
 Your clock tree must balance against the block's insertion. Clock the block's ``clk_core`` and ``pclk`` pins earlier
 than those of your registers that exchange data with the block, by the insertion in the table below. Most tree
 builders take this as an insertion delay on the block's clock pin. The ``clk_core`` figures are the latest arrival
 at the block's registers and macro clock pins from the port, with nominal delays, and the spread of those arrivals,
-that ``make checks`` measured on the release 1.3 build with the extracted parasitics of each corner, once with each
-cell Liberty revision. The specification's clocking section says why this is the figure that the limits are held
-against, and how it differs from sign-off's ``clock_skew_ns``. The ``pclk`` tree is level with the mean of
-``clk_core``: the flow's final stage log of the release build reads a ``pclk`` mean insertion of 1.931 ns at the slow
-corner with the kit's revision, against a ``clk_core`` mean of 1.904 ns.
+that ``make checks`` measured on the release 1.7 build with the extracted parasitics of each corner, once with each
+cell Liberty revision. The specification's Clocking section says why this is the figure that the limits are held
+against, and how it differs from sign-off's ``clock_skew_ns`` (0.564 ns on the release 1.7 build). The ``pclk`` tree
+is level with the mean of ``clk_core``. The flow's final stage log of the release 1.7 build reads a ``pclk`` mean
+insertion of 2.038 ns at the slow corner with the kit's revision, against a ``clk_core`` mean of 2.021 ns.
 
-The tree is balanced without skew on purpose. Its earliest ``clk_core`` sinks are registers of the position unit, the
-result port and the calibrator at 1.67 to 1.70 ns at the slow corner, and its latest are the divider stages behind
-their clock gates and the clock pin of ``u_result0``. 90 clock gates, 33 of them new in release 1.3, stop the clock of
-the banks that hold their value (the specification's Power section), and ``scan_en`` opens every gate.
+The tree is balanced without skew on purpose. Its earliest ``clk_core`` sinks are a few registers of the position
+unit, the calibrator, the demodulator and other units at 1.71 to 1.74 ns at the slow corner, and its latest are
+the falling-edge registers at the inputs of the coefficient SRAMs (``u_coef0``, ``u_coef1``), at up to 2.29 ns. 89
+clock gates, 32 of them added in release 1.3, stop the clock of the banks that hold their value (the specification's
+Power section), and ``scan_en`` opens every gate.
 
 .. list-table::
    :header-rows: 1
@@ -193,20 +202,25 @@ the banks that hold their value (the specification's Power section), and ``scan_
      - ``clk_core`` skew, kit 0.1.4 / platform 0.1.3
    * - slow
      - 1.08 V, 125 C
-     - 2.196 / 2.180 ns
-     - 0.524 / 0.522 ns
+     - 2.286 / 2.262 ns
+     - 0.573 / 0.564 ns
    * - typ
      - 1.20 V, 25 C
-     - 1.395 / 1.383 ns
-     - 0.351 / 0.348 ns
+     - 1.521 / 1.501 ns
+     - 0.418 / 0.410 ns
    * - fast
      - 1.32 V, -40 C (SRAMs -55 C)
-     - 0.956 / 0.943 ns
-     - 0.253 / 0.249 ns
+     - 1.072 / 1.052 ns
+     - 0.298 / 0.290 ns
 
 The Liberty views carry this latency. They are written from the propagated trees with the kit's cell Liberty
 revision 0.1.4, so every setup, hold and clock-to-output arc already contains the insertion, and you add no latency
 for it in your constraints.
+
+The base level's constraints set no clock-path slew limit, and sign-off reads a clock slew of 88.8 ps at the register
+clock pins at the typical corner. Read with a clock-path limit of 150 ps added for the measurement only, the release
+1.7 build has 58 clock-path pins over it at the slow corner with revision 0.1.4 (44 with 0.1.3), worst 0.307 ns at a
+leaf buffer's input, 8 at typ (worst 0.255 ns) and 2 at fast (worst 0.217 ns).
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The SDC views
 give every port delay with ``-reference_pin`` on one register whose clock arrival is near the mean. A budget of
@@ -408,8 +422,8 @@ about 8 ``pclk`` cycles, and ``apb_paddr[1:0]`` is ignored. The Beetlehead-LSP i
 every field.
 
 1. Wait until the core is out of reset and ``INFO`` answers without ``apb_pslverr`` (see Resets). Bits 4:0 of
-   ``INFO`` give ``NUM_SPOTS``, and bits 31:28 give ``REVISION``: 0 for release 1.3, 1 for engineering change 1
-   (release 1.4), which adds ``SPOT_MASK``.
+   ``INFO`` give ``NUM_SPOTS``, and bits 31:28 give ``REVISION``: 0 on the base level, 1 on engineering change 1
+   and the speed grade, which have ``SPOT_MASK``.
 2. Keep ``CTRL.ENABLE`` low, as it is after reset. Write ``SINE[a]`` at 0x1000 + 4a for ``a`` from 0 to 255, with
    the entry in bits 15:0 as two's complement. A ``SINE`` access while ``ENABLE`` is high ends with ``apb_pslverr``
    and has no effect.
@@ -469,15 +483,15 @@ To test the block:
 
 Neither mode times a change of ``scan_en`` or ``scan_mode``, because each mode holds both constant by case analysis.
 
-The chains in the release build hold 5614 flops. Each chain begins with a lockup latch (``sg13g2_dllrq_1``, its reset
-tied high), which is open while ``clk_core`` is low and feeds the chain's falling-edge flops at the SRAM inputs. These
-are ordered from south to north, and the rising-edge flops follow along bands that alternate in direction. The head
-latch holds each ``scan_in`` bit until the falling edge at which the first flop takes it, so a bit driven on
-``scan_in[c]`` after a rising edge appears on ``scan_out[c]`` after as many further rising edges as the chain has
-flops. Loading the longest chains therefore takes 702 shift cycles. The 92 ``pclk`` flops lie in two runs, each
-behind one more lockup latch: 86 at the tail of chain 2, which ends on one of them, and 6 in chain 3, which returns to
-``clk_core`` through a further latch. Each of these latches is open in the low phase of the clock of the flop before
-it. No chain ends on the first stage of a synchronizer.
+The base level's chains on the release 1.7 build hold 5619 flops. Each chain begins with a lockup latch
+(``sg13g2_dllrq_1``, its reset tied high), which is open while ``clk_core`` is low and feeds the chain's
+falling-edge flops at the SRAM inputs. These are ordered from south to north, and the rising-edge flops follow along
+bands that alternate in direction. The head latch holds each ``scan_in`` bit until the falling edge at which the
+first flop takes it, so a bit driven on ``scan_in[c]`` after a rising edge appears on ``scan_out[c]`` after as many
+further rising edges as the chain has flops. Loading the longest chains therefore takes 703 shift cycles. The 92
+``pclk`` flops lie in one run in the middle of chain 2, behind one more lockup latch, and the chain returns to
+``clk_core`` through a further latch after them. Each of these latches is open in the low phase of the clock of the
+flop before it. No chain ends on the first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -491,60 +505,60 @@ it. No chain ends on the first stage of a synchronizer.
      - first flop
      - last flop
    * - 0
-     - 702
+     - 703
      - 50
      - 0
      - 1
-     - ``u_coef1.memory_write_data[5]$_DFF_P_``
-     - ``u_intake.input_b[4]$_DFF_P_``
+     - ``u_coef1.memory_write_data[3]$_DFF_P_``
+     - ``u_intake.input_a[12]$_DFF_P_``
    * - 1
-     - 702
+     - 703
      - 51
      - 0
      - 1
-     - ``u_coef1.memory_address[6]$_DFF_P_``
-     - ``sample_first$_DFF_P_``
+     - ``u_coef1.memory_write_data[24]$_DFF_P_``
+     - ``u_calibrator.multiply_job[20]$_DFF_P_``
    * - 2
-     - 702
+     - 703
      - 50
-     - 86
-     - 2
-     - ``u_coef0.memory_write_data[48]$_DFF_P_``
-     - ``u_apb_bridge.held_write_data[28]$_DFFE_PP_``
+     - 92
+     - 3
+     - ``u_coef0.memory_write_data[13]$_DFF_P_``
+     - ``u_calibrator.product_carry[20]$_DFF_P_``
    * - 3
      - 702
      - 51
-     - 6
-     - 3
-     - ``u_coef0.memory_write_data[42]$_DFF_P_``
-     - ``sum_b[31]$_DFF_P_``
+     - 0
+     - 1
+     - ``u_coef0.memory_address[1]$_DFF_P_``
+     - ``u_demodulator.g_word[8].word_a[33]$_DFF_P_``
    * - 4
      - 702
      - 51
      - 0
      - 1
-     - ``u_result1.memory_write_data[46]$_DFF_P_``
-     - ``sum_b[34]$_DFF_P_``
+     - ``u_result1.memory_write_data[16]$_DFF_P_``
+     - ``u_demodulator.g_word[9].word_a[33]$_DFF_P_``
    * - 5
      - 702
      - 50
      - 0
      - 1
-     - ``u_result0.memory_write_data[6]$_DFF_P_``
-     - ``u_position.newest_to_last[3]$_SDFFCE_PP0P_``
+     - ``u_result0.memory_write_data[20]$_DFF_P_``
+     - ``u_calibrator.request_job[0][11]$_DFF_P_``
    * - 6
-     - 701
+     - 702
      - 51
      - 0
      - 1
-     - ``u_delay1.memory_write_data[45]$_DFF_P_``
-     - ``u_position.write_pointer[2]$_DFFE_PN0P_``
+     - ``u_delay1.memory_address[7]$_DFF_P_``
+     - ``u_calibrator.request_job[0][13]$_DFF_P_``
    * - 7
-     - 701
+     - 702
      - 51
      - 0
      - 1
-     - ``u_delay0.memory_write_data[33]$_DFF_P_``
+     - ``u_delay1.memory_write_data[20]$_DFF_P_``
      - ``u_normalizer.chain_divisor[122]$_DFF_P_``
 
 The stitch step writes the whole order, with every latch, to ``scan_chains.txt`` in the flow's build folder, under
@@ -559,57 +573,62 @@ tables differ: the kit's own copy (revision 0.1.4) and the copy in the installed
 Liberty views from it, and times the final layout with both, each mode at each corner in a session of its own
 (``make timing``). ``make checks`` holds the 0.1.3 reading to sign-off's, within 20 ps on every worst figure and on
 the 20 worst setup and 20 worst hold endpoints of each mode and corner, and the 0.1.4 reading to positive setup, zero
-TNS and positive hold. On the release 1.3 build, the worst register setup and hold slacks are (ns):
+TNS and positive hold. On the release 1.7 build, the base level's worst register setup and hold slacks are (ns):
 
 .. list-table::
    :header-rows: 1
 
    * - mode, corner
      - setup, 0.1.4
-     - setup, 0.1.3 and sign-off
+     - setup, 0.1.3
      - hold, 0.1.4
      - hold, 0.1.3 and sign-off
    * - func, slow
-     - +0.356
-     - +0.493
-     - +0.130
-     - +0.184
+     - +0.134
+     - +0.323
+     - +0.160
+     - +0.201
    * - func, typ
-     - +1.558
-     - +1.653
-     - +0.071
-     - +0.111
+     - +1.639
+     - +1.723
+     - +0.085
+     - +0.110
    * - func, fast
-     - +2.219
-     - +2.297
-     - +0.038
-     - +0.062
+     - +2.292
+     - +2.357
+     - +0.000
+     - +0.022
    * - shift, slow
-     - +17.202
-     - +17.220
-     - +0.130
-     - +0.184
+     - +17.103
+     - +17.162
+     - +0.160
+     - +0.201
    * - shift, typ
-     - +18.307
-     - +18.321
-     - +0.071
-     - +0.111
+     - +18.270
+     - +18.314
+     - +0.085
+     - +0.110
    * - shift, fast
-     - +18.918
-     - +18.936
-     - +0.038
-     - +0.062
+     - +18.847
+     - +18.882
+     - +0.000
+     - +0.022
 
-TNS is zero in every row. The worst setup at the slow corner is the path from ``res_ready`` into the result buffer's
-read pointer, within the port's 3.75 ns budget, and the next is the accumulator loop (+0.389 ns with 0.1.4). The worst
-hold at the fast corner is a divider stage's scan input. The head lockup latches' setup reads 0 ns in ``func`` with
-either revision, since ``scan_in`` borrows into them. Time your top with the revision that your sign-off uses. The
-Liberty views are 0.1.4's; with 0.1.3 the block's own arcs are a few tens of picoseconds faster, as the table shows.
+TNS is zero in every row. The worst setup at the slow corner is the calibrator's add stage, from
+``u_calibrator.product_carry[12]`` into ``added_height[11]``. The next are the same stage into ``added_job``
+(+0.268 ns with 0.1.4) and the accumulator loop (+0.416 ns). ``res_ready`` into the result buffer's read pointer
+leaves +0.473 ns at slow with 0.1.4, within the port's 3.75 ns budget, and it is the worst setup path at typ and fast.
+The worst hold at the fast corner is a scan input between SRAM-wrapper registers, from
+``u_sine.memory_write_data[10]`` into the ``SCD`` pin of ``u_coef0.memory_write_data[23]``, and it reads 0.3 ps with
+0.1.4. The head lockup latches' setup reads 0 ns in ``func`` with either revision, since ``scan_in`` borrows into
+them. Time your top with the revision that your sign-off uses. The Liberty views are 0.1.4's. With 0.1.3 the same
+paths of the block read 0.02 to 0.19 ns more slack, as the table shows.
 
 Design rule checks
 ------------------
 
-The kit's KLayout DRC deck ran on the release GDS in two sign-off runs, with no marker and no waiver:
+Sign-off runs the kit's KLayout DRC deck on the release GDS in two runs, and each must end with no marker and no
+waiver:
 
 - ``make signoff``: the main deck and the kit's extra rules, 862 rules. The main deck is the front end (Activ,
   GatPoly, contacts, implants, wells and devices), the back end (Metal1 to Metal5, TopMetal1 and TopMetal2, their vias,
@@ -619,7 +638,7 @@ The kit's KLayout DRC deck ran on the release GDS in two sign-off runs, with no 
   block over 10,000 cells leaves out the extra rules, and says so.
 
 Neither run checks layer density (see Metal fill and density), and neither looks inside the kit's SRAMs, which are
-checked as black boxes against their neighbours.
+checked as black boxes against their neighbours. The run record *Release 1.7* gives the runs on the release 1.7 build.
 
 Metal fill and density
 ----------------------
@@ -631,10 +650,10 @@ check layer density on the block, and no density check was part of its sign-off.
 The kit's density rules hold on the whole chip, so the chip must fill over the block's area as over its own: Activ
 and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, with the kit's fill generator or your own, and then run the
 kit's density rules on the chip. Keep fill out of the block's cells and macros, as for any placed layout, and leave the
-SRAMs to their own keep-out rules. Read without fill on the release 1.4 GDS (engineering change 1) with the kit's
-density rules (``make ec1-density``, which runs the kit's ``run_drc.py --density_only``, on the release build), the
-block is under the kit's minimum global density on every layer but GatPoly. Release 1.2's reading, the last one
-before, is beside it:
+SRAMs to their own keep-out rules. The last reading without fill was made on the release 1.4 GDS (engineering change
+1) with the kit's density rules (``make ec1-density``, which runs the kit's ``run_drc.py --density_only``), and the
+release 1.7 layouts have not been read this way. On the release 1.4 GDS the block is under the kit's minimum global
+density on every layer but GatPoly. Release 1.2's reading, the one before it, is beside it:
 
 .. list-table::
    :header-rows: 1
@@ -681,29 +700,29 @@ before, is beside it:
      - 25% to 70%
 
 The same run also fails the kit's window rules for Activ and Metal2 to Metal5 fill (``AFil.g``, ``M2Fil.h`` to
-``M5Fil.h``). These figures are a reading of the block alone, not a check that it passes; what counts is the density
-of the filled chip. Against release 1.2's reading no layer moved by more than 0.35 points. Release 1.3's GDS was
-not read, so the share of engineering change 1 alone (99 cells and 19 antenna diodes where fill stood, 270 nets
-rerouted) is not known.
+``M5Fil.h``). These figures are a reading of the block alone, not a check that it passes. What counts is the
+density of the filled chip. Against release 1.2's reading no layer moved by more than 0.35 points. Release 1.3's GDS
+was not read, so the share of release 1.4's engineering change alone (99 cells and 19 antenna diodes where fill
+stood, 270 nets rerouted) is not known.
 
-Speed grade (release 1.6)
+Speed grade (release 1.7)
 -------------------------
 
-Release 1.5 added the speed grade ``beetlehead_lsp_150``, which runs ``clk_core`` at 150 MHz (6.667 ns) with release
-1.4's function. Release 1.6 rebuilds its layout with spare cells (see Metal-only changes with the spare cells) and
-with its clock tree built to a clock-path slew limit of 150 ps. It is a new layout, not an ECO, and it drops into
-release 1.4's slot, as release 1.5 did:
+Release 1.5 added the speed grade ``beetlehead_lsp_150``, which runs ``clk_core`` at 150 MHz (6.667 ns) with
+engineering change 1's function. Release 1.6 gave it spare cells (see Metal-only changes with the spare cells) and a
+clock tree built to a clock-path slew limit of 150 ps. Release 1.7 lays it out again from synthesis with the fixed
+position unit and keeps both. It is a new layout, not an ECO, and it drops into engineering change 1's slot:
 
 - **Die and pins.** The outline (1709.28 x 1220.94 um), the ports, and each pin's layer, place and size are release
-  1.3's, and so release 1.4's, and so is the order of the pins along each edge. Sign-off ``frozen`` held the speed
-  grade's final database to release 1.3's, with ``ports``, ``pins``, ``pin_order`` and ``outline`` kept, on the
-  release 1.5 and 1.6 builds alike.
-- **Cycles.** Every port behaves as in release 1.4, cycle for cycle: a result written at edge w+28+4k is at the pins
-  at w+32+4k, 16 results take 128 cycles, the first comes 28 cycles after the window's last sample and the next ones 4
-  apart. Sign-off's bench ran the bench with engineering change 1's bench patch at 6.667 ns on the speed grade's
-  RTL and measured these figures.
-- **Registers.** The register map is release 1.4's, with ``SPOT_MASK`` at 0x0020 and ``INFO.REVISION`` = 1 (see
-  Loading the tables). Software can't tell the two apart.
+  1.3's, as at every level, and so is the order of the pins along each edge. On the release 1.7 build, sign-off
+  ``frozen`` found the speed grade's ``ports``, ``pins``, ``pin_order`` and ``outline`` equal to those of the base
+  level's final database.
+- **Cycles.** Every port behaves as on engineering change 1, cycle for cycle: a result written at edge w+28+4k is at
+  the pins at w+32+4k, 16 results take 128 cycles, the first comes 28 cycles after the window's last sample and the
+  next ones 4 apart. Sign-off's bench ran the bench with engineering change 1's bench patch at 6.667 ns on the speed
+  grade's RTL and measured these figures.
+- **Registers.** The register map is engineering change 1's, with ``SPOT_MASK`` at 0x0020 and ``INFO.REVISION`` = 1
+  (see Loading the tables). Software can't tell the two apart.
 - **Port budgets.** The budgets stay in ns: ADC 3.0, encoder 4.1, results 3.75 in and out, APB 9.0, with the same
   input driver (``sg13g2_buf_4``) and output load (20 fF). Each port is timed as in Port timing, with ``clk_core``
   at 6.667 ns, so your side of each ``clk_core`` path is 0.833 ns shorter than at 7.5 ns.
@@ -715,7 +734,7 @@ Take the speed grade's views from ``build/s150/flow/views`` (``make s150`` or ``
 in Views. Its ``func`` SDC view has ``clk_core`` at 6.667 ns, both SDC views set ``set_max_transition 0.150
 -clock_path``, its netlists hold the spare cells, and its Liberty views are written from its own trees.
 
-The speed grade's ``clk_core`` tree, as ``make s150-checks`` measured it on the release 1.6 build, from the port with
+The speed grade's ``clk_core`` tree, as ``make s150-checks`` measured it on the release 1.7 build, from the port with
 the extracted parasitics of each corner:
 
 .. list-table::
@@ -725,26 +744,30 @@ the extracted parasitics of each corner:
      - ``clk_core`` insertion, kit 0.1.4 / platform 0.1.3
      - ``clk_core`` skew, kit 0.1.4 / platform 0.1.3
    * - slow
-     - 2.294 / 2.270 ns
-     - 0.516 / 0.508 ns
+     - 2.336 / 2.316 ns
+     - 0.594 / 0.589 ns
    * - typ
-     - 1.516 / 1.498 ns
-     - 0.386 / 0.379 ns
+     - 1.522 / 1.504 ns
+     - 0.405 / 0.398 ns
    * - fast
-     - 1.061 / 1.043 ns
+     - 1.058 / 1.041 ns
      - 0.278 / 0.270 ns
 
-The insertion is 0.10 ns later than release 1.3's at slow and 0.015 ns later than release 1.5's, so balance your
-tree to these figures. The ``pclk`` tree is near the mean of ``clk_core``: the final stage log of the release 1.6
-build reads a ``pclk`` mean of 2.095 ns at slow with the kit's revision, against a ``clk_core`` mean of 2.019 ns
-(release 1.5: 1.979 and 1.978 ns).
+At slow the insertion is 0.05 ns later than the base level's, so balance your tree to these figures. Sign-off's
+``clock_skew_ns`` reads 0.589 ns. The ``pclk`` tree is near the mean of ``clk_core``. The final stage log of the
+release 1.7 build reads a ``pclk`` mean of 2.036 ns at slow with the kit's revision, against a ``clk_core`` mean of
+1.990 ns.
 
 Every register, latch, SRAM and clock-gate clock pin of both trees is within 150 ps at every corner (worst 0.102 ns
-at slow), and so is the ``clk_core`` pin, which now drives one buffer beside it. Eight buffer inputs inside the
-tree, on the branches into the channel between the coefficient SRAMs, are not: 0.289 ns at slow, 0.242 ns at typ
-and 0.209 ns at fast at worst. They are listed as open, and they don't reach your side of the pins.
+at slow), and so is the ``clk_core`` pin. Sign-off reads a clock slew of 61.8 ps at the register clock pins at typ.
+Inside the tree, 3 buffer inputs are over the limit at slow (worst 0.243 ns with 0.1.4 and 0.241 ns with 0.1.3), 3
+at typ (0.194 ns) and 2 at fast (0.161 ns). They lie on the nets driven by ``clkbuf_3_5_0_clk_core_regs``,
+``clkbuf_3_5__f_clk_core`` and ``clkbuf_5_20_0_clk_core_regs``, which run from the channel between the result SRAMs
+into the channel between the coefficient SRAMs, and they don't reach your side of the pins. Because ``make signoff``
+fails on a measured miss of the project's own scripts, the speed grade is not signed off while ``clock_slew``
+reports them (see Known limits and open items).
 
-The worst register setup and hold slacks of the speed grade on the release 1.6 build (ns, ``make s150``'s ``timing``
+The worst register setup and hold slacks of the speed grade on the release 1.7 build (ns, ``make s150``'s ``timing``
 stage, each mode at each corner with each revision in a session of its own):
 
 .. list-table::
@@ -756,56 +779,58 @@ stage, each mode at each corner with each revision in a session of its own):
      - hold, 0.1.4
      - hold, 0.1.3
    * - func, slow
-     - +0.036
-     - +0.243
-     - +0.196
-     - +0.229
+     - +0.120
+     - +0.295
+     - +0.172
+     - +0.213
    * - func, typ
-     - +1.236
-     - +1.258
-     - +0.110
-     - +0.135
+     - +1.143
+     - +1.187
+     - +0.083
+     - +0.106
    * - func, fast
-     - +1.659
-     - +1.694
-     - +0.039
-     - +0.056
+     - +1.592
+     - +1.627
+     - +0.018
+     - +0.036
    * - shift, slow
-     - +17.321
-     - +17.358
-     - +0.196
-     - +0.229
+     - +17.227
+     - +17.277
+     - +0.172
+     - +0.213
    * - shift, typ
-     - +18.356
-     - +18.384
-     - +0.110
-     - +0.135
+     - +18.262
+     - +18.300
+     - +0.083
+     - +0.106
    * - shift, fast
-     - +18.902
-     - +18.926
-     - +0.039
-     - +0.056
+     - +18.826
+     - +18.861
+     - +0.018
+     - +0.036
 
 TNS is zero in every row. The worst setup at slow is still the calibrator's multiply, from a coefficient register
-into ``product_sum``: +0.036 ns with 0.1.4 (release 1.5: +0.009 ns). The next are the accumulator loop (+0.359 ns)
-and ``res_ready`` into the result buffer (+0.448 ns). Sign-off (0.1.3) passed every slack item in both modes at
-every corner, 39 of 39, and its register setup and hold equal the 0.1.3 column (``make s150-checks``,
-``correlation``: 240 endpoints, largest difference 0.0 ps).
+(``coef_data[114]``) into ``product_sum``, at +0.120 ns with 0.1.4 (release 1.6: +0.036 ns). With 0.1.4 at slow the
+accumulator loop leaves +0.357 ns and ``res_ready`` into the result buffer's read pointer +0.397 ns. The worst hold
+is a coefficient register's scan input at fast. Sign-off's worst hold (0.1.3) equals the 0.1.3 column at every
+corner.
 
-The speed grade draws 24.41 mW on the bench's workload at typ at 6.667 ns, 10.59 mW of it in its clock network
-(sign-off ``power_mw`` and ``clock_power_mw``, release 1.6 build), against budgets of 42.5 and 16.0 mW. Sign-off's
-static drop at typ on that workload is 0.098% (1.17 mV) on ``VDD`` and 0.071% (0.85 mV) on ``VSS``, with ideal supplies at the pins.
+The speed grade draws 24.54 mW on the bench's workload at typ at 6.667 ns, 10.50 mW of it in its clock network
+(sign-off ``power_mw`` and ``clock_power_mw``, release 1.7 build), against budgets of 42.5 and 16.0 mW. Sign-off's
+static drop at typ on that workload is 0.083% (1.00 mV) on ``VDD`` and 0.068% (0.82 mV) on ``VSS``, with ideal
+supplies at the pins.
 
-Read without fill on the speed grade's GDS with the kit's density rules (``make s150-density``, on the release 1.6
-build), the block is again under the kit's minimum global density on every layer but GatPoly, and fails the same
-window rules (``AFil.g``, ``M2Fil.h`` to ``M5Fil.h``). These are a reading, not a check; fill the chip over the block
-as Metal fill and density says.
+The speed grade's GDS was last read without fill with the kit's density rules on the release 1.6 build (``make
+s150-density``), and the release 1.7 GDS has not been read this way. On the release 1.6 GDS the block is again under
+the kit's minimum global density on every layer but GatPoly, and fails the same window rules (``AFil.g``,
+``M2Fil.h`` to ``M5Fil.h``). These are a reading, not a check. Fill the chip over the block as Metal fill and density
+says.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - speed grade
+     - speed grade, release 1.6
      - release 1.4
      - kit's global limits
    * - Activ
@@ -849,9 +874,10 @@ Metal-only changes with the spare cells
 ---------------------------------------
 
 From release 1.6 the speed grade carries spare cells, so that a fix after tape-out can keep every base layer and
-change only the wiring. Releases 1.3 and 1.4 have none. The groups stand on a checkerboard of 140 um over the core,
-and nearly every placed standard cell is within 150 um of a compact group's centre: 5 groups in the channels next to
-the SRAMs were split by the legalizer, and 160 cells near them are up to 206 um from the nearest other group. A group holds one
+change only the wiring. The base level and engineering change 1 have none. On the release 1.7 build the speed grade
+has 64 groups (832 cells, 11,728 um\ :sup:`2`, 1.5% of its 804,010 um\ :sup:`2` of standard cells). They stand on a
+checkerboard of 140 um over the core, each on legal sites and fixed before the logic is legalized round it, and every
+placed standard cell is within 146.5 um of a group's centre (``spare_reach``). A group holds one
 ``sg13g2_sdfrbp_2``, one ``sg13g2_mux2_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one
 ``sg13g2_xor2_1``, one ``sg13g2_buf_4``, one ``sg13g2_tiehi`` and two ``sg13g2_tielo``, named
 ``spare_r<row>_c<column>_<cell>`` (``spare_r03_c07_flop``, ``spare_r03_c07_nand0``). Every input is tied to the
@@ -901,12 +927,16 @@ Known limits and open items
   the macro at the next rising edge, since those registers take a synchronous reset only (design review P2).
 - Macro inputs tied to a constant have no antenna diode of their own. See the release record for the stricter antenna
   reading.
-- The speed grade's setup margin at slow is 36 ps with the kit's revision 0.1.4 (+0.243 ns with 0.1.3, which
-  sign-off uses), on the calibrator's multiply inside the block. It needs nothing from your side, but leaves little
-  room for a slower supply or temperature than the slow corner's.
-- Eight clock buffer inputs inside the speed grade's tree are over the clock-path limit of 150 ps (0.289 ns at slow at
-  worst), on the branches into the channel between the coefficient SRAMs. Every clock pin of a register, latch, SRAM
-  or clock gate is within it.
+- The setup margins at slow with the kit's revision 0.1.4 are thin: 24 ps on engineering change 1 (its register
+  access read path), 120 ps on the speed grade (the calibrator's multiply) and 134 ps on the base level (the
+  calibrator's add stage). With 0.1.3, which sign-off uses, they read +0.170, +0.295 and +0.323 ns. The base level's
+  hold at fast reads 0.3 ps with 0.1.4 and +0.022 ns with 0.1.3. These paths lie inside the block and need nothing
+  from your side, but leave little room for a slower supply or temperature than the slow corner's.
+- On the speed grade, 3 clock buffer inputs inside the tree are over the clock-path limit of 150 ps at slow (worst
+  0.243 ns with 0.1.4, 0.241 ns with 0.1.3), 3 at typ and 2 at fast, on the nets from the channel between the result
+  SRAMs into the channel between the coefficient SRAMs. Every clock pin of a register, latch, SRAM or clock gate is
+  within the limit. ``make signoff`` fails on this measured miss, so the speed grade is not signed off while it stands.
+  The constraints of the base level and engineering change 1 set no clock-path limit (see Clocks).
 - The project's ``scan_shift`` and ``spare_reach`` scripts take every spare cell as unused, so the first metal-only
   change must list the spares that it used for them (see Metal-only changes with the spare cells).
 - The Liberty views are written with the kit's cell Liberty revision 0.1.4. No views are delivered for revision 0.1.3,
@@ -916,9 +946,9 @@ Views
 -----
 
 ``make views`` writes the views to ``views/`` in the flow's build folder (``build/flow`` unless ``FLOW_DIR`` names
-another) and checks them. ``make ec1`` writes release 1.4's to ``build/ec1/flow/views``, and ``make s150`` the speed
-grade's (release 1.6) to ``build/s150/flow/views``, and each checks them the same way.
-None of them is kept in the repository.
+another) and checks them. ``make ec1`` writes engineering change 1's to ``build/ec1/flow/views``, and ``make s150`` the
+speed grade's to ``build/s150/flow/views``, and each checks them the same way. None of them is kept in the
+repository.
 
 .. list-table::
    :header-rows: 1

@@ -12,16 +12,18 @@ The RTL was frozen at commit c12a7e6, built with ``NUM_SPOTS`` = 12. A change to
 review finding or a failing test, and that reason is named in the commit message and in the run record of the build.
 Release 1.3 changes it at commit 7cc4221, for power: release 1.2's sign-off power report put 11.6 mW of its 42.0 mW
 in registers that were clocked at every edge while they held their value, and 33 register banks now sit behind clock
-gates (see Power). Function, latency, throughput and the ports are unchanged.
+gates (see Power). Function, latency, throughput and the ports are unchanged. Release 1.7 changes it at commit
+9c03a7b, for a failing test: the position unit took its stamp differences modulo 2^16 and gave stale positions marked
+valid after a long encoder stop or gap and in a window of over 65,536 cycles (see Position).
 
 Engineering change 1 adds the register ``SPOT_MASK`` and ``INFO.REVISION`` (see Engineering change 1). It is made
-as an ECO on release 1.3's final database, with its RTL and testbench changes as patches, so release 1.3's RTL and
-scripts stay as they are and still rebuild release 1.3's layout.
+as an ECO on the base level's final database, with its RTL and testbench changes as patches, so the base level's RTL
+and scripts stay as they are and still rebuild its layout.
 
-The speed grade ``beetlehead_lsp_150`` runs ``clk_core`` at 150 MHz with release 1.4's function in release 1.3's
-outline and pinout (see Speed grade). It is a new layout from release 1.4's RTL with a patch of its own. Release 1.6
-rebuilds that layout with spare cells and a clock tree built to the clock-path slew limit (see Clock-path slew and
-Spare cells).
+The speed grade ``beetlehead_lsp_150`` runs ``clk_core`` at 150 MHz with engineering change 1's function in the base
+level's outline and release 1.3's pinout (see Speed grade). It is a new layout from engineering change 1's RTL with a
+patch of its own, with spare cells and a clock tree built to the clock-path slew limit (see Clock-path slew and Spare
+cells). Release 1.7 lays out every level again for the position unit's mend, each with release 1.3's pins.
 
 Operation
 ---------
@@ -302,8 +304,10 @@ Clocking
 
 The clock enters at the south-west corner. The tree uses only ``sg13g2_buf_4``, ``buf_8``, ``buf_16`` and
 ``sg13g2_inv_4``, ``inv_8``, ``inv_16``, with at most 8 sinks a driver. Its root and branches are ``buf_16`` and its
-leaves ``buf_8``. The limits are an insertion delay of 2.7 ns and a skew of 0.6 ns from the port, macro clock pins
-included, and a clock slew of 150 ps.
+leaves ``buf_8``. At every level each clock gate drives one ``buf_8`` beside it, a string of ``buf_16`` carries
+``clk_core`` from its pin, SRAM and gate clock pins cluster 4 to a leaf within 150 um, and 4 falling-edge registers
+share an inverter copy (see Clock-path slew). The limits are an insertion delay of 2.7 ns and a skew of 0.6 ns from
+the port, macro clock pins included, and a clock slew of 150 ps.
 
 The clock slew limit covers every pin of both trees: the inputs of the tree's buffers and inverters, the clock pins
 of the clock gates and scan muxes, and the clock pins of the registers, latches and SRAMs. The speed grade's
@@ -652,14 +656,15 @@ ECO plan
 ~~~~~~~~
 
 The block has no spare cells, so the change is made with new cells and new wiring on Metal1 to Metal5, and the base
-layers change only where new cells sit. ``eco/ec1.tcl`` works on release 1.3's final database:
+layers change only where new cells sit. ``eco/ec1.tcl`` works on the base level's final database:
 
 #. It removes the fill cells, so that their sites are free, and locks every other cell.
 #. It adds the cells of the change's logic, which ``eco/ec1_logic.ys`` synthesizes alone, and the 12 mask flops
    (``sg13g2_sdfrbp_2``, named as synthesis names the patched RTL's flops). It ties the logic to the nets of the base:
    the access and address registers, the write data, the register block's idle state (held inverted, since that flop
    resets to 1 and the scan cell to 0), ``result_valid``, ``result_spot``, and the next values of the answer
-   registers. ``kept`` takes over every functional load of ``result_valid``.
+   registers. ``kept`` takes over every functional load of ``result_valid``. The scan input that follows
+   ``result_valid``'s flop in its chain stays on it, and so does a hold buffer in front of that input.
 #. It places each new cell at the mean of the pins that it joins. Where the new loads take a net over the Liberty's
    fanout of 8 (antenna diodes aside), a ``buf_4`` beside them drives them, with as many old loads as the net must
    shed, scan inputs and hold buffers first. It then legalizes the new cells into free sites, with the start cells
@@ -667,31 +672,31 @@ layers change only where new cells sit. ``eco/ec1.tcl`` works on release 1.3's f
 #. It clocks each mask flop from the nearest leaf of the ungated register tree (a ``buf_8``) that drives fewer than 8
    pins, as the Liberty's fanout limit of 8 allows, and takes the core reset and the scan enable from the nearest
    net of each kind with a spare load. No clock buffer or gate is added.
-#. It stitches the flops into the chains between two rising-edge ``clk_core`` flops, where the added wire is
-   shortest. Chains 6 and 7, one flop shorter than the others, take two flops each, and chains 0 to 5 one each, and
-   chains 0 and 1 the two left over. The chains then hold 703 or 704 flops, and no lockup latch is needed.
+#. It stitches each flop into the chain with the fewest flops, between two rising-edge ``clk_core`` flops, where the
+   added wire is shortest. On the release 1.7 base layout, whose chains hold 702 or 703 flops, they then hold 703 or
+   704, and no lockup latch is needed.
 #. It routes the changed nets incrementally, repairs antennas, fills the rows again, extracts each corner and writes
    the database, netlists and parasitics. Make streams the GDS and writes the hand-off views and the final timing as
-   for release 1.3.
+   for the base level.
 
 Setup is judged at slow on the path from ``result_spot`` through the mask select into the buffer's write logic, and
 hold at fast on the mask register's load and on the new scan connections. Where hold misses, the pin gets an
 ``sg13g2_buf_1`` in a free site (the cell set has no delay cells), and the nets are routed again.
 
-``make ec1`` builds the change alone from the base database. ``make signoff`` rebuilds release 1.3's layout and signs
-it off, applies the change and signs that off with ``signoff/beetlehead_lsp_eco1.toml``, whose ``[frozen]`` table
+``make ec1`` builds the change alone from the base database. ``make signoff`` rebuilds the base level's layout and
+signs it off, applies the change and signs that off with ``signoff/beetlehead_lsp_eco1.toml``, whose ``[frozen]`` table
 holds the ports, pins, pin order, outline, placement and clock tree to the base, and runs the project's scripts on
 both layouts.
 
 Speed grade
 -----------
 
-The speed grade ``beetlehead_lsp_150`` runs ``clk_core`` at 6.667 ns (150 MHz) with release 1.4's function, cycle
-for cycle, in release 1.3's die, with its ports, pin places and pin order. It is a new layout, not an ECO. Its RTL is
-release 1.4's, made by engineering change 1's patch on a copy, with the speed grade's own patch
-(``speed150/rtl.patch``) applied after it. ``make s150`` builds it in ``build/s150`` with the stage scripts of
-release 1.3, driven by ``speed150/design.json`` and ``speed150/settings.tcl``. Each setting that the speed grade needs
-is a variable of ``flow/settings.tcl`` whose default keeps releases 1.3 and 1.4 as they were. The port budgets stay
+The speed grade ``beetlehead_lsp_150`` runs ``clk_core`` at 6.667 ns (150 MHz) with engineering change 1's function,
+cycle for cycle, in the base level's die, with release 1.3's ports, pin places and pin order. It is a new layout,
+not an ECO. Its RTL is engineering change 1's, made by that change's patch on a copy, with the speed grade's own
+patch (``speed150/rtl.patch``) applied after it. ``make s150`` builds it in ``build/s150`` with the base level's stage
+scripts, driven by ``speed150/design.json`` and ``speed150/settings.tcl``. Each setting that the speed grade needs
+is a variable of ``flow/settings.tcl`` whose default is the base level's. The port budgets stay
 in ns: ADC 3.0, encoder 4.1, results 3.75 in and out, APB 9.0. The setup uncertainty stays at 0.22 ns and the hold
 uncertainty at 50 ps, and the bounds of one core period on the reset port and between the clocks follow the period
 (``speed150/func.sdc``).
@@ -861,8 +866,11 @@ by kind and driver (the run record *Speed grade revision* has the excerpt). Four
 #. **Inverter copies.** 16 register clock pins, all at the macro inputs, are over at slow (0.156 to 0.168 ns): the
    ``sg13g2_inv_4`` copies of ``u_coef0`` and ``u_delay0`` each drive 8 falling-edge registers over 163 to 360 um.
 
-The tree is built to the limit at slow by its structure, with a backstop after it. Each is a setting of
-``flow/settings.tcl`` whose default keeps releases 1.3 and 1.4:
+The tree is built to the limit at slow by its structure, with a backstop after it. Items 1 to 4 are settings of
+``flow/settings.tcl`` and build every level's tree: on the base level's placement with the position unit's stamp
+counts, the tree without them read a skew of 0.733 ns before repair and hold -0.324 ns at fast, more than hold repair
+could mend within its buffer limit, and with them 0.479 ns and -0.095 ns. Items 5 and 6 are the speed grade's
+(``speed150/settings.tcl``):
 
 #. Each clock gate drives one ``sg13g2_buf_8`` beside it (8 fF), and that buffer drives the branch's roots
    (``clock_gate_driver``). The gate's output then slews under 0.1 ns at slow, and the gate's delay falls by about
@@ -893,15 +901,17 @@ The cluster size stays at 8, Liberty's fanout limit, and the leaves stay ``buf_8
 was over. The gate drivers add a stage to the gated branches and remove load from the gate, so the skew and insertion
 are judged again at the tree and at global route, against 0.6 and 2.7 ns.
 
-On the release 1.6 build every register, latch, SRAM and clock-gate clock pin is within 150 ps at every corner, and
-so are the port and the gates' outputs. 8 buffer inputs at slow (worst 0.289 ns), 6 at typ and 6 at fast are not.
-They all lie on the upper tree nets into the channel between the coefficient SRAMs, which is open only to the west:
-the SRAMs block Metal1 to Metal4 and Metal5 runs east and west, so a branch from the logic north of them detours
-round their west end, and such a net reads up to twice its placement estimate once extracted. A copy of the driver
-halfway along does not shorten the detour, and repeaters halfway along the long nets raised the skew to 0.670 ns at
-the tree, over the limit. A branch that enters the channel from its west end, built as part of
-the tree, is the fix that is left. The item stands open in the pending list, and the run record *Speed grade
-revision* gives the attempts.
+On the release 1.7 build every register, latch, SRAM and clock-gate clock pin is within 150 ps at every corner
+(worst 0.102 ns at slow), and so are the port and the gates' outputs. 3 buffer inputs at slow (worst 0.243 ns with
+0.1.4, 0.241 ns with 0.1.3), 3 at typ (0.194 ns) and 2 at fast (0.161 ns) are not. They lie on the two upper tree
+nets from the channel between the result SRAMs into the channel between the coefficient SRAMs, which are open only to
+the west: the SRAMs block Metal1 to Metal4 and Metal5 runs east and west, so such a branch detours round their west
+end, and reads up to twice its placement estimate once extracted. A copy of the driver halfway along does not shorten
+the detour, and repeaters halfway along the long nets raised the skew to 0.670 ns at the tree, over the limit. A
+copy of the driver at the coefficient channel's west end removes the detour, but on the release 1.7 placement it cost
+0.29 ns of setup at the tree (the channel holds the coefficient capture registers that feed the calibrator's
+multiply) and raised the skew to 0.535 ns. The item stands open in the pending list, and the run records *Speed grade
+revision* and *Release 1.7* give the attempts.
 
 Spare cells
 -----------
@@ -957,24 +967,24 @@ names say what a cell is: ``spare_r<row>_c<column>_<cell>``, for example ``spare
 
 The groups stand on a checkerboard of 140 um over the core: one at every other crossing of a 140 um grid, so that
 each point is within 140 um (Manhattan) of a group. The offset of the grid is the one of 16 that needs the fewest
-groups. A crossing that falls on an SRAM or a channel's blockage moves to the nearest point of a row, found by query
-from the floorplan's rows, and crossings that land within 40 um of each other make one group. Where the rows near the
-SRAMs are still out of reach, a group is added at the row point that brings the most of them within reach, and a
-moved or added group that the others make unneeded is dropped (``flow/spares.tcl``). The groups are placed after
-global placement, legalized with the logic, then fixed (``FIRM``) and set ``dont_touch`` before the tree is built,
-once the supplies are connected (a ``dont_touch`` cell gets no supply pin). The 140 um leaves 10 um for the
-legalizer's moves against the limit of 150 um from every placed standard cell to a group's centre, the mean of its
-cells' centres, which ``flow/checks/spare_reach.tcl`` measures on the final database over the groups whose cells lie
-within 60 um of each other.
+groups. The rows that the groups are chosen from are the floorplan's rows less the placement blockages and the fixed
+cells over them: the blockages of the macro column's gaps and halos, which the rows run under, and the output
+register's flops at the result pins. A crossing that falls on no such row moves to the nearest point of one, and
+crossings that land within 40 um of each other make one group. Where the rows near the SRAMs are still out of reach,
+a group is added at the row point that brings the most of them within reach, and a moved or added group that the
+others make unneeded is dropped (``flow/spares.tcl``). Each group takes the pair of rows nearest its point, from three
+rows below it to two above, that holds its width between blockages and fixed cells, on legal sites. The groups are
+placed after global placement and fixed (``FIRM``) before the logic is legalized round them, then set
+``dont_touch`` before the tree is built, once the supplies are connected (a ``dont_touch`` cell gets no supply pin).
+Legalized with the logic instead, 5 of release 1.6's groups ended with cells up to 390 um apart. The 140 um leaves
+10 um against the limit of 150 um from every placed standard cell to a group's centre, the mean of its cells'
+centres, which ``flow/checks/spare_reach.tcl`` measures on the final database over the groups whose cells lie within
+60 um of each other.
 
-On this floorplan that takes 71 groups (923 cells, 13,011 um\ :sup:`2`), 1.6% of the speed grade's standard-cell
-area at the end of the release 1.6 build (807,078 um\ :sup:`2` before fill, the spares included). Measured to every
-group's centre, every placed standard cell is within 142.2 um. But the legalizer split 5 of the groups, which stand
-in channels next to an SRAM: where the second of a group's two rows is blocked, it moved those cells to the far side
-of the SRAM or of the channel, up to 385 um from the rest. ``spare_reach`` therefore takes a group that spreads over
-more than 60 um as no group, and over the other 66, 160 placed cells near the split groups are beyond 150 um, worst
-206.3 um. The item is open in the pending list. The fix is to choose a group's second row by the same query, on the
-first row's side, and to check a group's spread after legalization.
+On this floorplan that takes 64 groups (832 cells, 11,728 um\ :sup:`2`), 1.5% of the speed grade's standard-cell
+area at the end of the release 1.7 build (804,010 um\ :sup:`2` before fill, the spares included), 3 of them moved
+off their points. No group spreads, and every placed standard cell, fill included, is within 146.5 um of a group's
+centre (``spare_reach`` on the release 1.7 build's final database).
 
 The checks count the spares as follows. The cell-set check covers them at every stage. Scan stitching leaves them out
 and the project's scan check (``scan_shift``) confirms that each spare flop's ``CLK``, ``SCE`` and ``SCD`` are on a

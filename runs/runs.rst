@@ -472,6 +472,46 @@ sign-off runs' deck results are in their records. Area is the standard-cell area
      - 0
      - 40,714
      - 0.807
+   * - release 1.7 build, base level with release 1.3's tree (skew 0.733 ns before repair)
+     - 362fa8b
+     - clock tree, stopped by hold repair's buffer limit
+     - +0.050
+     - 0
+     - -0.324 fast
+     - not routed
+     - not routed
+     - 36,566
+     - 0.754
+   * - release 1.7 build, base level
+     - acf7553
+     - ECO after detailed route, timing stage with 0.1.4
+     - +0.134
+     - 0
+     - +0.000 fast
+     - 0
+     - 0
+     - 38,461
+     - 0.769
+   * - release 1.7 build, engineering change 1
+     - acf7553
+     - ECO on the base level's final database, timing stage with 0.1.4
+     - +0.024
+     - 0
+     - +0.005 fast
+     - 0
+     - 0
+     - 38,597
+     - 0.771
+   * - release 1.7 build, speed grade
+     - acf7553
+     - ECO after detailed route, timing stage with 0.1.4
+     - +0.120
+     - 0
+     - +0.018 fast
+     - 0
+     - 0
+     - 40,408
+     - 0.804
 
 From release 1.1 the flow's timing after routing is the ``timing`` stage, which times with the Liberty that sign-off
 reads, one corner to a session, and equals sign-off's timing on every endpoint that was compared (the *Release 1.1*
@@ -490,3 +530,6 @@ their changes. The release 1.6 build is the last whole sign-off run of the speed
 its figures replace release 1.5's in ``signoff.csv``, beside release 1.4's rows, which it did not record again. The
 *Speed grade revision* record gives the attempts of release 1.6; its attempt rows above came from the checkout's own
 build folders and scratch copies of the stitched database.
+
+The release 1.7 build is the last whole sign-off run of all three levels, each laid out again for the position unit's
+mend, and its figures replace every row of ``signoff.csv``. The *Release 1.7* record gives its attempts.

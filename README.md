@@ -7,61 +7,126 @@ position interpolated at the centroid of its measurement window. It is one flat 
 SG13G2 at 133 MHz, built from hand-written SystemVerilog with seven SRAM macros on a restricted cell set, by its own
 Yosys and OpenROAD flow.
 
-![Release layout](runs/engineering_change_1.png)
+![Release layout](runs/release_1_7_eco1.png)
 
-The picture is the release 1.4 layout, engineering change 1 on release 1.3's, with the change's new cells in red:
-the macro column on the east edge, the sine table on the south edge, and the logic to the west.
+The picture is the release 1.7 layout of engineering change 1, its ECO on the base level's layout, with the change's
+new cells in red: the macro column on the east edge, the sine table on the south edge, and the logic to the west.
 
 ## Targets and results
 
-The rows down to review R6 give release 1.3's figures, from the release 1.3 build and its runs (the run record
-*Release 1.3*): commit 48edabc, built from a fresh clone and signed off at 72d299e. The release 1.4 build rebuilt that
-layout from the same RTL and scripts, and its sign-off at that level found them within the record of `runs/signoff.csv`, which kept its release 1.3 rows
-unchanged.
-The rows of engineering change 1 come from the release 1.4 build (the run record *Engineering change 1*). The rows of the speed grade come from the release 1.6 build (the run record *Speed grade revision*), with release 1.5's figures beside them where they changed. Two revisions of the kit's cell Liberty are installed: the kit's own copy
-(0.1.4), which the flow optimizes against and writes the views from, and the flow platform's copy (0.1.3), which
-sign-off times with. Timing rows give both.
+Every row gives the release 1.7 build's figures (the run record *Release 1.7*): a fresh clone of acf7553 with an empty
+build folder, signed off at 3f429ce for the base level and the speed grade, and at a7a850e for engineering change 1,
+whose ECO script was mended at 83706a2 and applied again. The rows down to review R6 are the base level's
+(`beetlehead_lsp`), and the rows of engineering change 1 and of the speed grade follow. Two revisions of the kit's cell
+Liberty are installed: the kit's own copy (0.1.4), which the flow optimizes against and writes the views from, and the
+flow platform's copy (0.1.3), which sign-off times with. Timing rows give both.
+
+The base level and engineering change 1 are signed off. The speed grade is not signed off: its clock-path slew misses
+the 150 ps limit at 3 tree buffer inputs at slow (worst 0.243 ns), so the project's `clock_slew` script fails and
+`make signoff` fails with it (see Release 1.7).
 
 | target | specification | measured |
 |---|---|---|
-| workload power | at most 37.8 mW at typ, clock network at most 14.2 mW (specification, Power) | 20.33 mW, clock network 8.13 mW, on the bench's `workload` run at 7.5 ns (sign-off `power_mw` and `clock_power_mw`, run `make signoff`); release 1.2: 42.0 and 18.9 mW |
-| clock `clk_core`, register setup | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV | sign-off (0.1.3): every setup item passes in both modes at every corner, worst register setup +0.493 ns (func, slow, `res_ready` into the result buffer's read pointer), run `make signoff`. Flow with the kit's 0.1.4: +0.356 ns on the same path, TNS 0, positive in both modes at every corner, run `make timing`, held by `make checks` (`kit_timing`) |
+| workload power | at most 37.8 mW at typ, clock network at most 14.2 mW (specification, Power) | 20.71 mW, clock network 8.77 mW, on the bench's `workload` run at 7.5 ns (sign-off `power_mw` and `clock_power_mw`); release 1.2: 42.0 and 18.9 mW |
+| clock `clk_core`, register setup | 7.5 ns at slow, 1.08 V, 125 C with 5% OCV | sign-off (0.1.3): every setup item passes in both modes at every corner, worst register setup +0.323 ns (func, slow, the calibrator's add stage). Flow with the kit's 0.1.4: +0.134 ns on the same path, TNS 0, positive in both modes at every corner (`make timing`), held by the project's `kit_timing` |
 | clock `clk_core`, latch setup | the same | 0 ns on the eight head lockup latches, which borrow from `scan_in`, with either revision |
-| hold | met at slow and fast | sign-off (0.1.3): +0.062 ns (fast), run `make signoff`. Flow with 0.1.4: +0.038 ns (fast, a divider stage's scan input), positive in both modes at every corner, run `make timing`, held by `make checks` |
+| hold | met at slow and fast | sign-off (0.1.3): +0.022 ns (fast). Flow with 0.1.4: +0.000 ns (0.3 ps, fast, a scan input between two SRAM-wrapper registers), positive in both modes at every corner (`make timing`), held by `kit_timing` |
 | flow timing against sign-off | within 20 ps | 0.0 ps on every worst figure and on 240 endpoints, 0.1.3 against sign-off (`make checks`, `correlation`) |
-| clock insertion and skew | at most 2.7 ns and 0.6 ns from the port | `clk_core` at slow 2.196 and 0.524 ns with 0.1.4, 2.180 and 0.522 ns with 0.1.3; at typ 1.395 / 0.351 and 1.383 / 0.348; at fast 0.956 / 0.253 and 0.943 / 0.249 (`make checks`; the specification's clocking section says what this counts and how sign-off's `clock_skew_ns` of 0.496 ns differs) |
-| clock slew | 150 ps at clock pins (sign-off) | 108.0 ps worst at register clock pins at typ, where sign-off measures it. Known gap: the constraints of releases 1.3 and 1.4 set no clock-path limit, so the project's `clock_slew` script reports them as not measured; read at slow with a 150 ps limit added, the release 1.3 layout has 159 clock-path pins over with 0.1.4 (132 with 0.1.3), worst 0.534 ns at a clock gate's output, and register clock pins up to 0.165 ns (run record *Speed grade revision*) |
+| clock insertion and skew | at most 2.7 ns and 0.6 ns from the port | `clk_core` at slow 2.286 and 0.573 ns with 0.1.4, 2.262 and 0.564 ns with 0.1.3; at typ 1.521 / 0.418 and 1.501 / 0.410; at fast 1.072 / 0.298 and 1.052 / 0.290 (`clock_tree`; the specification's clocking section says what this counts and how sign-off's `clock_skew_ns` of 0.564 ns differs) |
+| clock slew | 150 ps at clock pins (sign-off) | 88.8 ps worst at register clock pins at typ, where sign-off measures it. Known gap: the base level's constraints set no clock-path limit, so the project's `clock_slew` script reports it as not measured; read with a 150 ps limit added, the layout has 58 clock-path pins over at slow with 0.1.4 (44 with 0.1.3), 8 at typ and 2 at fast, worst 0.307 ns at a leaf buffer's input, and register clock pins up to 0.133 ns at slow (run record *Release 1.7*) |
 | throughput | 16 results in 128 cycles at the shortest window | 128 cycles per 16 results (bench `workload`) |
 | first result | within 44 cycles of the window's last sample | 28 cycles (bench `workload`) |
 | later results | within 4 cycles of the one before | 4 cycles (bench `workload`) |
 | outline | 1.4:1, die at most 2,088,000 um2 | die 1709.28 x 1220.94 um, 1.400:1, 2,086,928 um2 |
-| starting utilization | 52% | 51.57% at the floorplan, within the check's one point, and 63.02% at the end (`make checks`) |
-| placed cells | about 31,000 (estimate) | 31,066 cells without buffers and ties (sign-off count), 31,847 synthesized, 39,809 in all after the ECO |
+| starting utilization | 52% | 51.51% at the floorplan, within the check's one point, and 62.61% at the end (`utilization`) |
+| placed cells | about 31,000 (estimate) | 30,959 cells without buffers and ties (sign-off count), 31,745 synthesized, 38,461 in all after the ECO |
 | cell set | no removed cell in any netlist or database | none, checked after every stage from synthesis to the final database |
 | routing | Metal1 to Metal5 for signals | 0 violations, 0 antenna nets, nothing above Metal5 |
 | DRC and LVS | clean, no waiver | both pass. `make signoff` ran the kit's main deck and its extra rules, 862 rules (front end 41, back end 540, wells 9; extra: 179 front-end, device and seal-ring rules, 5 latch-up, 88 metal slit and fill-shape). `signoff run --release` ran the main deck only, 590 rules, since a release of over 10,000 cells leaves the extra rules out. Layer density is checked by neither, and the block carries no fill (integration guide, Metal fill and density) |
-| static IR drop | at most 3% per rail | 0.060% VDD, 0.060% VSS (0.72 mV each), 20.3 mW on the workload at typ |
+| static IR drop | at most 3% per rail | 0.100% VDD (1.20 mV), 0.077% VSS (0.93 mV), 20.71 mW on the workload at typ |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the one left, a clock gate's enable stuck at 1, can't be told from the design by any input (specification, Mutants) |
-| review R5 | hold at the macro inputs without hold buffers | at least 2.579 ns slow and 3.209 ns fast (`make review`) |
-| review R6 | output register at the result channel's east end | 66.8 um from the pins on average, 89.9 um at most, within 100 um; channels 30.8%, 52.9% and 36.3% full (`make review`) |
-| engineering change 1, frozen layout (level `beetlehead_lsp_eco1`) | no start cell moved or removed, at most 151 cells added (specification, Engineering change 1) | 99 cells added, 0 moved, 0 removed, 0 resized, 270 nets rerouted (sign-off `frozen`, release 1.4 build); 19 antenna diodes besides, which `frozen` leaves out |
-| engineering change 1, timing and clock | as release 1.3's targets | setup +0.355 ns with 0.1.4 and +0.496 ns with 0.1.3, hold +0.038 and +0.062 ns; `clk_core` at slow 2.191 / 0.521 ns (0.1.4) and 2.175 / 0.519 ns (0.1.3); clock slew 107.6 ps at typ, and at slow, which its constraints don't limit, 161 clock-path pins over 150 ps with 0.1.4 (131 with 0.1.3), worst 0.534 ns, register clock pins up to 0.165 ns (a known gap, run record *Speed grade revision*); power 20.45 mW, clock network 8.18 mW (release 1.4 build) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the one left, `u_coef0.read_pending` stuck at 1, can't be told from the design by any input (specification, Mutants) |
+| review R5 | hold at the macro inputs without hold buffers | at least 2.697 ns slow and 3.288 ns fast, with 79 buffers from slew and pin-margin repair (`make review`) |
+| review R6 | output register at the result channel's east end | 66.8 um from the pins on average, 89.9 um at most, within 100 um; channels 31.3%, 53.1% and 36.8% full (`make review`) |
+| engineering change 1, frozen layout (level `beetlehead_lsp_eco1`) | no start cell moved or removed, at most 151 cells added (specification, Engineering change 1) | 99 cells added, 0 moved, 0 removed, 0 resized, 297 nets rerouted against the base level's final database (sign-off `frozen`); 37 antenna diodes besides, which `frozen` leaves out |
+| engineering change 1, timing and clock | as the base level's targets | setup +0.024 ns with 0.1.4 and +0.170 ns with 0.1.3 (the `SPOT_MASK` read, `access_address` into `access_read_data`), hold +0.005 and +0.028 ns; `clk_core` at slow 2.281 / 0.561 ns (0.1.4) and 2.257 / 0.553 ns (0.1.3); clock slew 88.8 ps at typ; power 20.83 mW, clock network 8.82 mW, IR 0.100% VDD and 0.077% VSS; sign-off's `clock_skew_ns` 0.554 ns |
 | engineering change 1, scan | 8 balanced chains | 704, 704 and six of 703 flops, each shifts its pattern through (`make ec1-checks`, `scan_shift`) |
-| speed grade, timing (level `beetlehead_lsp_150`) | `clk_core` 6.667 ns at slow with 5% OCV, 0.22 ns setup uncertainty; hold at fast, 50 ps; worst setup no lower than release 1.5's (+0.009 ns with 0.1.4, +0.209 ns with 0.1.3) | sign-off (0.1.3): every slack item passes in both modes at every corner (39 of 39), worst register setup +0.243 ns (func, slow, the calibrator's multiply), hold +0.056 ns (fast). Flow with 0.1.4: setup +0.036 ns on the same path, hold +0.039 ns, TNS 0 in both modes at every corner (`make s150`, `timing`). Release 1.5: +0.009 / +0.209 ns setup, +0.045 / +0.071 ns hold |
-| speed grade, clock | insertion at most 2.7 ns and skew at most 0.6 ns from the port | `clk_core` at slow 2.294 and 0.516 ns with 0.1.4, 2.270 and 0.508 ns with 0.1.3; at typ 1.516 / 0.386 and 1.498 / 0.379; at fast 1.061 / 0.278 and 1.043 / 0.270 (`make s150-checks`, `clock_tree`); sign-off's `clock_skew_ns` 0.508 ns, clock slew 65.3 ps at typ. Release 1.5: 2.279 / 0.544 ns at slow with 0.1.4 |
-| speed grade, clock-path slew | 150 ps at every pin of both trees, at slow, typ and fast, in both modes, with both revisions (`set_max_transition 0.150 -clock_path` in the speed grade's SDC) | missed at 8 tree buffer inputs at slow (worst 0.289 ns), 6 at typ (0.242 ns) and 6 at fast (0.209 ns), all on the branches into the coefficient channel; every register, latch, SRAM and clock-gate clock pin within it (worst 0.102 ns at slow), with either revision (`make s150-checks`, `clock_slew`). Open in `signoff/pending`. Release 1.5: 103 pins over at slow, 69 at typ, 21 at fast, worst 0.492 ns |
-| speed grade, spare cells | every placed standard cell within 150 um of a spare group's centre; spare area 1 to 2% of the standard-cell area | area met: 71 groups of 13 cells, 923 cells, 13,011 um2, 1.6% of 807,078 um2. Reach missed: 5 groups were split by the legalizer (cells up to 385 um apart), and over the other 66, 160 placed cells are beyond 150 um, worst 206.3 um (`make s150-checks`, `spare_reach`; 142.2 um if the split groups' centres counted). Open in `signoff/pending`. No spare is in a scan chain or on a clock net |
-| speed grade, cycles | release 1.4's at every port | 128 cycles per 16 results, first result 28 cycles, spacing 4 (bench `workload` at 6.667 ns, sign-off `bench` 16 of 16) |
-| speed grade, die and pins | release 1.3's die, pins and pin order | 0 changes of ports, pins, pin order and outline against release 1.3's final database (sign-off `frozen`); utilization 52.37% at the start and 64.47% at the end, the spares included (`make s150-checks`) |
-| speed grade, power | at most 42.5 mW at typ, clock network at most 16.0 mW | 24.41 mW, clock network 10.59 mW, on the bench's `workload` run at 6.667 ns (sign-off). Release 1.5: 23.06 and 9.09 mW |
-| speed grade, cells | ceiling 70,000; the specification's estimate 33,000 after synthesis | 31,835 without buffers and ties (sign-off count), 32,661 synthesized, 40,714 in all after the ECO, the 923 spares included |
-| speed grade, IR, routing, DRC and LVS | 3% per rail; Metal1 to Metal5; clean with no waiver; no removed cell | 0.098% VDD (1.17 mV), 0.071% VSS (0.85 mV); 0 violations, nothing above Metal5; DRC (862 rules) and LVS pass, the spares included; no removed cell after any stage |
-| speed grade, coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% of lines, 99.7% of branches; 29 of 30 and 20 of 20, the one left the same unobservable clock-gate enable as release 1.3's (specification, Mutants) |
+| speed grade, timing (level `beetlehead_lsp_150`) | `clk_core` 6.667 ns at slow with 5% OCV, 0.22 ns setup uncertainty; hold at fast, 50 ps; worst setup no lower than release 1.5's (+0.009 ns with 0.1.4, +0.209 ns with 0.1.3) | sign-off (0.1.3): every slack item passes in both modes at every corner (39 of 39), worst register setup +0.295 ns (func, slow, the calibrator's multiply), hold +0.036 ns (fast). Flow with 0.1.4: setup +0.120 ns on the same path, hold +0.018 ns, TNS 0 in both modes at every corner (`make s150`, `timing`) |
+| speed grade, clock | insertion at most 2.7 ns and skew at most 0.6 ns from the port | `clk_core` at slow 2.336 and 0.594 ns with 0.1.4, 2.316 and 0.589 ns with 0.1.3; at typ 1.522 / 0.405 and 1.504 / 0.398; at fast 1.058 / 0.278 and 1.041 / 0.270 (`clock_tree`); sign-off's `clock_skew_ns` 0.589 ns, clock slew 61.8 ps at typ |
+| speed grade, clock-path slew | 150 ps at every pin of both trees, at slow, typ and fast, in both modes, with both revisions (`set_max_transition 0.150 -clock_path` in the speed grade's SDC) | missed at 3 tree buffer inputs at slow (worst 0.243 ns with 0.1.4, 0.241 ns with 0.1.3), 3 at typ (0.194 ns) and 2 at fast (0.161 ns), on the two upper tree nets from the result channel into the coefficient channel; every register, latch, SRAM and clock-gate clock pin within it (worst 0.102 ns at slow) (`clock_slew`). Not signed off; the miss stands in `signoff/pending` with its cause, after four attempts. Release 1.6: 8 at slow, worst 0.289 ns |
+| speed grade, spare cells | every placed standard cell within 150 um of a spare group's centre; spare area 1 to 2% of the standard-cell area | 64 groups of 13 cells, 832 cells, 11,728 um2, 1.5% of 804,010 um2; no group spread, every placed cell within 146.5 um of a group's centre (`spare_reach`). No spare is in a scan chain or on a clock net |
+| speed grade, cycles | engineering change 1's at every port | 128 cycles per 16 results, first result 28 cycles, spacing 4 (bench `workload` at 6.667 ns, sign-off `bench` 16 of 16) |
+| speed grade, die and pins | release 1.3's die, pins and pin order | 0 changes of ports, pins, pin order and outline against the base level's final database, whose pins are release 1.3's (sign-off `frozen`); utilization 52.35% at the start and 64.32% at the end, the spares included (`utilization`) |
+| speed grade, power | at most 42.5 mW at typ, clock network at most 16.0 mW | 24.54 mW, clock network 10.50 mW, on the bench's `workload` run at 6.667 ns (sign-off) |
+| speed grade, cells | ceiling 70,000; the specification's estimate 33,000 after synthesis | 31,721 without buffers and ties (sign-off count), 32,539 synthesized, 40,408 in all after the ECO, the 832 spares included |
+| speed grade, IR, routing, DRC and LVS | 3% per rail; Metal1 to Metal5; clean with no waiver; no removed cell | 0.083% VDD (1.00 mV), 0.068% VSS (0.82 mV); 0 violations, nothing above Metal5; DRC and LVS pass, the spares included; no removed cell after any stage |
+| speed grade, coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% of lines, 99.7% of branches; 29 of 30 and 20 of 20, the one left the same unobservable `read_pending` as the base level's (specification, Mutants) |
 
-## Release 1.6 (speed grade revision)
+## Release 1.7 (position unit)
 
-Release 1.6 is commit 932be5c. It rebuilds the speed grade `beetlehead_lsp_150` with two changes a chip team needs
+Release 1.7 is commit a7a850e. It mends the position unit at every level. Its 16-bit cycle stamps took every difference modulo 2^16, so a
+window long after the encoder stopped, an encoder gap of 16 + n x 65,536 cycles, and a window of over 65,536 cycles
+gave stale positions marked valid. The unit now counts the cycles since the newest encoder sample and since the
+window's first sample, each count stopping at 2^20 - 1: a run continues only at a distance of exactly 16, and a
+window of 2^20 - 1 cycles or more has no valid position (specification, Position). Results, latencies and
+throughput are unchanged in every other case. The locked bench's `encoder` run, which holds the three cases, failed
+at all three levels before the mend (37 errors each) and passes after it.
+
+The mend changes every level's netlist, so every level has a new layout: the base level and the speed grade from
+synthesis, and engineering change 1 as its ECO on the new base layout. Each keeps release 1.3's die, pins and pin
+order, which `flow/pins.tsv` holds (written by `flow/write_pins.tcl` from release 1.3's layout), so the chip's wiring
+to the block stays as it was.
+
+- **Clock tree.** Every level now builds its tree with the speed grade's structure: each clock gate drives one
+  `buf_8` beside it, a string of `buf_16` carries `clk_core` from its pin, SRAM and gate clock pins cluster 4 to a
+  leaf within 150 um, and 4 falling-edge registers share an inverter copy. With release 1.3's tree the new base
+  placement read a skew of 0.733 ns before repair and hold repair stopped at its buffer limit.
+- **Spare cells.** The speed grade's spare groups are placed on legal sites, in rows clear of blockages and fixed
+  cells, and fixed before the logic is legalized, so no group is split: 64 groups, every placed cell within 146.5 um
+  of a group's centre. The `spare_reach` item of release 1.6 is closed.
+- **Project scripts.** A measured miss of the project's own scripts now fails `make signoff`, whether
+  `signoff/pending` lists it or not. The list keeps each miss with its figure and cause, under a key without a colon
+  (`scripts/LEVEL/SCRIPT`), and the summary shows it apart. A row under which nothing fails makes the summary fail
+  too.
+- **Not signed off: the speed grade's clock-path slew.** 3 tree buffer inputs at slow (worst 0.243 ns with 0.1.4,
+  0.241 ns with 0.1.3), 3 at typ (0.194 ns) and 2 at fast (0.161 ns) are over the 150 ps limit, on the two upper
+  tree nets from the result channel into the coefficient channel, whose routes detour round the SRAMs' west end.
+  Every register, latch, SRAM and clock-gate clock pin is within it. A fourth attempt, a driver at the coefficient
+  channel's west end, removed the detour but cost 0.29 ns of setup and raised the skew to 0.535 ns at the tree, so
+  the miss stands with its cause in `signoff/pending`, and `make signoff-150` fails on it.
+
+Its build came from a fresh clone of acf7553 beside the checkout with an empty build folder, so that `lock` compared
+the three locked limits files, the locked bench and engineering change 1's locked bench patch. `make finish` built
+the base level in 39 minutes and `make s150` the speed grade in 54, side by side; `make ec1` then applied engineering
+change 1. `signoff run --record` on each level wrote `runs/signoff.csv` (3f429ce), and the clone was brought to it.
+Engineering change 1's first layout shifted one scan chain through the mask select, since the ECO script moved a
+hold buffer of the chain onto the mask's output, and its chains held 703 to 705 flops. The script was mended
+(83706a2), `make ec1` applied the change again, `signoff run --record` wrote its rows (a7a850e), and the clone was
+brought to that commit.
+
+- `make signoff-base` (at 3f429ce): `SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen, rebuilt,
+  levels, faults`, `record` 19 of 19, DRC 862 rules, then the project's scripts 7 passed, 2 not measured
+  (`clock_slew`, no clock-path limit in the SDC; `spare_reach`, no spares), 0 failed, in 23 minutes. Signed off.
+- `make signoff-150` (at 3f429ce): `SIGNOFF PASS beetlehead_lsp_150: 31 passed; not applicable: rebuilt, levels,
+  faults`, with `frozen` 4 of 4, `record` 19 of 19 and DRC 862 rules, then the project's scripts 8 passed, 1 failed
+  (`clock_slew`, listed in `signoff/pending`), the copy proofs 4 of 4, the floorplan and scan check, review R5 (hold
+  at the macro inputs at least 2.454 ns at slow and 2.920 ns at fast, 69 buffers) and R6 (66.8 um on average, 89.9
+  um at most), and the power estimate (24.52 mW), in 27 minutes. `make signoff-150` exits 1 on the clock-path slew:
+  the speed grade is not signed off.
+- Flow timing against sign-off: 0.0 ps on every worst figure and on 240 endpoints at each level (`correlation`).
+
+Take each level's GDS and views from `build/flow/views/` (base level), `build/ec1/flow/views/` (engineering change 1)
+and `build/s150/flow/views/` (speed grade), which `make signoff` writes, with the same files as before. The
+integration guide's figures are the release 1.7 build's.
+
+![Speed grade, release 1.7 build](runs/release_1_7_speed_grade.png)
+
+The picture is the release 1.7 layout of the speed grade with its 64 spare groups marked in red.
+
+## Release 1.6 (speed grade revision, history)
+
+Release 1.7 replaces this layout of the speed grade, and the figures in this section are release 1.6's, from its
+build. Release 1.6 is commit 932be5c. It rebuilds the speed grade `beetlehead_lsp_150` with two changes a chip team needs
 before it tapes out and maintains the layout: spare cells for metal-only fixes, and a clock tree built for a clock-path
 slew limit of 150 ps at every corner. Its function, cycles, die, pins and pin order are release 1.5's, and so are its
 RTL and the locked limits. Releases 1.3 and 1.4 stay as they were: `make signoff` rebuilds and signs off all three
@@ -184,9 +249,9 @@ figures to `runs/signoff.csv` (8d49f1e), and the clone was then brought to that 
 The picture is the release 1.5 layout of the speed grade: the macro column on the east edge, the sine table on the
 south edge, and the logic to the west.
 
-## Release 1.4 (engineering change 1)
+## Release 1.4 (engineering change 1, history)
 
-Release 1.4 is commit d618958. It is release 1.3's layout with engineering change 1, the register `SPOT_MASK`
+Release 1.7 replaces this layout, and the figures in this section are release 1.4's, from its build. Release 1.4 is commit d618958. It is release 1.3's layout with engineering change 1, the register `SPOT_MASK`
 (0x0020), which drops the results of the spots whose bits are set before they take space in the result buffer, and
 `INFO.REVISION` = 1. The change was made as an ECO on release 1.3's final database, not by a new build: release 1.3's
 RTL, scripts and layout stay as they are, and `eco/` holds the RTL and bench patches, the change's logic and the ECO
@@ -350,7 +415,8 @@ clock-path slew at every pin of both trees where the SDC limits it, the flow's f
 sign-off's within 20 ps, the reach of the spare cell groups, and the completeness of the hand-off views. Each is shown
 failing on a bad input by `make test-checks` and `make test-backend`. On a level that sets no clock-path limit, or has
 no spares, `clock_slew` or `spare_reach` reports "not measured" with its reason, and the summary counts it apart. A
-measured miss that `signoff/pending` lists for the level is counted as open, with the list's reason.
+measured miss fails, and where `signoff/pending` lists it for the level (key `scripts/LEVEL/SCRIPT`), the summary
+prints the list's figure and cause beside it.
 
     make signoff                       # rebuild all three levels to GDS and views, sign each off, run the project's scripts
     make views                         # the flow through the ECO stage, GDS and the hand-off views
@@ -360,7 +426,7 @@ measured miss that `signoff/pending` lists for the level is counted as open, wit
     make review                        # the review findings R5 and R6 on the layout
     make power-estimate                # workload power by group, cell, unit and clock level, with sign-off's activity
     make bench                         # the bench on the RTL, through signoff
-    make ec1                           # engineering change 1 alone, on release 1.3's final database, with its views
+    make ec1                           # engineering change 1 alone, on the base level's final database, with its views
     make ec1-checks                    # the project's own sign-off scripts on engineering change 1's layout
     make ec1-layers                    # the routing that the change altered, layer by layer, and a picture of it
     make ec1-density                   # each layer's density in engineering change 1's GDS
@@ -382,8 +448,8 @@ measured miss that `signoff/pending` lists for the level is counted as open, wit
 | `model/` | the Python reference model and the vector generator |
 | `tests/` | model tests, vector sets and bad inputs for the project's checks (`tests/cases/`) |
 | `constraints/` | SDC of the `func` and `shift` modes (the speed grade's `func` sets the period and reads this one) |
-| `flow/` | cell filter, approved-cell check, one Tcl script per flow stage, flow and view checks |
-| `signoff/` | sign-off configuration of release 1.3, engineering change 1 and the speed grade, locked limits and pending items |
+| `flow/` | cell filter, approved-cell check, one Tcl script per flow stage, flow and view checks, release 1.3's pin file (`pins.tsv`) and its generator |
+| `signoff/` | sign-off configuration of the base level, engineering change 1 and the speed grade, locked limits and pending items |
 | `speed150/` | the 150 MHz speed grade: design file, constraints, flow settings, RTL patch, copy proofs, group report |
 | `eco/` | engineering change 1: RTL and bench patches, the change's logic, the ECO script and its reports |
 | `doc/` | specification, interface, integration guide, design review |
