@@ -161,9 +161,9 @@ registers. Engineering change 1's worst setup is the ``SPOT_MASK`` read, ``acces
      - 1.521 / 0.418, 1.501 / 0.410
      - 1.072 / 0.298, 1.052 / 0.290
    * - engineering change 1
-     - 2.281 / 0.561, 2.257 / 0.553
-     - 1.517 / 0.409, 1.497 / 0.402
-     - 1.068 / 0.292, 1.049 / 0.284
+     - 2.282 / 0.562, 2.259 / 0.554
+     - 1.518 / 0.410, 1.498 / 0.402
+     - 1.069 / 0.293, 1.049 / 0.284
    * - speed grade
      - 2.336 / 0.594, 2.316 / 0.589
      - 1.522 / 0.405, 1.504 / 0.398
@@ -192,7 +192,7 @@ Sign-off in the clone, each run from the project's root:
   beetlehead_lsp: 29 passed``, ``SIGNOFF PASS beetlehead_lsp_eco1: 30 passed`` and ``SIGNOFF PASS
   beetlehead_lsp_150: 30 passed`` (``record`` not applicable while writing). Their figures replace every row of
   ``runs/signoff.csv`` (3f429ce): power 20.71, 20.83 and 24.54 mW, clock network 8.77, 8.82 and 10.50 mW, hold
-  +0.022, +0.028 and +0.036 ns.
+  +0.022, +0.028 and +0.036 ns. Engineering change 1's rows were written again after the mend below.
 - ``make signoff-base`` (at 3f429ce, 23 minutes): ``SIGNOFF PASS beetlehead_lsp: 30 passed; not applicable: frozen,
   rebuilt, levels, faults``, ``record`` 19 of 19, DRC 862 rules; the project's scripts ``7 passed, 2 not measured, 0
   failed``.
@@ -201,6 +201,32 @@ Sign-off in the clone, each run from the project's root:
   0 not measured, 1 failed (1 of them listed in signoff/pending)``, the failure ``clock_slew``, so the target exits 1.
   The copy proofs 4 of 4, the floorplan and scan check, review R5 (2.454 ns at slow, 2.920 ns at fast, 69 buffers),
   R6 (66.8 um on average, 89.9 um at most) and the power estimate (24.52 mW) passed.
+- ``make signoff-eco1`` on the first layout of engineering change 1 (at 3f429ce, 24 minutes): ``SIGNOFF PASS
+  beetlehead_lsp_eco1: 31 passed``, then ``scan_shift`` failed (chain 3 gave no pattern out, chains of 703 to 705
+  flops), so the target exited 1. After the mend (83706a2), ``make ec1`` in 23 minutes and ``signoff run --record``
+  (a7a850e, 31 minutes; power 20.83 mW, clock network 8.82 mW, hold +0.028 ns, 99 cells added, 0 moved, 297 nets
+  rerouted): ``make signoff-eco1`` (at a7a850e, 25 minutes) ``SIGNOFF PASS beetlehead_lsp_eco1: 31 passed; not
+  applicable: rebuilt, levels, faults``, ``frozen`` 7 of 7, ``record`` 19 of 19, DRC 862 rules, and the project's
+  scripts ``7 passed, 2 not measured, 0 failed``, with all 8 chains shifting (seven of 704 flops, one of 703).
 - The summary's new rule was seen to fail once on a stale row: with a pending list that names the base level's
   passing ``utilization`` (``CHECK_PENDING``), ``run_all.sh`` on the base layout ended ``7 passed, 2 not measured, 1
   failed`` with ``utilization passed, but ... still lists it`` and exit 1.
+
+What is open and what went unchecked
+------------------------------------
+
+- **Clock-path slew of the speed grade.** 3 tree buffer inputs at slow, 3 at typ and 2 at fast are over 150 ps, on
+  the nets from the result channel into the coefficient channel, after four attempts. The item stands in the pending
+  list, ``make signoff-150`` fails on it, and the speed grade is not signed off.
+- **Thin margins.** The base level's hold at fast is 0.3 ps with 0.1.4 (+0.022 ns with 0.1.3), on a scan input
+  between two SRAM-wrapper registers, which the ECO's 0.03 ns hold margin did not reach. Engineering change 1's setup
+  at slow is +0.024 ns with 0.1.4. The speed grade's skew is 0.594 ns against 0.6 ns.
+- **Base level's clock slew.** Its constraints set no clock-path limit, so ``clock_slew`` reports it as not measured;
+  read with a limit added it has 58 pins over at slow (above).
+- **Not run on the release 1.7 GDS.** Layer density (``make density``, ``make ec1-density``, ``make s150-density``),
+  ``signoff run --release``, ``make test-checks`` and ``make test-backend``. CI (``.ci/run``, empty ``HOME``) passed
+  on clean clones of a91fa9b (616 s) and 83706a2 (663 s), ``10 passed, 0 failed``.
+- **Not proved.** The changed position unit has no EQY run against the previous one, since its function changed on
+  purpose; the bench and sign-off's ``equiv`` (synthesized against final netlists) stand for it. No trial
+  metal-only change was made with the spares, and ``scan_shift`` and ``spare_reach`` still take every spare as
+  unused.

@@ -49,8 +49,8 @@ the 150 ps limit at 3 tree buffer inputs at slow (worst 0.243 ns), so the projec
 | review R5 | hold at the macro inputs without hold buffers | at least 2.697 ns slow and 3.288 ns fast, with 79 buffers from slew and pin-margin repair (`make review`) |
 | review R6 | output register at the result channel's east end | 66.8 um from the pins on average, 89.9 um at most, within 100 um; channels 31.3%, 53.1% and 36.8% full (`make review`) |
 | engineering change 1, frozen layout (level `beetlehead_lsp_eco1`) | no start cell moved or removed, at most 151 cells added (specification, Engineering change 1) | 99 cells added, 0 moved, 0 removed, 0 resized, 297 nets rerouted against the base level's final database (sign-off `frozen`); 37 antenna diodes besides, which `frozen` leaves out |
-| engineering change 1, timing and clock | as the base level's targets | setup +0.024 ns with 0.1.4 and +0.170 ns with 0.1.3 (the `SPOT_MASK` read, `access_address` into `access_read_data`), hold +0.005 and +0.028 ns; `clk_core` at slow 2.281 / 0.561 ns (0.1.4) and 2.257 / 0.553 ns (0.1.3); clock slew 88.8 ps at typ; power 20.83 mW, clock network 8.82 mW, IR 0.100% VDD and 0.077% VSS; sign-off's `clock_skew_ns` 0.554 ns |
-| engineering change 1, scan | 8 balanced chains | 704, 704 and six of 703 flops, each shifts its pattern through (`make ec1-checks`, `scan_shift`) |
+| engineering change 1, timing and clock | as the base level's targets | setup +0.024 ns with 0.1.4 and +0.170 ns with 0.1.3 (the `SPOT_MASK` read, `access_address` into `access_read_data`), hold +0.005 and +0.028 ns; `clk_core` at slow 2.282 / 0.562 ns (0.1.4) and 2.259 / 0.554 ns (0.1.3); clock slew 88.8 ps at typ; power 20.83 mW, clock network 8.82 mW, IR 0.100% VDD and 0.077% VSS; sign-off's `clock_skew_ns` 0.554 ns |
+| engineering change 1, scan | 8 balanced chains | seven chains of 704 flops and one of 703, each shifts its pattern through (`scan_shift`) |
 | speed grade, timing (level `beetlehead_lsp_150`) | `clk_core` 6.667 ns at slow with 5% OCV, 0.22 ns setup uncertainty; hold at fast, 50 ps; worst setup no lower than release 1.5's (+0.009 ns with 0.1.4, +0.209 ns with 0.1.3) | sign-off (0.1.3): every slack item passes in both modes at every corner (39 of 39), worst register setup +0.295 ns (func, slow, the calibrator's multiply), hold +0.036 ns (fast). Flow with 0.1.4: setup +0.120 ns on the same path, hold +0.018 ns, TNS 0 in both modes at every corner (`make s150`, `timing`) |
 | speed grade, clock | insertion at most 2.7 ns and skew at most 0.6 ns from the port | `clk_core` at slow 2.336 and 0.594 ns with 0.1.4, 2.316 and 0.589 ns with 0.1.3; at typ 1.522 / 0.405 and 1.504 / 0.398; at fast 1.058 / 0.278 and 1.041 / 0.270 (`clock_tree`); sign-off's `clock_skew_ns` 0.589 ns, clock slew 61.8 ps at typ |
 | speed grade, clock-path slew | 150 ps at every pin of both trees, at slow, typ and fast, in both modes, with both revisions (`set_max_transition 0.150 -clock_path` in the speed grade's SDC) | missed at 3 tree buffer inputs at slow (worst 0.243 ns with 0.1.4, 0.241 ns with 0.1.3), 3 at typ (0.194 ns) and 2 at fast (0.161 ns), on the two upper tree nets from the result channel into the coefficient channel; every register, latch, SRAM and clock-gate clock pin within it (worst 0.102 ns at slow) (`clock_slew`). Not signed off; the miss stands in `signoff/pending` with its cause, after four attempts. Release 1.6: 8 at slow, worst 0.289 ns |
@@ -113,6 +113,10 @@ brought to that commit.
   at the macro inputs at least 2.454 ns at slow and 2.920 ns at fast, 69 buffers) and R6 (66.8 um on average, 89.9
   um at most), and the power estimate (24.52 mW), in 27 minutes. `make signoff-150` exits 1 on the clock-path slew:
   the speed grade is not signed off.
+- `make signoff-eco1` (at a7a850e): `SIGNOFF PASS beetlehead_lsp_eco1: 31 passed; not applicable: rebuilt, levels,
+  faults`, with `frozen` 7 of 7 (99 cells added, 0 moved, the 12 mask flops the listed clock-tree exception), `record`
+  19 of 19 and DRC 862 rules, then the project's scripts 7 passed, 2 not measured, 0 failed, with `scan_shift`
+  shifting all 8 chains, in 25 minutes. Signed off.
 - Flow timing against sign-off: 0.0 ps on every worst figure and on 240 endpoints at each level (`correlation`).
 
 Take each level's GDS and views from `build/flow/views/` (base level), `build/ec1/flow/views/` (engineering change 1)
