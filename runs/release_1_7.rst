@@ -223,9 +223,11 @@ What is open and what went unchecked
   at slow is +0.024 ns with 0.1.4. The speed grade's skew is 0.594 ns against 0.6 ns.
 - **Base level's clock slew.** Its constraints set no clock-path limit, so ``clock_slew`` reports it as not measured;
   read with a limit added it has 58 pins over at slow (above).
-- **Not run on the release 1.7 GDS.** Layer density (``make density``, ``make ec1-density``, ``make s150-density``),
-  ``signoff run --release``, ``make test-checks`` and ``make test-backend``. CI (``.ci/run``, empty ``HOME``) passed
-  on clean clones of a91fa9b (616 s) and 83706a2 (663 s), ``10 passed, 0 failed``.
+- **Not run on the release 1.7 GDS.** Layer density (``make density``, ``make ec1-density``, ``make s150-density``)
+  and ``make test-backend``. ``signoff run --release`` passed at every level (at d7f4926: ``SIGNOFF PASS``, 30, 31
+  and 31 passed, DRC 590 rules each), and ``make test-checks`` showed every project script failing on its bad input.
+  CI (``.ci/run``, empty ``HOME``) passed on clean clones of a91fa9b (616 s) and 83706a2 (663 s), ``10 passed, 0
+  failed``; the commits after 83706a2 change records and documents only.
 - **Not proved.** The changed position unit has no EQY run against the previous one, since its function changed on
   purpose; the bench and sign-off's ``equiv`` (synthesized against final netlists) stand for it. No trial
   metal-only change was made with the spares, and ``scan_shift`` and ``spare_reach`` still take every spare as

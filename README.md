@@ -117,6 +117,11 @@ brought to that commit.
   faults`, with `frozen` 7 of 7 (99 cells added, 0 moved, the 12 mask flops the listed clock-tree exception), `record`
   19 of 19 and DRC 862 rules, then the project's scripts 7 passed, 2 not measured, 0 failed, with `scan_shift`
   shifting all 8 chains, in 25 minutes. Signed off.
+- `signoff run --release` on each level (at d7f4926, about 15 minutes each, side by side): `SIGNOFF PASS
+  beetlehead_lsp: 30 passed`, `SIGNOFF PASS beetlehead_lsp_eco1: 31 passed` and `SIGNOFF PASS beetlehead_lsp_150:
+  31 passed`, each with `record` against the new rows and DRC 590 rules. `signoff` judges none of the project's
+  scripts, so the speed grade's `clock_slew` miss stands.
+- `make test-checks` (at d7f4926): every project script failed on its bad input.
 - Flow timing against sign-off: 0.0 ps on every worst figure and on 240 endpoints at each level (`correlation`).
 
 Take each level's GDS and views from `build/flow/views/` (base level), `build/ec1/flow/views/` (engineering change 1)
